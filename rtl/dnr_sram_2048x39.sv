@@ -1,0 +1,49 @@
+// ============================================================================
+// dnr_sram_2048x39.sv : fused level-0 ring, 2048 words of 39 bits
+// ============================================================================
+
+module dnr_sram_2048x39 #(
+  parameter int REQUESTERS = 1
+) (
+  input  logic                         clock,
+  input  logic [REQUESTERS-1:0]        request,
+  input  logic [REQUESTERS-1:0]        write,
+  input  logic [REQUESTERS-1:0][10:0]   address,
+  input  logic [REQUESTERS-1:0][38:0]  write_data,
+  output logic [38:0]                  read_data
+);
+
+  logic        macro_enable;
+  logic        macro_write;
+  logic [10:0]  macro_address;
+  logic [38:0] macro_write_data;
+
+  // Requester select
+  always_comb begin
+    macro_enable = 1'b0;
+    macro_write = 1'b0;
+    macro_address = '0;
+    macro_write_data = '0;
+    for (int index = 0; index < REQUESTERS; index++) begin
+      macro_enable = macro_enable | request[index];
+      macro_write = macro_write | (request[index] & write[index]);
+      macro_address = macro_address | (address[index] & {11{request[index]}});
+      macro_write_data = macro_write_data | (write_data[index] & {39{request[index]}});
+    end
+  end
+
+  // Single port: at most one request a cycle
+  always_ff @(posedge clock) begin
+    assert ($onehot0(request)) else $error("dnr_sram_2048x39: %0d requests in one cycle", $countones(request));
+  end
+
+  fakeram7_2048x39 u_macro (
+    .clk     (clock),
+    .ce_in   (macro_enable),
+    .we_in   (macro_write),
+    .addr_in (macro_address),
+    .wd_in   (macro_write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

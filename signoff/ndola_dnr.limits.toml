@@ -1,0 +1,70 @@
+# ndola_dnr: the specification's limits for the flat block
+
+kind = "block"
+kit = "asap7"
+cells = 100000                     # ceiling: twice the planned 50,000 placed cells
+
+[limits]
+ir_drop_pct = 2.0                  # static drop on each supply rail
+
+[routing]
+top_layer = "M7"                   # signals on M1 to M7
+top_supply_layer = "M9"            # supply mesh on M8 and M9
+
+[power]
+macro_mw.fakeram_256x64 = 3.0      # level-0 row banks, at full rate
+macro_mw.fakeram_256x128 = 4.0     # level-1 rows, level-2/3 rows, fused level-1 store
+macro_mw.fakeram7_2048x39 = 4.0    # fused level-0 store
+
+[timing]
+max_delay_ns = 0.8888              # longest bound on a crossing between clk_core and clk_fab
+
+# clocks, functional mode
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.8888                 # 1.125 GHz at SS, 0.63 V, 100 C
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "clk_fab"
+modes = ["func"]
+period_ns = 2.5                    # 400 MHz, asynchronous to clk_core
+uncertainty_ns = [0.008, 0.025]
+
+# clocks, scan shift
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0                   # 100 MHz
+uncertainty_ns = [0.008, 0.025]
+
+# port budgets, functional mode
+[[timing.port]]
+name = "s_axis_*"                  # pixel in, west edge, alignment stage adjacent
+modes = ["func"]
+input_ns = [0.0, 0.310]
+output_ns = [0.0, 0.310]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "m_axis_*"                  # pixel out, east edge, tone mapping across the die
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "ahb_*"                     # AHB-Lite, south edge, on clk_fab
+modes = ["func"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# throughput: clk_core cycles per 64 accepted level-0 pixels within a stripe
+[[goal]]
+figure = "bench_cycles_per_64_pixels"
+max = 85.0
