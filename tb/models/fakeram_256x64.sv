@@ -1,0 +1,33 @@
+// ============================================================================
+// fakeram_256x64.sv : simulation model of the kit SRAM, plain writes
+// ============================================================================
+
+// The kit's model ORs a write into the old word, which a store that rewrites
+// its words cannot use; this one overwrites and reads X after an idle edge.
+module fakeram_256x64 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] memory [256];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    assert (!(ce_in === 1'b1 && $isunknown({we_in, addr_in}))) else $error("fakeram_256x64: unknown control with the macro enabled");
+  end
+
+endmodule
