@@ -21,8 +21,8 @@ sources=(
   "$repository/rtl/dnr_level1_collapse.sv"
   "$repository/rtl/dnr_output_stage.sv"
   "$repository/rtl/dnr_reconstruct.sv"
-  "$repository/tests/unit/fakeram7_2048x39.sv"
-  "$repository/tests/unit/fakeram_256x128.sv"
+  "$repository/tb/models/fakeram7_2048x39.sv"
+  "$repository/tb/models/fakeram_256x128.sv"
   "$repository/tests/unit/dnr_reconstruct_tb.sv"
 )
 

@@ -1,0 +1,18 @@
+// ============================================================================
+// dnr_core_pkg.sv : window descriptor shared by scheduler and engine
+// ============================================================================
+
+package dnr_core_pkg;
+
+  // Descriptor of one window on its way into the engine
+  typedef struct packed {
+    logic [1:0] level;
+    logic       odd_column;
+    logic [1:0] weights;
+    logic       seed;
+    logic       produce;
+  } window_tag_t;
+
+  localparam int TAG_BITS = $bits(window_tag_t);
+
+endpackage
