@@ -331,32 +331,573 @@ FIFO. Only then is the next TUSER pixel accepted.
 6. Architecture
 ===============
 
-The units are one SystemVerilog module each. The SRAMs, the clock gates
-and the synchronizers stand behind wrappers (``dnr_sram_*``,
-``dnr_clock_gate``, ``dnr_sync``).
+6.1 Units
+---------
 
-The remaining subsections are completed with the RTL.
+Every unit is one SystemVerilog module in a file of its own name. The
+SRAMs, the clock gate and the synchronizers stand behind wrappers, so the
+kit's cells are named in those wrappers only. The units are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Module
+     - Clock
+     - Job
+   * - ``ndola_dnr``
+     - both
+     - top level, clock control, control units, configuration copy, status,
+       pixel path and port gating
+   * - ``dnr_core``
+     - clk_core
+     - pixel path of the core clock domain
+   * - ``dnr_core_pkg``
+     - 
+     - window descriptor shared by the scheduler, the window and the engine
+   * - ``dnr_input_stage``
+     - clk_core
+     - AXI4-Stream slave, four-entry pixel FIFO, framing of section 5.1,
+       stripe state
+   * - ``dnr_scheduler``
+     - clk_core
+     - pass and step counters of the four levels, readiness, choice, bank
+       requests, column loads and window issue
+   * - ``dnr_row_banks``
+     - clk_core
+     - the four level-0 row banks
+   * - ``dnr_coarse_store``
+     - clk_core
+     - level-1 store and level-2/3 store with their readers, gathers and
+       port arbitration
+   * - ``dnr_column_reader``
+     - clk_core
+     - sweeps of coarse column words into a prediction FIFO and a window
+       FIFO
+   * - ``dnr_row_reader``
+     - clk_core
+     - reads of two ring rows (residual or collapsed level 3) into a FIFO
+   * - ``dnr_hold_fifo``
+     - clk_core
+     - small register FIFO whose pops are reserved ahead of time
+   * - ``dnr_window``
+     - clk_core
+     - row rotation, level-0 hold register, window registers, live FIFOs,
+       prediction rows and engine input register
+   * - ``dnr_engine``
+     - clk_core
+     - shared engine of all four levels, collapse of levels 2 and 3
+   * - ``dnr_gradient``
+     - clk_core
+     - gradients of section 4.5
+   * - ``dnr_tensor``
+     - clk_core
+     - 72 products and the eight tensor sums of section 4.5
+   * - ``dnr_agreement``
+     - clk_core
+     - energies, agreement A8 and energy index of section 4.5
+   * - ``dnr_reduce``
+     - clk_core
+     - reduce of section 4.2
+   * - ``dnr_predict``
+     - clk_core
+     - prediction of one channel, section 4.4
+   * - ``dnr_fusion``
+     - clk_core
+     - blend and soft threshold of section 4.6
+   * - ``dnr_collapse_add``
+     - clk_core
+     - fused detail plus prediction, saturated to the grid (section 4.7)
+   * - ``dnr_reconstruct``
+     - clk_core
+     - collapse side, the four units below wired together
+   * - ``dnr_level0_ring``
+     - clk_core
+     - fused level-0 store, a FIFO of twelve F0 rows
+   * - ``dnr_level1_store``
+     - clk_core
+     - fused level-1 store with the F1 FIFO, the C2 ring, the C1 rows and
+       an eight-requester arbiter
+   * - ``dnr_level1_collapse``
+     - clk_core
+     - C1 rows from F1 and C2
+   * - ``dnr_output_stage``
+     - clk_core
+     - OUT from F0 and C1, output FIFO, AXI4-Stream master
+   * - ``dnr_lane_unpacker``
+     - clk_core
+     - two-word read queue that hands out one field a pop
+   * - ``dnr_ahb_slave``
+     - clk_fab
+     - AHB-Lite slave, shadow set, STATUS bits and read data
+   * - ``dnr_config_fabric``
+     - clk_fab
+     - committed set, new mark and copy grant
+   * - ``dnr_config_core``
+     - clk_core
+     - copy request, core copy of the committed set, ``config_ready``
+   * - ``dnr_status_fabric``
+     - clk_fab
+     - status synchronizers, event edges and stripe counter
+   * - ``dnr_status_core``
+     - clk_core
+     - status levels and stretched events
+   * - ``dnr_clock_control``
+     - clk_core
+     - core reset synchronizer and engine clock gate
+   * - ``dnr_clock_gate``
+     - clk_core
+     - wrapper of the kit's integrated clock gate
+   * - ``dnr_sync``
+     - either
+     - two-flop synchronizer of one level signal
+   * - ``dnr_sram_256x64``
+     - clk_core
+     - wrapper of ``fakeram_256x64``, requester select, one-request check
+   * - ``dnr_sram_256x128``
+     - clk_core
+     - wrapper of ``fakeram_256x128``, requester select, one-request check
+   * - ``dnr_sram_2048x39``
+     - clk_core
+     - wrapper of ``fakeram7_2048x39``, requester select, one-request
+       check
+
+6.2 Passes and schedule
+-----------------------
+
+The engine takes one window a cycle. In every cycle the scheduler decides
+which levels load a window column and which level issues a window.
+
+Each level runs passes in order. Pass n of a level has the live row n,
+which is the row that the finer level is producing (the input row at
+level 0), and the window rows n - 4 to n, mirrored at both borders of the
+level. Levels 0 to 2 centre their windows on row c = n - 2. Level 3 takes
+its detail at the newest row m = n (section 4.3). The passes are given in
+the following table.
+
+======= ============== =============================== ==================== ================================
+Level   Passes         Live row of pass n              Passes with windows  Rows written
+======= ============== =============================== ==================== ================================
+0       0 to H + 2     input row n (n < H)             2 to H + 2           row n into the banks
+1, 2    0 to H_l + 1   reduce in pass 2n + 2 of l - 1  2 to H_l + 1         row n into the coarse store
+3       0 to H_3 - 1   reduce in level-2 pass 2n + 2   all                  row n into the level-3 words
+======= ============== =============================== ==================== ================================
+
+Level-0 pass H + 2 holds only the two tail windows of pass H + 1. Passes
+n >= H_l are the mirrored bottom rows, which have no live row and write
+nothing. Level-3 windows with m = 0 and m = 1 are formed but belong to
+seed rows (section 4.4).
+
+Step k of a pass loads column k of the window (k < W_l) and issues the
+window at x = k - 2 (k >= 2). The two tail windows x = W_l - 2 and
+W_l - 1 load nothing and take their right columns through the mirror
+select. Level 0 runs its two tail steps together with the first two loads
+of the next pass, so a level-0 row costs exactly 512 slots. A coarse
+level loads its first two columns in steps without a window, beside a
+window of another level. The prediction rows (A and B at the coarse
+columns j - 1, j and j + 1) slide with the steps, and a new coarse column
+enters at every even step k <= W_l - 2.
+
+A window on an even centre row and an even column also produces a sample
+of the next coarser level, or of the residual at level 3 (centre n - 2
+even and not negative). The sample is pushed into the live FIFO of that
+level, and a coarse window runs right behind the reduce that makes the
+newest sample of its column. The windows of each level therefore run in
+the input rows of the following table.
+
+================================ =================
+Windows                          Input row
+================================ =================
+level 0, centre row c            c + 2
+level 1, centre row c            2c + 6
+level 2, centre row c            4c + 14
+level 3, newest row m            8m + 14
+================================ =================
+
+In every cycle the next step of each level is checked against the needs
+in the following table. Only the needs of the step's own kind apply (a
+load-only step needs no result space, for example).
+
+=========================== ============================= =====================================
+Need                        Level 0                       Levels 1 to 3
+=========================== ============================= =====================================
+live sample                 pixel in the input FIFO       entry in the live FIFO of the level
+stored rows                 bank read within the step     entry in the window FIFO of the level
+prediction rows (even step) entry in the prediction FIFO  entry in the prediction FIFO, and at
+                                                          level 2 in the collapsed-row FIFO
+result space (window step)  ``f0_space_ok``               ``f1_space_ok`` at level 1,
+                                                          ``c2_space_ok`` at level 2, none at 3
+room for the reduced sample live FIFO of level 1 not full live FIFO of the next level not full,
+                            with samples in flight        with samples in flight counted
+                            counted
+=========================== ============================= =====================================
+
+The choice rule is as follows. One coarse level acts a cycle. It is the
+highest ready level whose step issues a window or, when no such level is
+ready, the highest ready level whose step only loads. Level 0 acts in the
+same cycle unless both level 0 and the chosen coarse level would issue a
+window. An input bubble or a missing credit therefore idles only the level
+concerned, and coarse levels whose inputs are ready go on.
+
+With the input always valid and the sink always ready, the engine is never
+idle inside a stripe. An input row on which all four levels run windows
+carries 512 level-0, 256 level-1, 128 level-2 and 64 level-3 windows. That
+is 960 slots, or the pattern 8 : 4 : 2 : 1 in 15 cycles, and such a row
+accepts 8 pixels in 15 cycles. These are the input rows 8m + 6, which hold
+a level-2 pass on an even centre and a level-3 pass. Odd input rows carry
+almost only level-0 windows and accept one pixel a cycle. A group of eight
+input rows holds 4096 + 1024 + 256 + 64 = 5440 windows, which is 85 slots
+per 64 pixels.
+
+The rows of one period, measured in the identity testbench of the core
+(512 x 64 stripe, rows 16 to 32), are given in the following table. The
+coarse passes do not start and end with the input rows, so a few windows
+of a pass fall into the next input row.
+
+============ ======= ========= ========= ========= =========
+Input row    Cycles  Level 0   Level 1   Level 2   Level 3
+============ ======= ========= ========= ========= =========
+8m           761     513       248       0         0
+8m + 1       519     511       8         0         0
+8m + 2       883     513       249       121       0
+8m + 3       525     511       7         7         0
+8m + 6       943     513       249       122       59
+8 rows       5440    4096      1024      256       64
+============ ======= ========= ========= ========= =========
+
+The rows 8m + 4, 8m + 5 and 8m + 7 make up the rest of the period. The
+throughput figures are given in the following table.
+
+================================================= ===================================
+Figure                                            Value
+================================================= ===================================
+cycles per 64 accepted pixels, rows 24 to 56 of   85.00
+512 x 64, sink always ready
+512 x 2160 stripe, first pixel to end of drain    1,474,338 cycles (85.32 per 64
+                                                  pixels, 1.31 ms)
+drain, last input pixel to end of drain           6,756 cycles
+================================================= ===================================
+
+Everything that depends on the pass number alone (live row, window rows,
+last pass, seed rows, mirrored row sources) is decoded for the next pass
+in a three-stage pipeline and taken over at the end of the pass. A pass
+lasts at least 64 steps, and an assertion checks that the decode is ready
+at every pass end.
+
+After input row H - 1 the input stage holds ``s_axis_tready`` low
+(section 5.2). The scheduler then runs the passes without a live row,
+level-0 passes H to H + 2, level-1 and level-2 passes H_l and H_l + 1 and
+the remaining level-3 passes, until level 0 has reached centre row H - 1,
+level 1 centre row H_1 - 1, level 2 centre row H_2 - 1 and level 3 newest
+row H_3 - 1. The stripe ends when the collapse side reports that the last
+pixel and its TLAST are in the output FIFO. The drain of a 512 x 2160
+stripe lasts about 13 output rows, and its length is set by the collapse
+side.
+
+6.3 Engine pipeline
+-------------------
+
+A step is decided in cycle D, and its window reaches the engine input
+register in cycle E0 = D + 4. The cycles from the decision to the results
+are given in the following table.
+
+========= ========= =========================================================
+Cycle     Engine    Action
+========= ========= =========================================================
+D                   choice, input FIFO pop, reservation of the FIFO entries
+                    that the step uses
+D + 1               bank address and enable from registers (level 0), bank
+                    write of the live pixel pair
+D + 2               macro data through the row rotation into the window
+                    register (level 0), FIFO heads into the window register
+                    and the write-back word (coarse levels), prediction rows
+                    shift and reserved entries pop
+D + 3               level select and column mirror of the issued window
+D + 4     E0        engine input register valid
+D + 5     E0 + 1    gradients
+D + 7     E0 + 3    reduced sample, pushed into the live FIFO of the next
+                    level, and predictions of both channels
+D + 8     E0 + 4    tensor sums and details of both channels
+D + 18    E0 + 14   agreement A8 and energy index
+D + 23    E0 + 19   fused detail F
+D + 24    E0 + 20   collapsed value of levels 2 and 3
+D + 25    E0 + 21   F0, F1, C2 and C3 valid at the engine outputs
+========= ========= =========================================================
+
+The arithmetic units have the latencies in the following table. Each stage
+of a unit holds at most one 8x8 product, one adder-tree level pair, one
+table look-up or one barrel shift.
+
+===================== ========= ========== ===========
+Unit                  Latency   Input at   Output at
+===================== ========= ========== ===========
+dnr_gradient          1         E0         E0 + 1
+dnr_tensor            3         E0 + 1     E0 + 4
+dnr_agreement         10        E0 + 4     E0 + 14
+dnr_reduce            3         E0         E0 + 3
+dnr_predict (3 uses)  3         E0         E0 + 3
+detail register       1         E0 + 3     E0 + 4
+dnr_fusion            5         E0 + 14    E0 + 19
+dnr_collapse_add      1         E0 + 19    E0 + 20
+result registers      1         E0 + 20    E0 + 21
+===================== ========= ========== ===========
+
+The three predictions are of luma, of NIR and, for level-2 windows, of the
+collapsed level-3 rows. The details wait for the agreement in a delay line
+of ten stages. Datapath registers have no reset and load only with the
+valid of their stage, and the valid chain resets. An assertion compares
+the valid output of every unit with its latency. The engine keeps no state
+between windows other than its pipeline, so windows of different levels
+follow each other in consecutive cycles.
+
+6.4 Read-cycle path
+-------------------
+
+A level-0 window takes its four stored rows straight from the banks. The
+bank address and enable leave registers in cycle D + 1, the macros launch
+their data at the edge that starts D + 2, and the data enters the window
+register at the end of D + 2. The path runs from the macro output through
+a 4-to-1 selection of the bank that holds each window row, then the select
+between bank data, hold register and live pixel, and the load enable of
+the window register, to its D pin. Nothing else is on it. The odd column of
+each word is kept in the level-0 hold register at the even step and loaded
+from there at the odd step, so it never follows the macro in the same
+cycle.
+
+This is an ordinary single-cycle path without a timing exception. Its
+budget at the slow corner is given in the following table.
+
+=================================================== ==========
+Item                                                Budget
+=================================================== ==========
+macro clock to output                               320 ps
+macro derate (10%)                                  32 ps
+wire from the macro pins to the rotation            60 ps
+bank selection, source select and load enable       90 ps
+derate on cells and wires (5%)                      8 ps
+setup of the window register                        30 ps
+clock uncertainty                                   25 ps
+clock arrival difference, macro to register         40 ps
+Total                                               605 ps
+=================================================== ==========
+
+The path takes about 600 ps of the 888.8 ps period. The macro's Liberty
+view is typical only and gives 218 ps from clock to output. The 320 ps
+allow for the slow corner, which that view does not describe, so the
+budget is an estimate. The coarse stores and the fused stores capture
+their read data directly in holding FIFOs or read queues in the cycle
+after the read edge, so their read paths are shorter.
+
+6.5 Streams and credits
+-----------------------
+
+The analysis side passes three streams to the collapse side. Every signal
+is driven from a register on ``clk_core``. The signals are listed in the
+following table.
+
+====================== ====== ========= ====================================================
+Signal                 Width  To        Meaning
+====================== ====== ========= ====================================================
+stripe_start           1      collapse  pulse in the cycle the TUSER pixel is accepted
+stripe_height          12     collapse  H, stable until stripe_output_done
+f0_valid, f0_value     1, 13  collapse  F0 in whole codes, level-0 raster order
+f1_valid, f1_value     1, 14  collapse  F1 in half codes, level-1 raster order
+c2_valid, c2_value     1, 16  collapse  C2 luma in 1/16 code, level-2 raster order
+f0_space_ok            1      analysis  the level-0 ring takes 64 more F0 values
+f1_space_ok            1      analysis  the F1 FIFO takes 64 more F1 values
+c2_space_ok            1      analysis  the C2 ring takes 64 more C2 values
+stripe_output_done     1      analysis  pulse, the last pixel and its TLAST are in the
+                                        output FIFO
+====================== ====== ========= ====================================================
+
+Each stream carries at most one value a cycle, strictly in raster order of
+its level, and has no handshake. The three valids can be 1 in the same cycle.
+The collapse side counts positions from ``stripe_start`` and clears all
+its pointers there. Nothing of an earlier stripe is then in flight,
+because the previous stripe has ended with ``stripe_output_done``.
+
+The scheduler issues a level-0 window only while ``f0_space_ok`` is 1, a
+level-1 window only while ``f1_space_ok`` is 1 and a level-2 window only
+while ``c2_space_ok`` is 1. Level-3 windows feed no stream. Each credit is
+registered from the occupancy register,
+
+.. code-block:: text
+
+   space_ok = (occupancy <= capacity - 64 - 4)
+
+and a value is counted from its valid until the cycle after its consumer
+has taken it (a C2 value until its row is released). The margin covers
+the pipeline. A window decided in cycle D delivers its value in cycle
+D + 25, so at most 25 values of a stream are in flight, and the credit is
+two registers behind the stream, which the 4 covers. The capacities are
+given in the following table.
+
+======== ============ =========== ================================================
+Stream   Capacity     Threshold   Peak need
+======== ============ =========== ================================================
+F0       6144         6076        10 rows plus the C2 tail (section 7.4)
+F1       1152         1084        1024, F1 rows 2k + 1 to 2k + 4 before C1 row
+                                  2k + 1 can start
+C2       328          260         255, row k - 1 and row k but its last value
+======== ============ =========== ================================================
+
+No stream can deadlock. Output row y needs only input rows up to y + 11,
+that is F0 rows up to y + 9. C1 row 2k + 1 needs C2 row k, which needs
+the level-1 windows of row 2k + 4, and 1024 + 64 + 4 <= 1152. C2 row
+k - 2 is released by C1 row 2k, which needs only C2 row k - 1. The collapse
+side may also drop a credit because the output is held back, and this
+stalls only the level concerned.
+
+6.6 Collapse side
+-----------------
+
+The collapse side keeps F0 in the fused level-0 store and F1, C2 and C1
+in the fused level-1 store (section 7). It computes each C1 row as soon as
+its C2 rows are complete, and each output row as soon as its C1 rows are
+complete. Every store is a FIFO or a small ring with row counters.
+
+With a(y) = floor((y - 1) / 2), a fine row y uses the coarse rows a and
+a - 1 (a for both when a = 0), and y = 0 is the seed row. This covers
+both parities of section 4.4. The collapse starts its rows by the rules in
+the following table. All counters are cleared by ``stripe_start``.
+
+================================ =====================================================
+Event                            Condition
+================================ =====================================================
+start of C1 row q                C2 rows complete >= floor((q + 1) / 2), and q < 3 or
+                                 output rows read >= 2q - 1
+start of output row y            C1 rows complete >= floor((y + 1) / 2)
+release of C2 row r              C1 row 2r + 4 has read its last C2 word
+row counted complete             the write of its last word is granted
+================================ =====================================================
+
+C1 row q overwrites the slot of row q - 3, which output row 2q - 2 reads
+last, hence the second condition. The level-1 collapse reads the newer and
+older C2 rows as a row pair through two-word queues and slides them
+through a window of three columns with mirrored ends, so the prediction
+sees the columns j - 1, j and j + 1. It computes
+
+.. code-block:: text
+
+   C_1[y][x] = clamp(F_1[y][x] + P_1(C_2)[y][x], 0, 65528)
+
+with one ``dnr_predict`` (3 cycles) and one ``dnr_collapse_add`` (1
+cycle), and the pipeline never stalls after issue. The C1 values are
+packed nine to a word and written into the row slot.
+
+The output stage reads the C1 row pair and the F0 values in the same way
+and computes OUT of section 4.7 with its own ``dnr_predict`` and
+``dnr_collapse_add``. The result enters an output FIFO of 8 entries, in
+front of the port registers of ``m_axis_tdata``, ``m_axis_tuser``,
+``m_axis_tlast`` and ``m_axis_tvalid``. An output pixel is issued only
+when the FIFO count plus the pixels in flight is below 8, so the FIFO
+never overflows. ``stripe_output_done`` is pulsed when the last pixel of
+the stripe, with TLAST, enters the FIFO. The latencies of the collapse
+side are given in the following table.
+
+=============================================== ==================================
+Path                                            Cycles
+=============================================== ==================================
+C1 issue to C1 value at the store               4
+C1 value to its SRAM write                      up to 9 (word packing), then up
+                                                to 3 (arbitration and port)
+C2 row complete to first C1 issue               about 6
+C1 row complete to first output issue           about 6
+output issue to output FIFO                     4, then 1 into the port register
+=============================================== ==================================
+
+When the sink holds ``m_axis_tready`` low, the output FIFO fills, the
+output stops issuing, the fused level-0 store fills and ``f0_space_ok``
+falls. Level-0 windows then stop, the input FIFO fills and
+``s_axis_tready`` falls. Coarse windows go on as long as their own inputs
+and credits allow.
 
 7. Memories
 ===========
 
 The eight macros are the kit's single-port SRAMs, with full-word writes.
+Each stands behind a wrapper, whose instance is listed in the following
+table, and the macro inside each wrapper is ``u_macro``.
 
-============================= ================== ================================
-Role                          Macro              Word
-============================= ================== ================================
-Level-0 row banks 0 to 3      fakeram_256x64     two columns of one row, luma and
-                                                 NIR each in a 16-bit field
-Level-1 rows                  fakeram_256x128    one column, four rows
-Level-2 and level-3 rows,     fakeram_256x128    one column, four rows (128 + 64
-collapse and residual rows                       words), then 64 words of
-                                                 collapsed level-2 and level-3
-                                                 rows and residual rows
-Fused level-1 coefficients    fakeram_256x128    nine 14-bit values in raster
-                                                 order
-Fused level-0 coefficients    fakeram7_2048x39   three 13-bit values in raster
-                                                 order, a ring of 12 rows
-============================= ================== ================================
+=========================== ========================================== ==================
+Role                        Wrapper instance                           Macro
+=========================== ========================================== ==================
+Level-0 row banks 0 to 3    ``u_core.u_row_banks.u_bank0`` to          fakeram_256x64
+                            ``u_bank3``
+Level-1 store               ``u_core.u_coarse_store.u_level1_rows``    fakeram_256x128
+Level-2/3 store             ``u_core.u_coarse_store.u_level23_rows``   fakeram_256x128
+Fused level-1 store         ``u_core.u_reconstruct.u_level1_store``    fakeram_256x128
+                            ``.u_fused1``
+Fused level-0 store         ``u_core.u_reconstruct.u_level0_ring``     fakeram7_2048x39
+                            ``.u_fused0``
+=========================== ========================================== ==================
+
+The level-0 banks hold the four rows before the live row. Row n is in bank
+n mod 4. The level-1 store holds four level-1 rows. The level-2/3 store
+holds four level-2 rows, four level-3 rows and rings of four residual rows
+and four collapsed level-3 rows. The fused level-1 store holds the F1
+FIFO, three rows of collapsed level 1 and a ring of collapsed level-2
+values. The fused level-0 store holds a FIFO of twelve F0 rows.
+
+7.1 Word maps
+-------------
+
+Word w of a level-0 bank holds the columns 2w and 2w + 1 of one row, with
+the fields in the following table. The remaining bits are written as 0.
+
+========== =======================
+Bits       Field
+========== =======================
+[11:0]     luma of column 2w
+[27:16]    NIR of column 2w
+[43:32]    luma of column 2w + 1
+[59:48]    NIR of column 2w + 1
+========== =======================
+
+Word j of the level-1 store holds column j of four level-1 rows. Row r is
+in slot r mod 4, bits [32s + 31 : 32s] for slot s, with luma in the low
+and NIR in the high 16 bits. The level-2/3 store has the word map in the
+following table.
+
+=========== ================================================ =================================
+Words       Contents                                         Word
+=========== ================================================ =================================
+0 to 127    word j is column j of four level-2 rows          four slots as in the level-1
+                                                             store
+128 to 191  word 128 + j is column j of four level-3 rows    four slots as in the level-1
+                                                             store
+192 to 223  word 192 + 8 (h mod 4) + g holds the columns     four (NIR, luma) pairs, column
+            4g to 4g + 3 of residual row h                   4g + i in bits [32i + 31 : 32i]
+224 to 255  word 224 + 8 (m mod 4) + g holds the columns     eight 16-bit luma values, column
+            8g to 8g + 7 of collapsed level-3 row m          8g + i in bits [16i + 15 : 16i]
+=========== ================================================ =================================
+
+The coarse rows are read once per sweep and written back with the live
+sample in the slot of the new row. The ring rows are written whole from
+gather registers, so no ring word is read and modified.
+
+The fused level-1 store has the word map in the following table.
+
+=============== ======================================== =======================================
+Words           Contents                                 Word
+=============== ======================================== =======================================
+0 to 127        F1 FIFO of 1152 values in raster order,  nine 14-bit values, lane i in bits
+                continuous across rows                   [14i + 13 : 14i], bits [127:126] zero
+128 to 156,     C1 row slots 0, 1 and 2, row q in slot   nine 14-bit half codes, column 9w + i
+157 to 185,     q mod 3, 29 words a row                  in lane i, the last word holds the
+186 to 214                                               columns 252 to 255
+215 to 255      C2 ring of 41 words (328 values), row r  eight 16-bit values, column 8w + i in
+                starts at word 215 + (16r mod 41)        bits [16i + 15 : 16i]
+=============== ======================================== =======================================
+
+The last F1 word of a stripe is partial and filled with zeros. Word w of
+the fused level-0 store holds three 13-bit F0 values, lane 0 in bits
+[12:0] being the first in raster order. The values run on continuously
+across rows, so the 2048 words form a ring of 6144 values, or 12 rows.
+
+7.2 Ranges
+----------
 
 The stored fields have the ranges in the following table.
 
@@ -367,8 +908,605 @@ G_0 luma, NIR                level-0      0 .. 4095 codes              12 of 16
 G_1 luma, NIR                level-1      0 .. 4095.5 in 1/2 code      13 of 16
 G_2, G_3 luma, NIR           level-2/3    0 .. 65535 in 1/16 code      16
 R luma, NIR                  level-2/3    0 .. 65535 in 1/16 code      16
-C_2, C_3 luma                level-2/3    0 .. 65535 in 1/16 code      16
+C_3 luma                     level-2/3    0 .. 65535 in 1/16 code      16
 F_1                          fused L1     -8192 .. 8191 half codes     14, signed
 C_1                          fused L1     0 .. 8191 half codes         14
+C_2 luma                     fused L1     0 .. 65535 in 1/16 code      16
 F_0                          fused L0     -4096 .. 4095 codes          13, signed
 ============================ ============ ============================ ==============
+
+7.3 Port use
+------------
+
+Every macro has one port and takes at most one request a cycle, which an
+assertion in each wrapper checks. The level-0 banks are read at the even
+step of column 2w, all four at once, and the live pixels 2w and 2w + 1 are
+written into the bank of the oldest row, already read, at the odd step of
+column 2w + 1. The level-1 store and the level-2/3 store give write-backs
+the first place, because a write-back arrives from the window and never
+waits. The level-2/3 store then serves the ring writes and last the reads.
+The fused level-0 store gives writes the first place. The fused level-1
+store has the fixed priority C1 write, F1 write, C2 write, newer C1 read,
+older C1 read, F1 read, newer C2 read and older C2 read. Each of its write
+sources completes a word at most every 8 cycles and waits at most two
+cycles, and every reader holds at most two words, so no requester starves.
+
+The port use on the busiest row is given in the following table. The
+figures of the banks and the coarse stores are measured in the identity
+testbench of the core. The figures of the fused stores are derived from
+the 8 : 4 : 2 : 1 pattern under the worst assumption that a C1 row is
+collapsed and the output runs at one pixel a cycle through the whole row,
+which never happens at once in steady state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 32 28
+
+   * - Macro
+     - Busiest row
+     - Accesses in 15 cycles of the busiest pattern
+     - Accesses on the busiest row
+   * - bank of the oldest row
+     - odd row (8m + 1)
+     - 4 reads, 4 writes (8 of 15)
+     - 256 reads, 256 writes in 519 cycles (99%)
+   * - the other three banks
+     - every row
+     - 4 reads (4 of 15)
+     - 256 reads a row
+   * - level-1 store
+     - 8m
+     - 4 reads, 4 write-backs (8 of 15)
+     - 257 reads, 250 writes in 761 cycles (67%)
+   * - level-1 store
+     - 8m + 6
+     - 4 reads, 4 write-backs (8 of 15)
+     - 257 reads, 251 writes in 943 cycles (54%)
+   * - level-2/3 store
+     - 8m + 6
+     - about 5.9 reads, 3.2 writes (9.1 of 15)
+     - 372 reads, 199 writes in 943 cycles (61%)
+   * - fused level-0 store
+     - 8m + 6
+     - 2.67 word writes, 5 word reads (7.67 of 15)
+     - 171 writes, 320 reads in 960 cycles (51%)
+   * - fused level-1 store
+     - 8m + 6
+     - 0.44 F1, 0.25 C2 and 1.67 C1 word writes, 1.67 F1, 1.88 C2 and
+       1.67 C1 word reads (7.57 of 15)
+     - 29 F1 and 16 C2 words a row, 29 C1 words, 29 F1 and 32 C2 reads
+       a C1 row, 58 C1 reads an output row
+
+On an odd input row the F0 stream and the output can both run at one value
+a cycle, and the fused level-0 store is then busy in at most two of every
+three cycles, since each access moves three values.
+
+7.4 Occupancy
+-------------
+
+The fused level-0 store limits how far the analysis side can run ahead of
+the output. The worst output row is y = 4k + 3. It needs C1 row 2k + 1,
+hence C2 row k, which is complete after input row 4k + 14 = y + 11 plus
+the time T that the last C2 values take through the pipeline and the C1
+row takes to start (the C2 tail). When output row y starts, the store
+holds the F0 rows y to y + 9 (5120 values), since F0 row r is produced in
+input row r + 2, plus what input row y + 12 has produced by then. The
+output rows y to y + 3 then run back to back at one pixel a cycle, faster
+than any input row, so the occupancy only falls until the next worst row
+y + 4. The peak is 5369 + T values, and the credit threshold of 6076 with
+its 68 values of margin for the 25-cycle pipeline holds for T up to about
+700 cycles. A longer tail costs throughput, never correctness.
+
+The occupancy over one period of four input rows is given in the
+following table. It was traced in the unit testbench of the collapse
+side, whose emulated analysis side has a C2 tail of 150 cycles, with the
+sink always ready.
+
+================== ====== ========= ======== =============== ======= ======= =========
+Input row starts   Cycle  F0 held   F0 rows  Output row,     C1      C2      F1 held
+                                             column          rows    rows
+================== ====== ========= ======== =============== ======= ======= =========
+31 (y + 12, y=19)  19010  5105      9.97     19, 0 (waits    9       4       1018
+                                             for C1 row 9)
+32                 19522  5518      10.78    19, 90          10      5       674
+33                 20290  5279      10.31    20, 337         11      5       760
+34                 20802  5281      10.31    21, 327         11      5       768
+35 (y + 12, y=23)  21698  5105      9.97     23, 0           11      5       1017
+================== ====== ========= ======== =============== ======= ======= =========
+
+The peak in the trace is 5519 values (10.78 rows) of the 6144 that the
+store holds. The F1 FIFO peaks at 1018 of its 1152 values and the C2 ring
+never holds more than its peak need of 255 values. In the unit testbench
+the F1 and C2 credits never fall before the drain, and the F0 credit never
+falls with the sink always ready. In the drain, rows carry no level-0
+work and the credits do bind.
+
+8. Control
+==========
+
+8.1 Configuration set
+---------------------
+
+The configuration set has the fields in the following table. The register
+map is given in the Ndola-DNR block interface, section 3.
+
+===================== ================== ============ ===============
+Field                 Register           Stored bits  Reset
+===================== ================== ============ ===============
+HEIGHT                GEOMETRY [11:4]    8            135 (2160 rows)
+FUSION_ENABLE         FUSION_ENABLE      4            0
+THRESHOLD0 to 3       THRESHOLD0 to 3    4 x 12       0
+ENERGY_TABLE 0 to 15  ENERGY_TABLE0 to 3 16 x 8       128 each
+===================== ================== ============ ===============
+
+The set of 188 bits exists three times. The shadow set in the AHB slave is
+written by software. The committed set on ``clk_fab`` is loaded only by a
+COMMIT. The core copy on ``clk_core`` is loaded only from the committed
+set and is the set in use. The core copy has no reset. It keeps its value
+through a core reset, and a copy always comes before the next stripe.
+
+8.2 Commit and copy
+-------------------
+
+A write of 1 to CONTROL [0] that gets the OKAY response commits. In its
+data phase the committed set is loaded from the shadow set in one
+``clk_fab`` cycle and the new mark is set. The response is decided in the
+address phase, before HWDATA is valid, so every CONTROL write while the
+copy grant is high gets the two-cycle ERROR response. COMMIT_ERROR is set
+only when such a refused write has bit 0 set.
+
+The core copies the committed set at a stripe boundary, when the core has
+no set since its reset or the new mark is set. The copy is a four-phase
+handshake with the steps in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 60 22
+
+   * - Step
+     - Side
+     - Action
+     - Delay
+   * - 1
+     - core
+     - ``config_request`` rises at a stripe boundary, with no copy or
+       release running, the synchronized grant low, the hold-off after
+       reset over, and no set loaded or the synchronized new mark set
+     - 
+   * - 2
+     - fabric
+     - the grant rises one cycle after the synchronized request and
+       clears the new mark
+     - 2 to 3 clk_fab cycles
+   * - 3
+     - core
+     - on the synchronized grant the whole set is loaded in one cycle,
+       the grant is watched for three more cycles, then LOADED is set and
+       the request falls
+     - 2 to 3, then 4 clk_core cycles
+   * - 4
+     - fabric
+     - the grant falls one cycle after the synchronized request
+     - 2 to 3 clk_fab cycles
+   * - 5
+     - core
+     - the release ends on the synchronized grant low, and
+       ``config_ready`` rises
+     - 2 to 3 clk_core cycles
+
+A copy therefore takes about 16 to 23 ns. The input stage takes the TUSER
+pixel of a stripe only while ``config_ready`` is 1, which is the case
+when a set is loaded, no copy or release runs and the synchronized new
+mark is clear. ``config_ready`` can fall in any cycle, and a copy starts
+only in a cycle where it is already 0.
+
+The grant is watched after the load because a fabric reset in that window
+drops it. When the grant falls inside the watch, the count restarts and
+the set is loaded again when the grant returns, so a fabric reset that
+lands on the load never leaves a mixed or stale set. A grant edge reaches
+the core two to three cycles late, so the third watch cycle samples the
+grant after the load edge.
+
+After a core reset no request is raised for 15 ``clk_core`` cycles
+(13.3 ns). In that time the fabric side sees the aborted request fall, and
+a grant still on its way for it reaches the core's synchronizer, so a new
+request never rises on a high grant. The grant-low term of step 1 adds the
+same order for a slower ``clk_fab``.
+
+The grant does not rise in a cycle whose address phase is a CONTROL
+write. Such a write was answered OKAY on a low grant, and its commit
+lands at the next edge, which must not come after the grant has risen. A
+commit on the same edge as the rising grant is taken by that copy, so the
+rising grant clears the new mark and wins over the commit. Only an
+unbroken stream of CONTROL writes can hold the grant off.
+
+8.3 Status crossing
+-------------------
+
+The STATUS bits and STRIPE_COUNT come from the sources in the following
+table.
+
+=============== ======================================== ===================================
+Field           Source                                   Crossing
+=============== ======================================== ===================================
+PENDING         new mark or grant on clk_fab             none
+LOADED          level from the core copy                 synchronizer, 2 to 3 clk_fab late
+ACTIVE          level from the input stage (inside a     synchronizer, 2 to 3 clk_fab late
+                stripe, drain included)
+LINE_ERROR      event, held as a level of 16 clk_core    synchronizer, rising edge sets the
+                cycles                                   sticky bit
+STRIPE_DONE     event, held as a level of 16 clk_core    synchronizer, rising edge sets the
+                cycles                                   sticky bit and counts
+COMMIT_ERROR    refused COMMIT on clk_fab                none
+=============== ======================================== ===================================
+
+An event is sent as a level of 16 ``clk_core`` cycles (14.2 ns, over five
+``clk_fab`` cycles) and the fabric side counts rising edges of the
+synchronized level. A toggle would return to 0 in a core reset and reach
+the fabric as a false event. A core reset only ends a level early, which
+the fabric sees as at most one event. Events closer than 16 cycles merge,
+which costs nothing, since stripes are far longer and LINE_ERROR is
+sticky. An event in the edge of its W1C clear stays set.
+
+8.4 Crossings
+-------------
+
+Every signal that crosses between ``clk_core`` and ``clk_fab`` is listed
+in the following table by its RTL register name. The second stage of each
+synchronizer is ``second_stage`` beside the listed ``first_stage``, and
+every first stage feeds only its second stage. Every source is a single
+register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 34 18
+
+   * - Scheme
+     - From
+     - To
+     - Reset of the stages
+   * - synchronizer
+     - ``u_config_core.config_request`` (clk_core)
+     - ``u_config_fabric.u_request_sync.first_stage`` (clk_fab)
+     - rst_fab_n
+   * - synchronizer
+     - ``u_status_core.loaded_level``
+     - ``u_status_fabric.u_loaded_sync.first_stage``
+     - rst_fab_n
+   * - synchronizer
+     - ``u_status_core.active_level``
+     - ``u_status_fabric.u_active_sync.first_stage``
+     - rst_fab_n
+   * - synchronizer
+     - ``u_status_core.line_error_level``
+     - ``u_status_fabric.u_line_error_sync.first_stage``
+     - rst_fab_n
+   * - synchronizer
+     - ``u_status_core.stripe_done_level``
+     - ``u_status_fabric.u_stripe_done_sync.first_stage``
+     - rst_fab_n
+   * - synchronizer
+     - ``u_config_fabric.config_grant`` (clk_fab)
+     - ``u_config_core.u_grant_sync.first_stage`` (clk_core)
+     - none
+   * - synchronizer
+     - ``u_config_fabric.config_new``
+     - ``u_config_core.u_new_sync.first_stage``
+     - none
+   * - qualified
+     - ``u_config_fabric.committed_groups``,
+       ``committed_fusion_enable``, ``committed_threshold``,
+       ``committed_energy_table`` (clk_fab)
+     - ``u_config_core.height``, ``fusion_enable``, ``threshold``,
+       ``energy_table`` (clk_core)
+     - loaded on ``copy_load``, the request and the synchronized grant
+       with the watch count at 0
+   * - reset
+     - ``rst_core_n`` (port)
+     - ``u_clock_control.reset_first``, ``reset_second``
+     - asynchronous clear
+
+The committed set is held while the grant is high, because a COMMIT is
+refused then, and the core loads it only while it sees the synchronized
+grant. The core-side synchronizers of grant and new mark have no reset,
+so that after a core reset the grant of an interrupted copy is still seen.
+In the constraints every path between the two clocks is bounded to one
+``clk_core`` period from the launching register, without a hold check.
+
+9. Resets and test
+==================
+
+9.1 Core reset
+--------------
+
+``rst_core_n`` asserts the synchronized core reset at once and releases it
+on the second ``clk_core`` edge after the port rises. Every other
+``clk_core`` register with a reset uses it synchronously, so ``clk_core``
+must run while the reset is applied. A core reset alone has the effects in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Unit
+     - Effect
+   * - ports
+     - ``s_axis_tready`` and ``m_axis_tvalid`` fall in the cycle the
+       reset is asserted (section 9.3)
+   * - input stage
+     - the pixel FIFO empties and the stage expects a stripe start, so
+       after the copy it accepts and discards every pixel until one has
+       TUSER set (section 5.1)
+   * - scheduler and stores
+     - all passes, FIFOs and counters restart, and the engine drops the
+       windows in flight. The SRAMs keep their contents, and nothing of
+       them reaches the next stripe (section 5.2)
+   * - collapse side
+     - pointers and counters are cleared and the output FIFO empties.
+       ``m_axis_tvalid`` stays low until the first output pixel of the
+       next stripe
+   * - configuration
+     - the core copy keeps its value but LOADED is cleared, so the core
+       copies the committed set again before the next stripe, after the
+       hold-off of 15 cycles. A copy in progress is abandoned, its
+       request falls and the grant follows
+   * - status
+     - LOADED and ACTIVE fall and reach STATUS two to three ``clk_fab``
+       cycles later. An event level in progress ends early and counts
+       at most once
+   * - fabric side
+     - unaffected. Registers, STRIPE_COUNT and sticky bits keep their
+       values, and every AHB transfer completes
+
+9.2 Fabric reset
+----------------
+
+``rst_fab_n`` must be released synchronously to ``clk_fab``, as HRESETn
+is, because it resets the ``clk_fab`` registers synchronously and passes
+no synchronizer. A fabric reset alone has the effects in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Unit
+     - Effect
+   * - register file
+     - the shadow set, the committed set, STATUS and STRIPE_COUNT return
+       to their reset values. The reset values are not marked new
+   * - AHB slave
+     - HREADYOUT is 1 in reset, and a transfer whose address phase is in
+       the first ``clk_fab`` cycle after the release is accepted
+   * - pixel path
+     - runs on with its copy of the set, and the stripe in progress
+       completes
+   * - copy in progress
+     - the grant falls. If the core's request is still up at the release,
+       the request is granted again and the core copies the reset values.
+       If the core has finished its watch, it keeps the whole set it
+       copied
+   * - status
+     - an event that reached the core up to 16 ``clk_core`` cycles before
+       the release can be counted just after it
+
+Both resets must be applied at power-up. The core-side synchronizers of
+grant and new mark have no reset and take their value from the fabric
+side within two ``clk_core`` edges of an applied ``rst_fab_n``.
+
+9.3 Port gating
+---------------
+
+``s_axis_tready`` and ``m_axis_tvalid`` are ANDed with ``rst_core_n`` at
+the port, so no transfer completes in the cycle in which a core reset is
+asserted, even between clock edges. These two outputs are the only ones
+with a combinational path from an input. The gate reads the port itself,
+not the synchronized reset, so the path does not pass the reset tree.
+
+9.4 Clock gates
+---------------
+
+The engine root gate ``u_clock_control.u_engine_gate`` is an integrated
+clock gate of the kit. Its enable is ``engine_enable`` ORed with the
+synchronized reset, so a gated group always sees its reset edges, and its
+test enable is ``scan_en``, which holds it open in shift. In this revision
+``engine_enable`` is tied to 1 at the top and ``engine_clock`` drives no
+register, so synthesis removes the gate and every ``clk_core`` register is
+on the ungated tree. The datapath registers load only with the valid of
+their stage, so synthesis can infer clock gates on them. The synthesis
+settings infer none at present, and the netlist holds no clock gate.
+
+9.5 Scan
+--------
+
+The modes are set by the test ports as given in the following table.
+
+=========== =========== ========= ============= ======================================
+Mode        test_mode   scan_en   Clocks        Resets
+=========== =========== ========= ============= ======================================
+functional  0           0         888.8 ps and  as in section 2
+                                  2.5 ns
+shift       1           1         10 ns each    held inactive by the tester
+=========== =========== ========= ============= ======================================
+
+The block has eight scan chains. Chains 0 to 6 hold the ``clk_core``
+registers, split into equal lengths, and chain 7 holds the ``clk_fab``
+registers, so no chain crosses a clock domain. Every flop but the two of
+the reset synchronizer is a scan flop. The flops are swapped for scan
+flops after the floorplan and stitched by location after the first global
+placement, so the chains exist only in the netlist, and the RTL drives
+``scan_out`` with 0. The scan flop has only an inverted output, and repair
+may add inverters, so the parity of each chain is taken from the netlist.
+No chain ends on the first stage of a synchronizer. ``scan_en`` reaches
+the flops through a buffer tree of at most 24 loads a buffer.
+
+With ``test_mode`` at 1 the ``clk_core`` registers take their reset from
+the ``rst_core_n`` port and not from the synchronizer, so the tester
+controls the core reset directly.
+
+10. Floorplan and clocking
+==========================
+
+The outline, the macro placement, the pins, the supply grid and the clock
+tree figures follow the first synthesis of the complete RTL. They are given
+in this section once the floorplan is frozen.
+
+11. Verification
+================
+
+11.1 Reference model
+--------------------
+
+The reference model is a SystemVerilog class (``dnr_model`` in
+``tb/dnr_model_pkg.sv``) that computes sections 3 to 5 bit for bit from a
+configuration set and the input planes of a stripe. It also returns per
+level the band energy (mean of D_L squared), the fused energy (mean of F
+squared), both in codes squared, and the largest fused value in 1/16
+code. The seed rows are left out of these figures, since their D_L is the
+whole sample. The model forms no window on a seed row. Its own testbench
+checks the identity with fusion off, ramps in the region where the
+mirrored borders leave no detail, band energies on flat noise, the range
+of F on a bright edge and hand-computed spot values.
+
+11.2 Top-level testbench
+------------------------
+
+The top-level testbench drives ``ndola_dnr`` through its ports, with an
+AXI4-Stream source and sink, an AHB-Lite master and configuration sets
+read from ``tests/cases``. Every stripe is compared pixel by pixel with the
+model under each set that may apply, and it must match one of them
+exactly. The sink checks TUSER, TLAST, TDATA[15:12] = 0, the stability of
+the output while it is held back, and that no output appears after a core
+reset before a new stripe. Every AHB transfer is checked against the
+register map and a mirror of the shadow set. A run is selected with
+``+test=NAME`` and ends with ``BENCH PASS``, or with ``BENCH FAIL`` and
+the number of failed checks. The runs are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Coverage
+   * - workload
+     - a stripe with fusion on, input always valid and sink always ready.
+       Prints the figure ``cycles_per_64_pixels`` over the rows 16 to 39
+   * - identity
+     - fusion off on a random stripe and on a stripe of extreme codes,
+       with 5% input bubbles and 80% sink ready. The output must equal the
+       input luma
+   * - ramps
+     - planar and horizontal ramps on a 32-row and a taller stripe, the
+       set changed between them. The output must stay within one code of
+       the input away from the top rows, the last row and the side
+       columns (design review of the plan, finding R-6)
+   * - noise
+     - flat noise field with fusion on, band energies and the change of
+       the output against the input variance
+   * - bright_edge
+     - vertical and horizontal bright edges with a strong NIR edge, the
+       largest change of the output
+   * - stripes
+     - three stripes of two heads back to back with different sets, a
+       COMMIT inside a stripe, PENDING, ACTIVE, LOADED, STRIPE_DONE and
+       STRIPE_COUNT after the drain
+   * - core_reset
+     - ``rst_core_n`` alone, mid-stripe under bubbles and back-pressure,
+       with a stripe start offered as the reset ends and right after a
+       COMMIT. The rest of the interrupted stripe must be discarded
+   * - fab_reset
+     - ``rst_fab_n`` alone in a stripe, a transfer in the first
+       ``clk_fab`` cycle after the release, reset values, and the stripes
+       before and after a new COMMIT
+   * - backpressure
+     - two stripes under sink stalls of 10% to 100% ready and input
+       bubbles of up to 60%, changed at random
+   * - malformed
+     - TLAST early and late and TUSER inside a stripe. The stripe keeps
+       its raster, LINE_ERROR is set and cleared by W1C
+   * - ahb
+     - register map, masks and reset values, ERROR responses and the
+       transfer behind them, COMMIT rules, shadow writes while a copy is
+       pending, STATUS read behind a W1C write, a refused COMMIT, and
+       bounded transfers while the sink is held and while ``rst_core_n``
+       is held
+   * - commit_sweep
+     - COMMITs swept in ``clk_fab`` cycles across stripe starts. Each
+       stripe must run on exactly one whole set, the right one
+
+The sign-off runs ``workload`` and ``identity``.
+
+11.3 Unit testbenches
+---------------------
+
+The unit testbenches in ``tests/unit`` are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Testbench
+     - Script
+     - Coverage
+   * - dnr_gradient_tb, dnr_tensor_tb, dnr_agreement_tb, dnr_reduce_tb,
+       dnr_predict_tb, dnr_fusion_tb, dnr_collapse_add_tb
+     - ``run.sh``
+     - each arithmetic unit against its own reference of section 4,
+       directed corner cases and random inputs, clamps and rounding
+       ties, and the latency of ``valid_out``
+   * - dnr_model_tb
+     - 
+     - the reference model (section 11.1)
+   * - dnr_core_identity_tb
+     - ``run_core.sh``
+     - ``dnr_core`` with fusion off on five stripes, with bubbles and
+       back-pressure, identity exact, throughput figure and measured
+       port use
+   * - dnr_core_model_tb
+     - ``run_core.sh``
+     - ``dnr_core`` with fusion on and random sets against the model,
+       with bubbles and back-pressure, from random register start values
+   * - dnr_reconstruct_tb
+     - ``run_reconstruct.sh``
+     - the collapse side with emulated streams and credits, six
+       configurations (identity, ramp, random F, 60% and 30% ready with
+       bubbles, long holds, stripes of different heights), every pixel,
+       TUSER, TLAST and the timing of ``stripe_output_done``
+   * - dnr_control_tb
+     - 
+     - AHB slave, configuration copy and status. Reset values, a first
+       transfer after ``rst_fab_n``, every ERROR case, every row of the
+       outcome table of the interface, COMMIT swept across the grant,
+       ``rst_core_n`` swept over the copy, the reset synchronizer and the
+       clock gate
+
+11.4 Four-state reset check
+---------------------------
+
+The reset check (``tests/reset``) simulates the whole of ``ndola_dnr`` in
+four states with simulation models of the SRAMs and of the clock gate. It
+checks that no control output is unknown after the power-on reset, in
+idle, during register accesses, through a stripe and through
+``rst_core_n`` alone and ``rst_fab_n`` alone in mid-stripe. It also forces
+the engine gate's enable low to check that the gate stops and that it
+still passes the reset edges. Its fault case removes the reset of the
+``m_axis_tuser`` port register and must fail on an unknown output. The
+make targets are ``reset-check`` and ``reset-check-fault``.
+
+11.5 Assertions
+---------------
+
+The RTL holds assertions that run in every simulation. They check one
+request a cycle on every macro, no read and write of a bank in one cycle,
+level-0 fields of at most 4095, samples and fused values on their grids,
+no push into a full holding FIFO, one coarse level and one window a cycle,
+the pass decode ready at every pass end, the latency of every arithmetic
+unit, no gather overrun, the occupancy of the fused level-0 store, the F1
+FIFO and the C2 ring, C1 and OUT within their ranges, no unknown value
+written to a store or driven with ``m_axis_tvalid``, and no stripe start
+while the schedule runs.
+
+Gate-level simulation is not part of the verification. The synchronizers
+resolve at once in RTL simulation, so metastability is not simulated.

@@ -1,0 +1,152 @@
+=====================================
+Ndola-DNR design review of the plan
+=====================================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each finding below has its failing case, its severity, the
+fix that the plan or the specification now carries, and the run that
+covers it. Runs named ``test=...`` are runs of the top-level testbench.
+Findings from R-1 on came up while the specification and the RTL were
+written, and were treated the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With centred expands the level-3 result for row p needs input row
+       8p + 30, so level-3 corrections land at least 16 rows below their
+       pixels (band energy 1.23 times the input on a noise field).
+     - serious
+     - Every prediction is taken from coarse rows that already exist.
+       Level 3 takes its detail at the window's newest row.
+     - ``test=noise`` (model band energy per level), ring occupancy
+       assertion in the level-0 ring
+   * - DR-2
+     - Coarse rows produced on even rows have nowhere to wait: a backlog
+       of 7,168 bits that no macro holds.
+     - serious
+     - The schedule follows production. A coarse window runs right behind
+       the reduce that makes its newest sample.
+     - ``test=workload``, ``test=noise`` (bit-exact over 48 rows), cell
+       count at the first synthesis
+   * - DR-3
+     - A causal expand one or two rows above the pixel turns a vertical
+       ramp into details of 2 to 32 codes and banding.
+     - serious
+     - Prediction weights exact on linear ramps (specification 4.4).
+     - ``test=ramps``
+   * - DR-4
+     - Input luma plus its correction needs 14 bits, so a bright edge
+       clipped 360 codes low.
+     - moderate
+     - The level-0 store holds the fused detail (13-bit signed) and every
+       prediction saturates to the sample range.
+     - ``test=bright_edge``, store range assertions
+   * - DR-5
+     - A level-2 slot read the level-2/3 store twice in one cycle.
+     - moderate
+     - One read of a coarse word serves both the prediction and the
+       window. Other reads go to holding registers in free cycles.
+     - one-request assertion in every SRAM wrapper, over every run
+   * - DR-6
+     - A stripe never drains: the mirrored bottom rows never arrive.
+     - serious
+     - At the configured height the input is held off while the mirrored
+       rows run through every level.
+     - ``test=stripes``
+   * - DR-7
+     - After a core reset alone no copy is requested, and a write in the
+       copy cycle is torn.
+     - serious
+     - Committed set on ``clk_fab``, four-phase copy that the core starts,
+       repeated after a core reset.
+     - ``test=core_reset``, ``test=commit_sweep``
+   * - DR-8
+     - The first AHB transfer after ``rst_fab_n`` is lost behind a
+       two-flop release.
+     - serious
+     - ``rst_fab_n`` is released synchronously to ``clk_fab``, and the
+       slave takes a transfer in the first cycle.
+     - ``test=fab_reset``
+   * - DR-9
+     - A reset between edges lets ``s_axis_tready`` handshake once, and a
+       gated group misses its reset edge.
+     - moderate
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are ANDed with
+       ``rst_core_n`` at the port, and every gate enable includes reset.
+     - ``test=core_reset``, four-state reset simulation
+   * - DR-10
+     - Clock insertion from the SW corner reaches about 460 ps against
+       the 350 ps limit.
+     - moderate
+     - Root nets on a non-default rule, M5 wire estimate, LVT clock cells,
+       budget of 85 + 180 + 85 ps.
+     - clock-tree stage report, insertion-delay script
+   * - DR-11
+     - Gated and ungated branches built apart exceed the 80 ps skew limit.
+     - moderate
+     - One tree from the root, SRAM clock pins on the register tree.
+     - skew script, sign-off clocks and port skew
+   * - R-1
+     - With centred predictions for level 0, the output row 4k + 3 needs
+       collapsed level-2 row k, which is produced in the same input row
+       as fused level-0 row 4k + 15 and about 45 columns later. The
+       12-row level-0 ring is then short by those columns.
+     - serious
+     - Even rows of every level predict from the two newest completed
+       coarse rows (2A - B), so no prediction waits for the pass that is
+       running. The ring then holds at most 11 rows and a few columns.
+     - ring occupancy assertion, ``test=workload``
+   * - R-2
+     - Predictions at the top of a stripe need coarse rows that do not
+       exist yet, so the stores return the previous stripe, possibly of
+       another head. The identity test passes while fusion leaks the old
+       image.
+     - serious
+     - Seed rows (specification 4.4): row 0 of levels 0 to 2 and rows 0
+       to 2 of level 3 have prediction 0 and pass fusion unchanged. B
+       repeats A where row a - 1 does not exist. Analysis and collapse
+       share the rule.
+     - ``test=stripes`` (two heads, different images and settings)
+   * - R-3
+     - A configuration write that waits on ``ahb_hreadyout`` for a
+       pending copy holds the bus for up to 1.3 ms, or forever if the
+       pixel path stops or ``rst_core_n`` is held.
+     - serious
+     - Shadow writes never wait. A COMMIT while the copy grant is high
+       gets the two-cycle ERROR response, and STATUS.PENDING is readable.
+     - ``test=ahb``
+   * - R-4
+     - A core reset alone while software has half written a new set makes
+       the core copy a mixture of the old and new sets.
+     - serious
+     - The committed set is loaded only by COMMIT and held while the core
+       copies it. The core copies only from it.
+     - ``test=core_reset``
+   * - R-5
+     - After a core reset in mid-stripe the input behaviour was undefined
+       (hang, misplaced columns, or another head's rows taken in).
+     - moderate
+     - After a core reset the input stage accepts and discards pixels
+       until one has TUSER set, and only that pixel starts a stripe.
+     - ``test=core_reset``
+   * - R-6
+     - The mirrored top border is not linear, so the reduce bends a ramp
+       in the first rows of every level, and the predictions carry the
+       bend down to level-0 row 108. With fusion on, a vertical ramp of 2
+       and 3 codes a row in luma and NIR comes out up to 31 codes off in
+       rows 2 to 92 (model, 512 x 256 stripe).
+     - moderate
+     - None yet. Open: a linear extension at the top border would remove
+       it and changes the function, so it waits for the same review. The
+       ramp test checks rows 109 to H - 2 and columns 47 to 457.
+     - ``test=ramps`` (model match everywhere, ramp error in the region)
