@@ -1,0 +1,188 @@
+# ==============================================================================
+# Makefile : build of ndola_dnr from RTL to placed database
+# ==============================================================================
+# A stage reruns when the content of its inputs changes. Each stage has a sum
+# file under $(BUILD)/sums that is rewritten only when the hash of its inputs
+# and settings differs, and the stage's result depends on that file alone.
+
+include tools/tools.mk
+include flow/settings.mk
+
+.DEFAULT_GOAL := all
+
+BUILD      ?= build/flow
+RTL_FILES  ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+FUNC_SDC   := constraints/func.sdc
+SHIFT_SDC  := constraints/shift.sdc
+FLOW_LIB   := flow/common.tcl
+
+SUMS       := $(BUILD)/sums
+LOGS       := $(BUILD)/logs
+REPORTS    := $(BUILD)/reports
+
+export DESIGN SLOW_LIBS LEFS FUNC_SDC SHIFT_SDC BUILD REPORTS THREADS
+export FLOOR_UTILIZATION FLOOR_ASPECT FLOOR_CORE_MARGIN MACRO_HALO MACRO_PIN_CHANNEL
+export TAP_DISTANCE TAP_CELL PLACE_DENSITY PLATFORM_DIR PNR_DONT_USE
+export SCAN_CHAINS SCAN_FAB_CHAIN SCAN_EN_FANOUT
+
+# ------------------------------------------------------------------------------
+# Stage results
+# ------------------------------------------------------------------------------
+SYNTH_NETLIST := $(BUILD)/1_synth.v
+FLOORPLAN_DB  := $(BUILD)/2_1_floorplan.odb
+SCAN_SWAP_DB  := $(BUILD)/2_2_scan_swap.odb
+GLOBAL_DB     := $(BUILD)/3_1_global_place.odb
+STITCH_DB     := $(BUILD)/3_2_scan_stitch.odb
+PLACE_DB      := $(BUILD)/3_3_place.odb
+PLACE_TIMING  := $(REPORTS)/3_place_timing.rpt
+
+CI_DB         := $(STITCH_DB)
+CI_DEF        := $(CI_DB:.odb=.def)
+CI_NETLIST    := $(CI_DB:.odb=.v)
+
+.PHONY: all synth floorplan scan-swap global-place scan-stitch place report-place \
+        ci-flow ci-checks early equivalence check-floorplan test-check-floorplan test-ci-checks \
+        test-equivalence ci-tests bumps clean-flow FORCE
+
+all: report-place
+
+# ------------------------------------------------------------------------------
+# Content sums
+# ------------------------------------------------------------------------------
+# $(call sum,FILES,VALUES) writes the hash of the files' content and of the
+# values, and keeps the old file, with its date, where nothing changed
+define sum
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | cut -d' ' -f1; printf '%s\n' '$(strip $(2))'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# $(call run,LOG,COMMAND) runs a stage with its log, and shows the end of the
+# log when it fails
+define run
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "running $(notdir $(1:.log=))"
+	@$(2) > $(1) 2>&1 || { tail -n 40 $(1); echo "stage failed, log in $(1)"; exit 1; }
+endef
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+$(SUMS)/synth.sum: FORCE
+	$(call sum,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(RTL_FILES) $(SLOW_LIBS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT))
+
+SYNTH_ENV = SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(LEFS)" \
+            SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(RTL_FILES)" \
+            SYNTH_SDC=$(FUNC_SDC) SDC_SOURCE_DIR=$(SDC_SOURCE_DIR) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+            SYNTH_STAGES=$(BUILD)/1_synth_stages SYNTH_REPORTS=$(REPORTS)/1_synth
+
+$(SYNTH_NETLIST): $(SUMS)/synth.sum
+	$(call run,$(LOGS)/1_synth.log,env $(SYNTH_ENV) SYNTH_NETLIST=$@.tmp $(SYNTH_CMD))
+	@mv -f $@.tmp $@
+
+synth: $(SYNTH_NETLIST)
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+# $(call stage,NAME,INPUT,SCRIPT,OUTPUT)
+define stage
+$(SUMS)/$(1).sum: $(2) FORCE
+	$$(call sum,$(2) $(3) $(FLOW_LIB) $(FUNC_SDC) flow/settings.mk,$$(SLOW_LIBS) $$(LEFS) $$(PNR_DONT_USE))
+
+$(4): $(SUMS)/$(1).sum
+	$$(call run,$$(LOGS)/$(notdir $(basename $(4))).log,env STAGE_IN=$(2) STAGE_OUT=$(4) $$(PNR_CMD) $(3))
+endef
+
+$(eval $(call stage,floorplan,$(SYNTH_NETLIST),flow/floorplan.tcl,$(FLOORPLAN_DB)))
+$(eval $(call stage,scan_swap,$(FLOORPLAN_DB),flow/scan_swap.tcl,$(SCAN_SWAP_DB)))
+$(eval $(call stage,global_place,$(SCAN_SWAP_DB),flow/global_place.tcl,$(GLOBAL_DB)))
+$(eval $(call stage,scan_stitch,$(GLOBAL_DB),flow/scan_stitch.tcl,$(STITCH_DB)))
+$(eval $(call stage,place,$(STITCH_DB),flow/place.tcl,$(PLACE_DB)))
+$(eval $(call stage,report_place,$(PLACE_DB),flow/report_timing.tcl,$(PLACE_TIMING)))
+
+floorplan:    $(FLOORPLAN_DB)
+scan-swap:    $(SCAN_SWAP_DB)
+global-place: $(GLOBAL_DB)
+scan-stitch:  $(STITCH_DB)
+place:        $(PLACE_DB)
+report-place: $(PLACE_TIMING)
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+CHECK_FLOORPLAN := scripts/check_floorplan.tcl
+SIGNOFF_CONFIG  := signoff/$(DESIGN).toml
+EARLY_OUT       ?= $(BUILD)/signoff_early
+
+# Constraints, macros and supply of the CI database, in each mode
+$(REPORTS)/ci_checks_%.rpt: $(CI_DB) flow/ci_checks.tcl constraints/%.sdc FORCE
+	$(call run,$(LOGS)/ci_checks_$*.log,env STAGE_IN=$(CI_DB) STAGE_OUT=$@ CHECK_SDC=constraints/$*.sdc $(PNR_CMD) flow/ci_checks.tcl)
+
+ci-checks: $(REPORTS)/ci_checks_func.rpt $(REPORTS)/ci_checks_shift.rpt
+
+# Floorplan targets on the first floorplan, then with the scan chains on the
+# CI database
+check-floorplan: $(FLOORPLAN_DB) $(CI_DB)
+	env CHECK_DB=$(FLOORPLAN_DB) CHECK_STAGE=floorplan $(PNR_CMD) $(CHECK_FLOORPLAN)
+	env CHECK_DB=$(CI_DB) CHECK_STAGE=placed $(PNR_CMD) $(CHECK_FLOORPLAN)
+
+# The check must fail on a database that breaks the targets
+BAD_DB := $(BUILD)/tests/bad_floorplan.odb
+
+test-check-floorplan: $(CI_DB)
+	@mkdir -p $(BUILD)/tests
+	env STAGE_IN=$(CI_DB) STAGE_OUT=$(BAD_DB) $(PNR_CMD) tests/cases/bad_floorplan.tcl > $(BUILD)/tests/bad_floorplan_make.log 2>&1
+	@if env CHECK_DB=$(BAD_DB) CHECK_STAGE=placed $(PNR_CMD) $(CHECK_FLOORPLAN) > $(BUILD)/tests/bad_floorplan.log 2>&1; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; \
+	fi
+	@grep '^FAIL' $(BUILD)/tests/bad_floorplan.log
+	@echo "check_floorplan fails the bad floorplan, as it must"
+
+# The CI checks must fail on constraints that name a missing port
+test-ci-checks: $(CI_DB)
+	@mkdir -p $(BUILD)/tests
+	@if env STAGE_IN=$(CI_DB) STAGE_OUT=$(BUILD)/tests/unmatched.rpt CHECK_SDC=tests/cases/unmatched_port.sdc \
+	    $(PNR_CMD) flow/ci_checks.tcl > $(BUILD)/tests/unmatched.log 2>&1; then \
+	  echo "ci_checks passed constraints with an unmatched port"; exit 1; \
+	fi
+	@grep '^FAIL' $(BUILD)/tests/unmatched.log
+	@echo "ci_checks fails the unmatched port, as it must"
+
+# Feed points for the IR analysis, from the floorplan's M9 straps
+BUMP_TOML := signoff/$(DESIGN).bumps.toml
+
+$(BUMP_TOML): $(FLOORPLAN_DB) scripts/bump_sources.tcl
+	env BUMP_DB=$(FLOORPLAN_DB) BUMP_TOML=$@ $(PNR_CMD) scripts/bump_sources.tcl > $(LOGS)/bumps.log 2>&1
+
+bumps: $(BUMP_TOML)
+
+early: $(CI_DB) $(BUMP_TOML)
+	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --early $(CI_DEF) --out $(EARLY_OUT) -j $(THREADS)
+
+equivalence: $(CI_DB)
+	$(EQUIV_CMD) $(DESIGN) $(CI_NETLIST) $(BUILD)/equivalence "$(RTL_FILES)" "$(SLOW_LIBS)" $(EQUIV_WALL_S)
+
+# The equivalence step must fail on a netlist with one gate changed
+test-equivalence: $(CI_DB)
+	@mkdir -p $(BUILD)/tests
+	python3 tests/cases/bad_netlist.py $(CI_NETLIST) $(BUILD)/tests/bad_netlist.v
+	@cp -r $(BUILD)/1_synth_stages $(BUILD)/tests/
+	@if $(EQUIV_CMD) $(DESIGN) $(BUILD)/tests/bad_netlist.v $(BUILD)/tests/equivalence "$(RTL_FILES)" "$(SLOW_LIBS)" $(EQUIV_WALL_S) \
+	    > $(BUILD)/tests/bad_netlist.log 2>&1; then \
+	  echo "the equivalence step passed a changed netlist"; exit 1; \
+	fi
+	@tail -n 1 $(BUILD)/tests/bad_netlist.log
+	@echo "the equivalence step fails the changed netlist, as it must"
+
+# CI: the flow through global placement and scan stitching, its checks and the
+# early sign-off run. equivalence and check-floorplan are called on their own.
+ci-flow: ci-checks early
+
+# Each project check fails on its deliberately bad input
+ci-tests: test-ci-checks test-check-floorplan test-equivalence
+
+clean-flow:
+	rm -rf $(BUILD)
+
+FORCE:

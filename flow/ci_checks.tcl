@@ -1,0 +1,127 @@
+# ==============================================================================
+# ci_checks.tcl : constraints, macros and supply of a placed stage
+# ==============================================================================
+# Fails on a constraint that matches nothing, an unconstrained endpoint, a
+# macro that is unplaced, off grid, outside the core or overlapping, illegal
+# cell placement, or a supply net whose shapes are not all joined, for the
+# mode whose constraints CHECK_SDC names.
+
+source [file join [file dirname [info script]] common.tcl]
+
+set failures {}
+proc fail {text} {
+  lappend ::failures $text
+  puts "FAIL $text"
+}
+
+# ------------------------------------------------------------------------------
+# Queries that match nothing
+# ------------------------------------------------------------------------------
+# Each SDC query is wrapped so that an empty answer is counted, because the
+# timer only warns about it
+set ::empty_queries {}
+foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  rename ::$query ::ci_$query
+  proc ::$query {args} [string map [list QUERY $query] {
+    set found [::ci_QUERY {*}$args]
+    if {[llength $found] == 0 && "-quiet" ni $args} {
+      lappend ::empty_queries "QUERY $args"
+    }
+    return $found
+  }]
+}
+
+read_slow_liberty
+read_db [env_words STAGE_IN]
+set_wire_values
+set block [ord::get_db_block]
+
+set sdc [env_words CHECK_SDC]
+read_sdc $sdc
+foreach query $::empty_queries {
+  fail "$sdc: '$query' matches nothing"
+}
+
+# Unconstrained endpoints and other gaps. Inputs without a delay are left out,
+# because an asynchronous input (rst_core_n) has a bound instead.
+with_output_to_variable setup_text {
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock \
+    -no_output_delay -loops -generated_clocks
+}
+if {[string trim $setup_text] ne ""} {
+  fail "$sdc: check_setup reports gaps"
+  puts $setup_text
+}
+set report_lines [list "$sdc: read, [llength $::empty_queries] empty queries"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+if {[llength $macros] != 8} {
+  fail "expected 8 macros, found [llength $macros]"
+}
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "macro $name is not fixed ([$inst getPlacementStatus])"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    fail "macro $name is off the manufacturing grid"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "macro $name lies outside the core"
+  }
+}
+foreach first $macros {
+  foreach second $macros {
+    if {[string compare [$first getName] [$second getName]] >= 0} continue
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      fail "macros [$first getName] and [$second getName] overlap"
+    }
+  }
+}
+
+if {[catch {check_placement -verbose} message]} {
+  fail "check_placement: $message"
+}
+
+# ------------------------------------------------------------------------------
+# Supply
+# ------------------------------------------------------------------------------
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    fail "check_power_grid $net: $message"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+set channel [open [env_words STAGE_OUT].tmp w]
+foreach line $report_lines {
+  puts $channel $line
+}
+foreach line $failures {
+  puts $channel "FAIL $line"
+}
+puts $channel [expr {[llength $failures] ? "CI CHECKS FAIL" : "CI CHECKS PASS"}]
+close $channel
+
+if {[llength $failures]} {
+  puts "CI CHECKS FAIL: [llength $failures] failures"
+  exit 1
+}
+file rename -force [env_words STAGE_OUT].tmp [env_words STAGE_OUT]
+puts "CI CHECKS PASS"

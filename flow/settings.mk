@@ -1,0 +1,58 @@
+# ==============================================================================
+# settings.mk : kit files and flow settings of ndola_dnr
+# ==============================================================================
+
+DESIGN         := ndola_dnr
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR        := $(PLATFORM_DIR)/lib/NLDM
+
+# ------------------------------------------------------------------------------
+# Kit views
+# ------------------------------------------------------------------------------
+# RVT first: it sets the units, and BUFx2_ASAP7_75t_R drives the ports
+VT_TAGS        ?= R L
+LIB_GROUPS     := AO_%VT_SS_nldm_211120.lib.gz INVBUF_%VT_SS_nldm_220122.lib.gz \
+                  OA_%VT_SS_nldm_211120.lib.gz SIMPLE_%VT_SS_nldm_211120.lib.gz \
+                  SEQ_%VT_SS_nldm_220123.lib
+vt_name         = $(if $(filter R,$(1)),RVT,$(if $(filter L,$(1)),LVT,SLVT))
+SLOW_CELL_LIBS := $(foreach vt,$(VT_TAGS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %VT,$(call vt_name,$(vt)),$(LIB_GROUPS))))
+
+SRAM_MASTERS   := fakeram_256x64 fakeram_256x128 fakeram7_2048x39
+SRAM_LIBS      := $(foreach sram,$(SRAM_MASTERS),$(LIB_DIR)/$(sram).lib)
+SRAM_LEFS      := $(foreach sram,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(sram).lef)
+
+TECH_LEF       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS      := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SLOW_LIBS      := $(SLOW_CELL_LIBS) $(SRAM_LIBS)
+LEFS           := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+# Flops without an SDFH twin, latches, scan flops (placed by the scan swap),
+# and the kit's weak cells that the platform also bars
+SYNTH_DONT_USE ?= *DFFHQx4* *DFFL* *DHL* *DLL* *SDF* *ICGx2* *ICGx3* *ICGx4* \
+                  *ICGx5* *ICGx6* *ICGx8* *x1p*_ASAP7* *xp*_ASAP7*
+
+# Layout repair keeps the platform's bar on the weak cells and the flops
+# without a scan twin, and may size scan flops
+PNR_DONT_USE   ?= *x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* *DFFL* *DHL* *DLL* *SDFL*
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+FLOOR_UTILIZATION  ?= 0.46
+FLOOR_ASPECT       ?= 1.5
+FLOOR_CORE_MARGIN  ?= 2.16
+MACRO_HALO         ?= 1.08
+MACRO_PIN_CHANNEL  ?= 4.32
+TAP_DISTANCE       ?= 25
+TAP_CELL           ?= TAPCELL_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+PLACE_DENSITY      ?= 0.62
+SCAN_CHAINS        ?= 8
+SCAN_FAB_CHAIN     ?= 7
+SCAN_EN_FANOUT     ?= 24
