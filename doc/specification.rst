@@ -1310,12 +1310,19 @@ not the synchronized reset, so the path does not pass the reset tree.
 The engine root gate ``u_clock_control.u_engine_gate`` is an integrated
 clock gate of the kit. Its enable is ``engine_enable`` ORed with the
 synchronized reset, so a gated group always sees its reset edges, and its
-test enable is ``scan_en``, which holds it open in shift. In this revision
-``engine_enable`` is tied to 1 at the top and ``engine_clock`` drives no
-register, so synthesis removes the gate and every ``clk_core`` register is
-on the ungated tree. The datapath registers load only with the valid of
-their stage, so synthesis can infer clock gates on them. The synthesis
-settings infer none at present, and the netlist holds no clock gate.
+test enable is ``scan_en``, which holds it open in shift. ``dnr_engine``
+and its arithmetic units run on the gated ``engine_clock``.
+``engine_enable`` is a register in ``dnr_core``, set by the issue of a
+window into the engine input register and held while any engine stage
+holds a valid, so the gate closes only when the engine is empty and no
+window is coming. An assertion in ``dnr_core`` fails if a valid is in the
+engine while the enable is 0. The engine input register, the live FIFOs,
+the credits and the streams stay on the ungated clock. In the top-level
+testbench the gate is closed in 22% of the cycles of the identity run and
+14% of the workload run.
+
+The datapath registers load only with the valid of their stage, so
+synthesis infers further clock gates on them (section 10).
 
 9.5 Scan
 --------

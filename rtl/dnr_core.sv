@@ -8,6 +8,10 @@ module dnr_core
   input  logic             clock,
   input  logic             reset_n,
 
+  // Gated engine clock and its enable
+  input  logic             engine_clock,
+  output logic             engine_clock_enable,
+
   // Pixel in, AXI4-Stream
   input  logic             s_axis_tvalid,
   output logic             s_axis_tready,
@@ -295,9 +299,10 @@ module dnr_core
   logic [13:0] f1_value;
   logic        c2_valid;
   logic [15:0] c2_value;
+  logic        engine_busy;
 
   dnr_engine u_engine (
-    .clock          (clock),
+    .clock          (engine_clock),
     .reset_n        (reset_n),
     .fusion_enable  (fusion_enable),
     .threshold      (threshold),
@@ -324,8 +329,22 @@ module dnr_core
     .c2_valid       (c2_valid),
     .c2_value       (c2_value),
     .c3_valid       (c3_valid),
-    .c3_value       (c3_value)
+    .c3_value       (c3_value),
+    .busy           (engine_busy)
   );
+
+  // Engine clock enable
+  // The gate latches the enable while the clock is low and passes the next
+  // edge. The enable is therefore set from the issue, so it is up in the
+  // cycle in which the engine input register holds the window, and it stays
+  // up until every valid of the engine has drained.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      engine_clock_enable <= 1'b0;
+    end else begin
+      engine_clock_enable <= issue || engine_valid || engine_busy;
+    end
+  end
 
   // ==========================================================================
   // Collapse and output
@@ -360,6 +379,7 @@ module dnr_core
   always_ff @(posedge clock) begin
     if (reset_n) begin
       assert (!(stripe_start && schedule_busy)) else $error("dnr_core: stripe start while the schedule runs");
+      assert (engine_clock_enable || !(engine_valid || engine_busy)) else $error("dnr_core: engine clock gated with a window in the engine");
     end
   end
 

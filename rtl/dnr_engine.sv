@@ -40,7 +40,10 @@ module dnr_engine
   output logic                  c2_valid,
   output logic [15:0]           c2_value,
   output logic                  c3_valid,
-  output logic [15:0]           c3_value
+  output logic [15:0]           c3_value,
+
+  // A window is in the pipeline
+  output logic                  busy
 );
 
   // Latencies of the arithmetic units, checked against their valid outputs
@@ -380,6 +383,27 @@ module dnr_engine
       c3_value <= collapsed;
     end
   end
+
+  // ==========================================================================
+  // Pipeline occupancy
+  // ==========================================================================
+
+  // Every valid register of the engine and its units, so that the clock
+  // enable of the engine covers each of them until it has drained
+  assign busy = |stage_valid
+                || gradient_valid
+                || tensor_valid
+                || agreement_valid
+                || reduce_valid
+                || predict_valid
+                || predict_nir_valid
+                || predict_collapse_valid
+                || fusion_valid
+                || collapse_valid
+                || f0_valid
+                || f1_valid
+                || c2_valid
+                || c3_valid;
 
   // ==========================================================================
   // Checks

@@ -47,13 +47,14 @@ module ndola_dnr (
   // ==========================================================================
   logic core_reset_n;
   logic engine_clock;
+  logic engine_clock_enable;
 
   dnr_clock_control u_clock_control (
     .clock         (clk_core),
     .reset_in_n    (rst_core_n),
     .test_mode     (test_mode),
     .scan_enable   (scan_en),
-    .engine_enable (1'b1),
+    .engine_enable (engine_clock_enable),
     .reset_n       (core_reset_n),
     .engine_clock  (engine_clock)
   );
@@ -199,27 +200,29 @@ module ndola_dnr (
   logic core_tvalid;
 
   dnr_core u_core (
-    .clock           (clk_core),
-    .reset_n         (core_reset_n),
-    .s_axis_tvalid   (s_axis_tvalid),
-    .s_axis_tready   (core_tready),
-    .s_axis_tdata    (s_axis_tdata),
-    .s_axis_tuser    (s_axis_tuser),
-    .s_axis_tlast    (s_axis_tlast),
-    .m_axis_tvalid   (core_tvalid),
-    .m_axis_tready   (m_axis_tready),
-    .m_axis_tdata    (m_axis_tdata),
-    .m_axis_tuser    (m_axis_tuser),
-    .m_axis_tlast    (m_axis_tlast),
-    .config_ready    (config_ready),
-    .config_height   (stripe_height),
-    .fusion_enable   (fusion_enable),
-    .threshold       (threshold),
-    .energy_table    (energy_table),
-    .stripe_boundary (stripe_boundary),
-    .stripe_active   (stripe_active),
-    .line_error      (line_error),
-    .stripe_done     (stripe_done)
+    .clock               (clk_core),
+    .reset_n             (core_reset_n),
+    .engine_clock        (engine_clock),
+    .engine_clock_enable (engine_clock_enable),
+    .s_axis_tvalid       (s_axis_tvalid),
+    .s_axis_tready       (core_tready),
+    .s_axis_tdata        (s_axis_tdata),
+    .s_axis_tuser        (s_axis_tuser),
+    .s_axis_tlast        (s_axis_tlast),
+    .m_axis_tvalid       (core_tvalid),
+    .m_axis_tready       (m_axis_tready),
+    .m_axis_tdata        (m_axis_tdata),
+    .m_axis_tuser        (m_axis_tuser),
+    .m_axis_tlast        (m_axis_tlast),
+    .config_ready        (config_ready),
+    .config_height       (stripe_height),
+    .fusion_enable       (fusion_enable),
+    .threshold           (threshold),
+    .energy_table        (energy_table),
+    .stripe_boundary     (stripe_boundary),
+    .stripe_active       (stripe_active),
+    .line_error          (line_error),
+    .stripe_done         (stripe_done)
   );
 
   // No handshake in the cycle that a core reset begins

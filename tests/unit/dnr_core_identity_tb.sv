@@ -29,28 +29,41 @@ module dnr_core_identity_tb;
 
   always #0.5 clock = ~clock;
 
+  // Engine clock gate, as at the top level
+  logic engine_clock;
+  logic engine_clock_enable;
+
+  dnr_clock_gate u_engine_gate (
+    .clock       (clock),
+    .enable      (engine_clock_enable | ~reset_n),
+    .test_enable (1'b0),
+    .gated_clock (engine_clock)
+  );
+
   dnr_core u_dut (
-    .clock           (clock),
-    .reset_n         (reset_n),
-    .s_axis_tvalid   (s_axis_tvalid),
-    .s_axis_tready   (s_axis_tready),
-    .s_axis_tdata    (s_axis_tdata),
-    .s_axis_tuser    (s_axis_tuser),
-    .s_axis_tlast    (s_axis_tlast),
-    .m_axis_tvalid   (m_axis_tvalid),
-    .m_axis_tready   (m_axis_tready),
-    .m_axis_tdata    (m_axis_tdata),
-    .m_axis_tuser    (m_axis_tuser),
-    .m_axis_tlast    (m_axis_tlast),
-    .config_ready    (1'b1),
-    .config_height   (config_height),
-    .fusion_enable   (4'd0),
-    .threshold       (threshold),
-    .energy_table    (energy_table),
-    .stripe_boundary (stripe_boundary),
-    .stripe_active   (stripe_active),
-    .line_error      (line_error),
-    .stripe_done     (stripe_done)
+    .clock               (clock),
+    .reset_n             (reset_n),
+    .engine_clock        (engine_clock),
+    .engine_clock_enable (engine_clock_enable),
+    .s_axis_tvalid       (s_axis_tvalid),
+    .s_axis_tready       (s_axis_tready),
+    .s_axis_tdata        (s_axis_tdata),
+    .s_axis_tuser        (s_axis_tuser),
+    .s_axis_tlast        (s_axis_tlast),
+    .m_axis_tvalid       (m_axis_tvalid),
+    .m_axis_tready       (m_axis_tready),
+    .m_axis_tdata        (m_axis_tdata),
+    .m_axis_tuser        (m_axis_tuser),
+    .m_axis_tlast        (m_axis_tlast),
+    .config_ready        (1'b1),
+    .config_height       (config_height),
+    .fusion_enable       (4'd0),
+    .threshold           (threshold),
+    .energy_table        (energy_table),
+    .stripe_boundary     (stripe_boundary),
+    .stripe_active       (stripe_active),
+    .line_error          (line_error),
+    .stripe_done         (stripe_done)
   );
 
   // ==========================================================================

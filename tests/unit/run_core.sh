@@ -38,9 +38,11 @@ sources=(
   "$repository/rtl/dnr_output_stage.sv"
   "$repository/rtl/dnr_reconstruct.sv"
   "$repository/rtl/dnr_core.sv"
+  "$repository/rtl/dnr_clock_gate.sv"
   "$repository/tb/models/fakeram_256x64.sv"
   "$repository/tb/models/fakeram_256x128.sv"
   "$repository/tb/models/fakeram7_2048x39.sv"
+  "$repository/tb/models/ICGx1_ASAP7_75t_R.sv"
 )
 
 # Benches and their runs; every run starts from random register contents
