@@ -77,7 +77,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=identity"
+      "+test=identity",
+      "+test=ramps",
+      "+test=noise",
+      "+test=bright_edge",
+      "+test=stripes",
+      "+test=core_reset",
+      "+test=fab_reset",
+      "+test=backpressure +seed=3",
+      "+test=malformed +seed=5",
+      "+test=ahb",
+      "+test=commit_sweep"
     ]
   },
   "spec": "doc/specification.rst",

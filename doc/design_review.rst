@@ -144,7 +144,8 @@ written, and were treated the same way.
        in the first rows of every level, and the predictions carry the
        bend down to level-0 row 108. With fusion on, a vertical ramp of 2
        and 3 codes a row in luma and NIR comes out up to 31 codes off in
-       rows 2 to 92 (model, 512 x 256 stripe).
+       rows 2 to 92 (model, 512 x 256 stripe), and up to 156 codes with
+       the settings of the ramps run of the testbench.
      - moderate
      - None yet. Open: a linear extension at the top border would remove
        it and changes the function, so it waits for the same review. The

@@ -1443,7 +1443,8 @@ listed in the following table.
      - COMMITs swept in ``clk_fab`` cycles across stripe starts. Each
        stripe must run on exactly one whole set, the right one
 
-The sign-off runs ``workload`` and ``identity``.
+The sign-off command runs all twelve, each with its plusargs from the
+design description, in 12 to 16 s together in Verilator.
 
 11.3 Unit testbenches
 ---------------------
