@@ -35,10 +35,10 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# Clock gates come from the RTL's dnr_clock_gate instances (ICGx1), whose
-# enables carry their domain's reset and whose test enable is scan_en. Gates
-# that synthesis would infer have neither, so inference stays off.
-set_clock_gating -off
+# Register enables become ICGx1 gates where enough bits share one. The
+# inferred gates come with their test enable tied low, and the scan stitch
+# ties it to scan_en, so that every gated flop shifts.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits [setting SYNTH_CLOCK_GATE_MIN_BITS]
 
 # ------------------------------------------------------------------------------
 # Read

@@ -15,6 +15,9 @@ SIGNOFF_EXE    ?= signoff
 # ------------------------------------------------------------------------------
 SYNTH_SCRIPT   := tools/synth.tcl
 SYNTH_EFFORT   ?= medium
+# Fewest register bits behind one inferred clock gate. 8 placed in 366 um2
+# less area than 4, with setup slack within 2 ps of it.
+SYNTH_CLOCK_GATE_MIN_BITS ?= 8
 SYNTH_CMD       = nice $(SYNTH_EXE) $(SYNTH_SCRIPT)
 
 # Folder of the file that the constraints source (sdc.tcl)
