@@ -7,6 +7,8 @@
 
 include tools/tools.mk
 include flow/settings.mk
+include tests/reset/reset.mk
+include tests/scan/scan.mk
 
 .DEFAULT_GOAL := all
 
@@ -42,7 +44,7 @@ CI_NETLIST    := $(CI_DB:.odb=.v)
 
 .PHONY: all synth floorplan scan-swap global-place scan-stitch place report-place \
         ci-flow ci-checks early equivalence check-floorplan test-check-floorplan test-ci-checks \
-        test-equivalence ci-tests bumps clean-flow FORCE
+        test-equivalence ci-tests bumps check-bumps test-check-bumps ci clean-flow FORCE
 
 all: report-place
 
@@ -69,11 +71,12 @@ endef
 # Synthesis
 # ------------------------------------------------------------------------------
 $(SUMS)/synth.sum: FORCE
-	$(call sum,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(RTL_FILES) $(SLOW_LIBS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT))
+	$(call sum,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(RTL_FILES) $(SLOW_LIBS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_CLOCK_GATE_MIN_BITS))
 
 SYNTH_ENV = SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(LEFS)" \
             SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(RTL_FILES)" \
             SYNTH_SDC=$(FUNC_SDC) SDC_SOURCE_DIR=$(SDC_SOURCE_DIR) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+            SYNTH_CLOCK_GATE_MIN_BITS=$(SYNTH_CLOCK_GATE_MIN_BITS) \
             SYNTH_STAGES=$(BUILD)/1_synth_stages SYNTH_REPORTS=$(REPORTS)/1_synth
 
 $(SYNTH_NETLIST): $(SUMS)/synth.sum
@@ -127,37 +130,72 @@ check-floorplan: $(FLOORPLAN_DB) $(CI_DB)
 	env CHECK_DB=$(FLOORPLAN_DB) CHECK_STAGE=floorplan $(PNR_CMD) $(CHECK_FLOORPLAN)
 	env CHECK_DB=$(CI_DB) CHECK_STAGE=placed $(PNR_CMD) $(CHECK_FLOORPLAN)
 
-# The check must fail on a database that breaks the targets
+# The checks must fail on a database that breaks the targets
 BAD_DB := $(BUILD)/tests/bad_floorplan.odb
 
-test-check-floorplan: $(CI_DB)
-	@mkdir -p $(BUILD)/tests
-	env STAGE_IN=$(CI_DB) STAGE_OUT=$(BAD_DB) $(PNR_CMD) tests/cases/bad_floorplan.tcl > $(BUILD)/tests/bad_floorplan_make.log 2>&1
+$(BAD_DB): $(CI_DB) tests/cases/bad_floorplan.tcl
+	@mkdir -p $(@D)
+	env STAGE_IN=$(CI_DB) STAGE_OUT=$@ $(PNR_CMD) tests/cases/bad_floorplan.tcl > $(BUILD)/tests/bad_floorplan_make.log 2>&1
+
+test-check-floorplan: $(BAD_DB)
 	@if env CHECK_DB=$(BAD_DB) CHECK_STAGE=placed $(PNR_CMD) $(CHECK_FLOORPLAN) > $(BUILD)/tests/bad_floorplan.log 2>&1; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; \
 	fi
 	@grep '^FAIL' $(BUILD)/tests/bad_floorplan.log
+	@grep -q '^FAIL every clock gate takes scan_en' $(BUILD)/tests/bad_floorplan.log || \
+	  { echo "check_floorplan missed the clock gate without scan_en"; exit 1; }
 	@echo "check_floorplan fails the bad floorplan, as it must"
 
-# The CI checks must fail on constraints that name a missing port
-test-ci-checks: $(CI_DB)
-	@mkdir -p $(BUILD)/tests
+# The CI checks must fail on constraints that name a missing port, and on a
+# clock gate whose SE is tied low
+test-ci-checks: $(CI_DB) $(BAD_DB)
 	@if env STAGE_IN=$(CI_DB) STAGE_OUT=$(BUILD)/tests/unmatched.rpt CHECK_SDC=tests/cases/unmatched_port.sdc \
 	    $(PNR_CMD) flow/ci_checks.tcl > $(BUILD)/tests/unmatched.log 2>&1; then \
 	  echo "ci_checks passed constraints with an unmatched port"; exit 1; \
 	fi
 	@grep '^FAIL' $(BUILD)/tests/unmatched.log
 	@echo "ci_checks fails the unmatched port, as it must"
+	@if env STAGE_IN=$(BAD_DB) STAGE_OUT=$(BUILD)/tests/untied_gate.rpt CHECK_SDC=$(FUNC_SDC) \
+	    $(PNR_CMD) flow/ci_checks.tcl > $(BUILD)/tests/untied_gate.log 2>&1; then \
+	  echo "ci_checks passed a clock gate without scan_en"; exit 1; \
+	fi
+	@grep '^FAIL clock gate .*SE is not driven by scan_en' $(BUILD)/tests/untied_gate.log
+	@echo "ci_checks fails the clock gate without scan_en, as it must"
 
-# Feed points for the IR analysis, from the floorplan's M9 straps
-BUMP_TOML := signoff/$(DESIGN).bumps.toml
+# Feed points for the IR analysis, from the floorplan's M9 straps. The
+# committed file is written only by make bumps, and check-bumps fails when the
+# current floorplan gives another, so that it never goes stale unnoticed.
+BUMP_TOML  := signoff/$(DESIGN).bumps.toml
+BUMP_FRESH := $(BUILD)/bumps/$(notdir $(BUMP_TOML))
+BUMP_CHECKED ?= $(BUMP_TOML)
 
-$(BUMP_TOML): $(FLOORPLAN_DB) scripts/bump_sources.tcl
-	env BUMP_DB=$(FLOORPLAN_DB) BUMP_TOML=$@ $(PNR_CMD) scripts/bump_sources.tcl > $(LOGS)/bumps.log 2>&1
+$(BUMP_FRESH): $(FLOORPLAN_DB) scripts/bump_sources.tcl
+	@mkdir -p $(@D) $(LOGS)
+	@env BUMP_DB=$(FLOORPLAN_DB) BUMP_TOML=$@ $(PNR_CMD) scripts/bump_sources.tcl > $(LOGS)/bumps.log 2>&1 || \
+	  { rm -f $@; tail -n 20 $(LOGS)/bumps.log; exit 1; }
 
-bumps: $(BUMP_TOML)
+bumps: $(BUMP_FRESH)
+	cp $(BUMP_FRESH) $(BUMP_TOML)
 
-early: $(CI_DB) $(BUMP_TOML)
+check-bumps: $(BUMP_FRESH)
+	@if cmp -s $(BUMP_FRESH) $(BUMP_CHECKED); then \
+	  echo "check-bumps: $(BUMP_CHECKED) matches the floorplan"; \
+	else \
+	  diff $(BUMP_CHECKED) $(BUMP_FRESH) | head -n 10; \
+	  echo "check-bumps: $(BUMP_CHECKED) differs from the floorplan's, run make bumps and commit it"; exit 1; \
+	fi
+
+# The comparison must fail on a file with one feed point moved
+test-check-bumps: $(BUMP_FRESH)
+	@mkdir -p $(BUILD)/tests
+	@sed '0,/\["M9", /s//["M9", 1/' $(BUMP_FRESH) > $(BUILD)/tests/stale.bumps.toml
+	@if $(MAKE) --no-print-directory check-bumps BUMP_CHECKED=$(BUILD)/tests/stale.bumps.toml > $(BUILD)/tests/stale_bumps.log 2>&1; then \
+	  echo "check-bumps passed a stale file"; exit 1; \
+	fi
+	@grep '^check-bumps:' $(BUILD)/tests/stale_bumps.log
+	@echo "check-bumps fails the stale file, as it must"
+
+early: $(CI_DB)
 	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --early $(CI_DEF) --out $(EARLY_OUT) -j $(THREADS)
 
 equivalence: $(CI_DB)
@@ -180,7 +218,58 @@ test-equivalence: $(CI_DB)
 ci-flow: ci-checks early
 
 # Each project check fails on its deliberately bad input
-ci-tests: test-ci-checks test-check-floorplan test-equivalence
+ci-tests: test-ci-checks test-check-floorplan test-equivalence test-check-bumps
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+# Every step runs, even after a failure, with its log in CI_LOGS, and prints
+# one line. make ci fails if any step failed.
+CI_LOGS         := build/ci
+CI_FUNCTION_OUT := build/signoff/ci_function
+CI_STEPS        := function flow equivalence floorplan bumps tests reset scan unit unit-core unit-reconstruct
+
+ci-step-function:
+	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_FUNCTION_OUT) -j $(THREADS)
+ci-step-flow:
+	$(MAKE) --no-print-directory ci-flow
+ci-step-equivalence:
+	$(MAKE) --no-print-directory equivalence
+ci-step-floorplan:
+	$(MAKE) --no-print-directory check-floorplan
+ci-step-bumps:
+	$(MAKE) --no-print-directory check-bumps
+ci-step-tests:
+	$(MAKE) --no-print-directory ci-tests
+ci-step-reset:
+	$(MAKE) --no-print-directory reset-check reset-check-fault
+ci-step-scan:
+	$(MAKE) --no-print-directory scan-check scan-check-fault SCAN_NETLIST=$(CI_NETLIST)
+ci-step-unit:
+	BUILD_DIR=$(abspath $(CI_LOGS))/unit tests/unit/run.sh
+ci-step-unit-core:
+	BUILD_DIR=$(abspath $(CI_LOGS))/core tests/unit/run_core.sh
+ci-step-unit-reconstruct:
+	BUILD_DIR=$(abspath $(CI_LOGS))/reconstruct tests/unit/run_reconstruct.sh
+
+.PHONY: ci-step-function ci-step-flow ci-step-equivalence ci-step-floorplan ci-step-bumps ci-step-tests \
+        ci-step-reset ci-step-scan ci-step-unit ci-step-unit-core ci-step-unit-reconstruct
+
+ci:
+	@mkdir -p $(CI_LOGS)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  log=$(CI_LOGS)/$$step.log; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-step-$$step > $$log 2>&1; then \
+	    result=pass; passed=$$((passed + 1)); \
+	  else \
+	    result=FAIL; failed=$$((failed + 1)); tail -n 15 $$log | sed 's/^/    /'; \
+	  fi; \
+	  last=$$(grep -v '^make' $$log | grep -v '^\s*$$' | tail -n 1 | cut -c1-100); \
+	  echo "ci $$step: $$result in $$(( $$(date +%s) - start )) s ($$last), log in $$log"; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean-flow:
 	rm -rf $(BUILD)

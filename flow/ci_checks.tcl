@@ -3,8 +3,9 @@
 # ==============================================================================
 # Fails on a constraint that matches nothing, an unconstrained endpoint, a
 # macro that is unplaced, off grid, outside the core or overlapping, illegal
-# cell placement, or a supply net whose shapes are not all joined, for the
-# mode whose constraints CHECK_SDC names.
+# cell placement, a clock gate whose SE is not driven by scan_en, or a supply
+# net whose shapes are not all joined, for the mode whose constraints
+# CHECK_SDC names.
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -96,6 +97,30 @@ foreach first $macros {
 if {[catch {check_placement -verbose} message]} {
   fail "check_placement: $message"
 }
+
+# ------------------------------------------------------------------------------
+# Clock gate test enables
+# ------------------------------------------------------------------------------
+# Every ICG must open on scan_en, or the flops behind it cannot shift
+set gates 0
+set untied {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  incr gates
+  if {[buffered_port [$inst findITerm SE]] ne "scan_en"} {
+    lappend untied [$inst getName]
+  }
+}
+if {$gates == 0} {
+  fail "no clock gate found, not even the engine gate"
+}
+foreach name [lrange $untied 0 9] {
+  fail "clock gate $name: SE is not driven by scan_en"
+}
+if {[llength $untied] > 10} {
+  fail "[expr {[llength $untied] - 10}] more clock gates without scan_en on SE"
+}
+lappend report_lines "$gates clock gates, [llength $untied] without scan_en on SE"
 
 # ------------------------------------------------------------------------------
 # Supply

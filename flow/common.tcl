@@ -44,6 +44,33 @@ proc save_stage {{views {}}} {
   file rename -force $out.tmp $out
 }
 
+# Input port that reaches a pin through buffers alone, else empty
+proc buffered_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver "NULL"
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
 # Macros of one master whose instance name fits a pattern
 proc find_macros {master pattern} {
   set found {}

@@ -183,13 +183,35 @@ foreach chain $chains {
 }
 
 # ------------------------------------------------------------------------------
+# Clock gate test enables
+# ------------------------------------------------------------------------------
+# Gates that synthesis inferred come with SE tied low. Every ICG takes scan_en,
+# so that the flops behind it are clocked while they shift.
+set scan_enable [$block findNet scan_en]
+set gates {}
+set retied 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  lappend gates $inst
+  set test_enable [$inst findITerm SE]
+  set old [$test_enable getNet]
+  if {$old eq $scan_enable} continue
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr retied
+  if {$old ne "NULL"} {
+    remove_dead_ties $old
+  }
+}
+puts "clock gates: [llength $gates], SE of $retied moved to scan_en"
+
+# ------------------------------------------------------------------------------
 # scan_en tree
 # ------------------------------------------------------------------------------
 # Leaf buffers take runs of SE pins along the chains, a second level takes the
 # leaves, and the port drives one root buffer
 set fanout [env_words SCAN_EN_FANOUT]
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
-set scan_enable [$block findNet scan_en]
 set buffer_count 0
 
 proc add_buffer {input_net loads x y} {
@@ -229,9 +251,16 @@ proc build_level {input_net loads} {
   return [lmap buffer $buffers { $buffer findITerm A }]
 }
 
+# Clock gates follow the flops, in slabs of their own, so that each leaf
+# buffer drives gates that lie close together
 set leaf_loads {}
 foreach chain $chains {
   foreach inst $chain {
+    lappend leaf_loads [$inst findITerm SE]
+  }
+}
+foreach slab [slabs $gates [expr {$chain_count - 1}]] {
+  foreach inst $slab {
     lappend leaf_loads [$inst findITerm SE]
   }
 }
@@ -245,6 +274,12 @@ while {[llength $level] > 1} {
   set level [build_level $scan_enable $level]
 }
 puts "scan_en tree: $buffer_count buffers, [llength $leaf_loads] loads"
+
+foreach inst $gates {
+  if {[buffered_port [$inst findITerm SE]] ne "scan_en"} {
+    error "clock gate [$inst getName] does not take scan_en"
+  }
+}
 
 global_connect
 detailed_placement

@@ -2,8 +2,11 @@
 # check_floorplan.tcl : floorplan and scan targets of a stage
 # ==============================================================================
 # Run by the router on CHECK_DB. CHECK_STAGE is floorplan (utilization of the
-# first netlist) or placed (scan chains and cells clear of the halos). Every
-# miss prints a FAIL line, and the script exits 1 if there is one.
+# first netlist) or placed (scan chains, clock gate test enables and cells
+# clear of the halos). Every miss prints a FAIL line, and the script exits 1
+# if there is one.
+
+source [file join [file dirname [info script]] .. flow common.tcl]
 
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -441,6 +444,19 @@ foreach inst [$block getInsts] {
   }
 }
 check {$missing == 0} "every scan flop is on a chain ($missing left out)"
+
+# A gated flop shifts only if its gate opens on scan_en
+set gates 0
+set untied {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  incr gates
+  if {[buffered_port [$inst findITerm SE]] ne "scan_en"} {
+    lappend untied [$inst getName]
+  }
+}
+check {$gates > 0} "clock gates found ($gates)"
+check {[llength $untied] == 0} "every clock gate takes scan_en on SE ([llength $untied] do not: [lrange $untied 0 3])"
 
 puts [expr {$failures ? "CHECK FLOORPLAN FAIL: $failures" : "CHECK FLOORPLAN PASS"}]
 exit [expr {$failures ? 1 : 0}]

@@ -101,11 +101,51 @@ driver = "BUFx2_ASAP7_75t_R"
 # ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
+# Register names carry the synthesized cell kind after the RTL name
+# (config_request$_DFFE_PP_), hence the trailing wildcards.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n"]
+to     = ["u_clock_control.reset_first*", "u_clock_control.reset_second*"]
 modes  = ["func"]
 reason = "asserted asynchronously and released through the two-flop reset synchronizer"
+
+# In shift mode the test mux hands rst_core_n to every clk_core register
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n"]
+modes  = ["shift"]
+reason = "test_mode passes rst_core_n around the reset synchronizer, and the tester holds it inactive while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_core.config_request*", "u_status_core.loaded_level*", "u_status_core.active_level*",
+          "u_status_core.line_error_level*", "u_status_core.stripe_done_level*"]
+to     = ["u_config_fabric.u_request_sync.first_stage*", "u_status_fabric.u_loaded_sync.first_stage*",
+          "u_status_fabric.u_active_sync.first_stage*", "u_status_fabric.u_line_error_sync.first_stage*",
+          "u_status_fabric.u_stripe_done_sync.first_stage*"]
+reason = "copy request and status levels, each a single clk_core register, through two-flop synchronizers on clk_fab"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_fabric.config_grant*", "u_config_fabric.config_new*"]
+to     = ["u_config_core.u_grant_sync.first_stage*", "u_config_core.u_new_sync.first_stage*"]
+reason = "copy grant and new mark, each a single clk_fab register, through two-flop synchronizers on clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_fabric.committed_*"]
+to     = ["u_config_core.height*", "u_config_core.fusion_enable*", "u_config_core.threshold*",
+          "u_config_core.energy_table*"]
+reason = "the committed set changes only on COMMIT, which is refused while the grant is high, and the core loads it only while it sees the synchronized grant (u_config_core.u_grant_sync)"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ are handled alike, and IDLE and BUSY both have htrans[1] low"
 
 # ------------------------------------------------------------------------------
 # Scan

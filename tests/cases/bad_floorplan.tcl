@@ -3,8 +3,8 @@
 # ==============================================================================
 # Deliberate test input for check_floorplan.tcl: bank 0 faces the die edge,
 # the fused level-0 store leaves the east edge, the pin channel of the fused
-# level-1 store is lost, m_axis_tvalid moves to the west edge and scan_out[7]
-# is rewired to a clk_core flop.
+# level-1 store is lost, m_axis_tvalid moves to the west edge, scan_out[7]
+# is rewired to a clk_core flop and the engine clock gate's SE is tied low.
 
 read_db $::env(STAGE_IN)
 set block [ord::get_db_block]
@@ -66,5 +66,16 @@ while {$first eq ""} {
 set scan_out [$block findBTerm "scan_out\[7\]"]
 $scan_out disconnect
 $scan_out connect [[$first findITerm QN] getNet]
+
+# The engine clock gate loses scan_en
+set gate [$block findInst u_clock_control.u_engine_gate.u_gate]
+if {$gate eq "NULL"} {
+  error "no engine clock gate"
+}
+set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R] bad_test_enable_tie]
+set tie_net [odb::dbNet_create $block bad_test_enable]
+[$tie findITerm L] connect $tie_net
+[$gate findITerm SE] disconnect
+[$gate findITerm SE] connect $tie_net
 
 write_db $::env(STAGE_OUT)
