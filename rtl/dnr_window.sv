@@ -143,7 +143,16 @@ module dnr_window #(
         end
       end
       writeback_data[level] = window_head[level];
-      writeback_data[level][32 * load_slot[level] +: 32] = live_head[level];
+
+      // Slot write through constant slices. Yosys writes a variable slice
+      // on the left out as a select at a negative offset, which then
+      // simulates differently from the source.
+      for (int slot = 0; slot < 4; slot++) begin
+        if (load_slot[level] == 2'(slot)) begin
+          writeback_data[level][32 * slot +: 32] = live_head[level];
+        end
+      end
+
       writeback_valid[level] = load_coarse[level] & load_live[level];
     end
   end
