@@ -275,3 +275,5 @@ clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
+
+include flow/backend.mk

@@ -1,0 +1,265 @@
+# ==============================================================================
+# backend.mk : clock tree, routing, GDS and hand-off views
+# ==============================================================================
+# Included at the end of the Makefile, after its stage results and macros.
+
+include tools/backend.mk
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+# The SRAMs have a typical view only, which serves both corners
+FAST_CELL_LIBS := $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
+FAST_LIBS      := $(FAST_CELL_LIBS) $(SRAM_LIBS)
+
+# ------------------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------------------
+# Signals use M1 only for pin access. Clock nets above the leaves take M6 and
+# M7, leaf nets the signal layers.
+SIGNAL_LAYERS      ?= M2-M7
+CLOCK_TRUNK_LAYERS ?= M6-M7
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+CTS_BUFFERS      ?= BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+CTS_ROOT_BUFFER  ?= BUFx24_ASAP7_75t_L
+CTS_MACRO_BUFFER ?= BUFx6f_ASAP7_75t_L
+CTS_MAX_SKEW     ?= 40
+CTS_MAX_SLEW     ?= 55
+CTS_ROOT_LEVELS  ?= 3
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+SETUP_MARGIN     ?= 0
+HOLD_MARGIN      ?= 10
+
+# ------------------------------------------------------------------------------
+# Routing and finishing
+# ------------------------------------------------------------------------------
+GRT_ADJUSTMENT   ?= 0.25
+FILL_MASTERS     := FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
+FILL_CELLS       ?= $(foreach vt,$(VT_TAGS),$(addsuffix _ASAP7_75t_$(vt),$(FILL_MASTERS)))
+
+export FAST_LIBS SIGNAL_LAYERS CLOCK_TRUNK_LAYERS
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MACRO_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW CTS_ROOT_LEVELS
+export SETUP_MARGIN HOLD_MARGIN GRT_ADJUSTMENT FILL_CELLS
+
+BACKEND_LIB      := flow/backend.tcl
+BACKEND_SETTINGS  = $(FAST_LIBS) $(SIGNAL_LAYERS) $(CLOCK_TRUNK_LAYERS) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MACRO_BUFFER) \
+                    $(CTS_TOOL_OPTIONS) $(CTS_ROOT_LEVELS) $(SETUP_MARGIN) $(HOLD_MARGIN) \
+                    $(GRT_ADJUSTMENT) $(FILL_CELLS)
+
+# ------------------------------------------------------------------------------
+# Stage results
+# ------------------------------------------------------------------------------
+CTS_DB    := $(BUILD)/4_cts.odb
+GRT_DB    := $(BUILD)/5_1_global_route.odb
+ROUTE_DB  := $(BUILD)/5_route.odb
+FINAL_DB  := $(BUILD)/6_final.odb
+FINAL_DEF := $(BUILD)/6_final.def
+FINAL_GDS := $(BUILD)/6_final.gds
+
+# $(call backend_stage,NAME,INPUT,SCRIPT,OUTPUT)
+define backend_stage
+$(SUMS)/$(1).sum: $(2) FORCE
+	$$(call sum,$(2) $(3) $(FLOW_LIB) $(BACKEND_LIB) $(FUNC_SDC) flow/settings.mk,$$(SLOW_LIBS) $$(LEFS) $$(PNR_DONT_USE) $$(BACKEND_SETTINGS))
+
+$(4): $(SUMS)/$(1).sum
+	$$(call run,$$(LOGS)/$(notdir $(basename $(4))).log,env STAGE_IN=$(2) STAGE_OUT=$(4) $$(PNR_CMD) $(3))
+endef
+
+$(eval $(call backend_stage,cts,$(PLACE_DB),flow/cts.tcl,$(CTS_DB)))
+$(eval $(call backend_stage,global_route,$(CTS_DB),flow/global_route.tcl,$(GRT_DB)))
+$(eval $(call backend_stage,route,$(GRT_DB),flow/route.tcl,$(ROUTE_DB)))
+$(eval $(call backend_stage,finish,$(ROUTE_DB),flow/finish.tcl,$(FINAL_DB)))
+
+.PHONY: cts global-route route finish gds layout-picture congestion-picture views backend
+
+cts:          $(CTS_DB)
+global-route: $(GRT_DB)
+route:        $(ROUTE_DB)
+finish:       $(FINAL_DB)
+backend:      gds views
+
+# ------------------------------------------------------------------------------
+# Final timing, one corner a session
+# ------------------------------------------------------------------------------
+export SLOW_LIBS FAST_LIBS
+
+FINAL_REPORTS := $(REPORTS)/6_final_slow.rpt $(REPORTS)/6_final_fast.rpt
+
+$(REPORTS)/6_final_%.rpt: $(FINAL_DB) flow/final_report.tcl $(BACKEND_LIB) $(FUNC_SDC)
+	$(call run,$(LOGS)/6_final_$*_report.log,env STAGE_IN=$(FINAL_DB) STAGE_OUT=$@ REPORT_CORNER=$* $(PNR_CMD) flow/final_report.tcl)
+
+.PHONY: report-final
+report-final: $(FINAL_REPORTS)
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+# The technology file names its LEFs relative to the DEF's folder. Cells stay
+# instances of the kit's layouts, and the SRAMs have no layout in the kit.
+KLAYOUT_LYT     := $(BUILD)/objects/klayout.lyt
+CELL_GDS        := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fakeram.*
+
+$(KLAYOUT_LYT): $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) --reference-dir $(dir $(FINAL_DEF))
+
+$(FINAL_GDS): $(FINAL_DB) $(KLAYOUT_LYT)
+	$(call run,$(LOGS)/6_gds.log,env GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' nice klayout -zz \
+	  -rd design_name=$(DESIGN) -rd in_def=$(FINAL_DEF) -rd in_files="$(CELL_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(KLAYOUT_LYT) -rd out_file=$(@:.gds=.tmp.gds) \
+	  -r $(FLOW_HOME)/util/def2stream.py)
+	@mv -f $(@:.gds=.tmp.gds) $@
+
+gds: $(FINAL_GDS)
+
+# ------------------------------------------------------------------------------
+# Layout picture
+# ------------------------------------------------------------------------------
+LAYOUT_PNG  ?= runs/layout.png
+IMAGE_WIDTH ?= 800
+
+$(LAYOUT_PNG): $(FINAL_DB) scripts/layout_image.tcl
+	@mkdir -p $(@D)
+	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	  nice openroad -no_init -no_splash -threads $(THREADS) -exit scripts/layout_image.tcl > $(LOGS)/layout_image.log 2>&1
+
+# Congestion of the global routes, drawn before detailed routing is judged
+$(REPORTS)/5_1_congestion.png: $(GRT_DB) scripts/layout_image.tcl
+	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(GRT_DB:.odb=.def) IMAGE_PNG=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	  IMAGE_CONGESTION=1 nice openroad -no_init -no_splash -threads $(THREADS) -exit scripts/layout_image.tcl \
+	  > $(LOGS)/congestion_image.log 2>&1
+
+layout-picture: $(LAYOUT_PNG)
+congestion-picture: $(REPORTS)/5_1_congestion.png
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# The timing models are written from constraints without the ports' driving
+# cell, which would otherwise be counted into every arc of the model
+VIEWS     := $(BUILD)/views
+VIEW_SDC  := $(VIEWS)/$(DESIGN)_views.sdc
+VIEW_LIBS := $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
+VIEW_LEF  := $(VIEWS)/$(DESIGN).lef
+
+export VIEWS
+
+$(VIEW_SDC): $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(VIEWS)/$(DESIGN)_%.lib: $(FINAL_DB) $(VIEW_SDC) flow/views.tcl $(BACKEND_LIB)
+	$(call run,$(LOGS)/views_$*.log,env STAGE_IN=$(FINAL_DB) VIEW_SDC=$(VIEW_SDC) VIEW_CORNER=$* \
+	  VIEW_KIND=model $(PNR_CMD) flow/views.tcl)
+
+$(VIEW_LEF): $(FINAL_DB) flow/views.tcl $(BACKEND_LIB) $(FUNC_SDC)
+	@mkdir -p $(@D)
+	$(call run,$(LOGS)/views_abstract.log,env STAGE_IN=$(FINAL_DB) VIEW_SDC=$(FUNC_SDC) VIEW_CORNER=slow \
+	  VIEW_KIND=abstract $(PNR_CMD) flow/views.tcl)
+
+views: $(VIEW_LEF) $(VIEW_LIBS) $(FINAL_GDS) $(FINAL_REPORTS)
+
+# ------------------------------------------------------------------------------
+# Project checks of the layout
+# ------------------------------------------------------------------------------
+# The specification's clock and threshold-voltage limits, which sign-off does
+# not measure
+CLOCK_MAX_INSERTION := 350
+CLOCK_MAX_SKEW      := 80
+CLOCK_FAR_MACRO     := *u_fused0.u_macro/clk
+CLOCK_TOP_BANK      := *u_bank3.u_macro/clk
+MAX_SLVT_PCT        := 25
+
+export CLOCK_MAX_INSERTION CLOCK_MAX_SKEW CLOCK_FAR_MACRO CLOCK_TOP_BANK MAX_SLVT_PCT
+
+CLOCK_REPORT := $(REPORTS)/clock_report.txt
+CELL_REPORT  := $(REPORTS)/cell_report.txt
+
+.PHONY: clock-report cell-report test-clock-report test-cell-report backend-tests
+
+# Arrivals on the slow corner's extracted parasitics
+clock-report: $(FINAL_DB) $(REPORTS)/6_final_slow.rpt scripts/clock_report.tcl
+	env REPORT_DB=$(FINAL_DB) REPORT_SPEF=$(REPORTS)/6_final_slow.spef $(PNR_CMD) scripts/clock_report.tcl \
+	  > $(LOGS)/clock_report.log 2>&1; status=$$?; \
+	  grep -E '^(pass|FAIL|clk_core|sinks|latest|earliest|mean|skew|macro|clock_report)' $(LOGS)/clock_report.log > $(CLOCK_REPORT); \
+	  cat $(CLOCK_REPORT); exit $$status
+
+cell-report: $(FINAL_DB) scripts/cell_report.tcl
+	env REPORT_DB=$(FINAL_DB) $(PNR_CMD) scripts/cell_report.tcl > $(LOGS)/cell_report.log 2>&1; status=$$?; \
+	  sed -n '/^cells of/,$$p' $(LOGS)/cell_report.log > $(CELL_REPORT); cat $(CELL_REPORT); exit $$status
+
+# Each check must fail on its deliberately bad database
+BAD_CLOCK_DB := $(BUILD)/tests/bad_clock_tree.odb
+BAD_CELLS_DB := $(BUILD)/tests/bad_cells.odb
+
+test-clock-report: $(CTS_DB)
+	@mkdir -p $(BUILD)/tests
+	env STAGE_IN=$(CTS_DB) STAGE_OUT=$(BAD_CLOCK_DB) $(PNR_CMD) tests/cases/bad_clock_tree.tcl > $(BUILD)/tests/bad_clock_tree_make.log 2>&1
+	@if env REPORT_DB=$(BAD_CLOCK_DB) REPORT_SPEF= $(PNR_CMD) scripts/clock_report.tcl > $(BUILD)/tests/bad_clock_tree.log 2>&1; then \
+	  echo "clock_report passed a bad clock tree"; exit 1; \
+	fi
+	@grep '^FAIL' $(BUILD)/tests/bad_clock_tree.log
+	@echo "clock_report fails the bad clock tree, as it must"
+
+test-cell-report: $(CTS_DB)
+	@mkdir -p $(BUILD)/tests
+	env STAGE_IN=$(CTS_DB) STAGE_OUT=$(BAD_CELLS_DB) $(PNR_CMD) tests/cases/bad_cells.tcl > $(BUILD)/tests/bad_cells_make.log 2>&1
+	@if env REPORT_DB=$(BAD_CELLS_DB) $(PNR_CMD) scripts/cell_report.tcl > $(BUILD)/tests/bad_cells.log 2>&1; then \
+	  echo "cell_report passed bad cells"; exit 1; \
+	fi
+	@grep '^FAIL' $(BUILD)/tests/bad_cells.log
+	@echo "cell_report fails the bad cells, as it must"
+
+backend-tests: test-clock-report test-cell-report
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+# make signoff builds the layout and its views, runs the whole sign-off
+# configuration and then the project's own checks of what sign-off does not
+# measure. Every step runs, even after a failure, and prints one line. Set
+# SIGNOFF_RECORD=1 to write the run's figures to runs/signoff.csv.
+SIGNOFF_OUT    := build/signoff/$(DESIGN)
+SIGNOFF_LOGS   := build/signoff/logs
+SIGNOFF_STEPS  := layout run clock cells scan reset
+SIGNOFF_RECORD ?=
+
+signoff-step-layout:
+	$(MAKE) --no-print-directory gds views layout-picture
+signoff-step-run:
+	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(if $(SIGNOFF_RECORD),--record)
+signoff-step-clock:
+	$(MAKE) --no-print-directory clock-report
+signoff-step-cells:
+	$(MAKE) --no-print-directory cell-report
+signoff-step-scan:
+	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(BUILD)/6_final.v SCAN_BUILD=build/scan_final
+signoff-step-reset:
+	$(MAKE) --no-print-directory reset-check
+
+.PHONY: signoff signoff-step-layout signoff-step-run signoff-step-clock signoff-step-cells \
+        signoff-step-scan signoff-step-reset
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  log=$(SIGNOFF_LOGS)/$$step.log; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory signoff-step-$$step > $$log 2>&1; then \
+	    result=pass; passed=$$((passed + 1)); \
+	  else \
+	    result=FAIL; failed=$$((failed + 1)); tail -n 15 $$log | sed 's/^/    /'; \
+	  fi; \
+	  last=$$(grep -v '^make' $$log | grep -v '^\s*$$' | tail -n 1 | cut -c1-100); \
+	  echo "signoff $$step: $$result in $$(( $$(date +%s) - start )) s ($$last), log in $$log"; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
