@@ -5,10 +5,14 @@
 include = ["signoff/ndola_dnr.limits.toml", "signoff/ndola_dnr.bumps.toml"]
 design = "design.json"
 
+# A trial layout elsewhere is judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-def   = "build/flow/6_final.def"
-gds   = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+def   = "$flow/6_final.def"
+gds   = "$flow/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # SRAM macros of the kit
@@ -109,13 +113,6 @@ from   = ["rst_core_n"]
 to     = ["u_clock_control.reset_first*", "u_clock_control.reset_second*"]
 modes  = ["func"]
 reason = "asserted asynchronously and released through the two-flop reset synchronizer"
-
-# In shift mode the test mux hands rst_core_n to every clk_core register
-[[crossing]]
-scheme = "other"
-from   = ["rst_core_n"]
-modes  = ["shift"]
-reason = "test_mode passes rst_core_n around the reset synchronizer, and the tester holds it inactive while the chains shift"
 
 [[crossing]]
 scheme = "synchroniser"
