@@ -83,11 +83,17 @@ foreach index {0 1 2 3} {
   lappend banks [find_one_macro fakeram_256x64 "*u_bank${index}*"]
 }
 lassign [macro_size [lindex $banks 0]] bank_width bank_height
-set bank_bottom [snap_down [expr {$core_lly + ($core_height - 4 * $bank_height) / 2}] $row_height]
+
+# Banks abutted edge to edge left the lowest read pin of each upper bank within
+# M4 spacing of the supply stripe along the top of the bank below, so they
+# stand four rows apart.
+set bank_gap [expr {4 * $row_height}]
+set bank_pitch [expr {$bank_height + $bank_gap}]
+set bank_bottom [snap_down [expr {$core_lly + ($core_height - 4 * $bank_height - 3 * $bank_gap) / 2}] $row_height]
 foreach bank $banks index {0 1 2 3} {
-  place_sram $bank $core_llx [expr {$bank_bottom + $index * $bank_height}] MY
+  place_sram $bank $core_llx [expr {$bank_bottom + $index * $bank_pitch}] MY
 }
-set bank_top [expr {$bank_bottom + 4 * $bank_height}]
+set bank_top [expr {$bank_bottom + 3 * $bank_pitch + $bank_height}]
 
 # Fused level-0 store: east edge, top at the north edge
 set fused0 [find_one_macro fakeram7_2048x39 "*"]
@@ -202,9 +208,14 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# M9 straps cross the rails and the SRAMs' M4 pins, and reach both by stacks
-set strap_width 1.6
+# M9 straps cross the rails and the SRAMs' M4 stripes, and reach both by stacks
+set strap_width 4.0
 set strap_pitch 10.8
+
+# The kit's deck wants more room between stacked cuts than the grid builder's
+# default arrays leave (V6 and V8 spacing), and an M5 pad two cuts wide must
+# be an odd number of minimum widths (0.168 um), so every stack gets this pitch
+set cut_pitch {0.144 0.144}
 
 define_pdn_grid -name core_grid -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
@@ -213,7 +224,7 @@ add_pdn_stripe -grid core_grid -layer M9 -width $strap_width -pitch $strap_pitch
 add_pdn_connect -grid core_grid -layers {M1 M2}
 
 # Two cuts a stack keeps the landing pads small on the signal layers
-add_pdn_connect -grid core_grid -layers {M2 M9} -max_columns 2 -max_rows 1
+add_pdn_connect -grid core_grid -layers {M2 M9} -max_columns 2 -max_rows 1 -cut_pitch $cut_pitch
 
 set sram_masters {}
 foreach inst [$block getInsts] {
@@ -224,26 +235,33 @@ foreach inst [$block getInsts] {
 }
 define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells $sram_masters \
   -halo [list $halo $halo $halo $halo]
-add_pdn_connect -grid sram_grid -layers {M4 M9} -max_columns 2 -max_rows 2
+# Wider arrays on the macros broke the deck's M5 and M7 width rules
+add_pdn_connect -grid sram_grid -layers {M4 M9} -max_columns 2 -max_rows 2 -cut_pitch $cut_pitch
 
 pdngen
 
-# M8 runs parallel to the rails, so a wide M8 strap would cover rails of the
-# other net and cut them off from their stacks, and the grid builder would ask
-# every rail to reach M8 between straps. Each M8 strap is therefore drawn here,
-# narrow and centred on a rail of its own net (VSS rails on even rows, VDD on
-# odd ones), and stopped short of the macros, whose pin stacks pass M8. The
-# grid builder then adds the M8 to M9 vias.
-set tie_width   0.288
-set tie_pitch   22
-set tie_rows    {VSS 4 VDD 15}
-set tie_clear   1.0
+# M8 ties
+# M8 runs parallel to the rails, so it is drawn here as one tie over every
+# rail, of the rail's own net, across the whole core and over the macros.
+# Over a macro, the stacks of the other net stand on its M4 stripes under
+# that net's straps, and a tie that passes too close to one is broken there.
+# A piece that reaches no strap of its own net is left out, and a tie that
+# passes just beside a stack of its own net is joined to it, to avoid a
+# notch. The grid builder then adds the M8 to M9 vias.
+set tie_width     0.216
+set stack_pad     0.048
+set stack_keepout 0.11
+set strap_keepout 0.20
+set min_piece     1.0
+set min_step      0.05
 set m8 [[ord::get_db_tech] findLayer M8]
 set core [$block getCoreArea]
 set row [dbu $row_height]
 set half [dbu [expr {$tie_width / 2}]]
+set pad [dbu $stack_pad]
+set keepout [dbu $stack_keepout]
 
-# The rail on the core's south edge must be VSS, as the rows above assume
+# The rail on the core's south edge must be VSS, as the rail nets below assume
 set south_rail ""
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
@@ -259,40 +277,120 @@ if {$south_rail ne "VSS"} {
   error "the rail on the core's south edge is '$south_rail', not VSS"
 }
 
-set macro_spans {}
+# M9 straps of each net
+foreach net {VDD VSS} {
+  set straps($net) {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend straps($net) [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+
+# Supply stripes of each macro: net, centre line, and the straps over it
+set stripes {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_spans [list [expr {[$box xMin] - [dbu $tie_clear]}] [expr {[$box yMin] - [dbu $tie_clear]}] \
-      [expr {[$box xMax] + [dbu $tie_clear]}] [expr {[$box yMax] + [dbu $tie_clear]}]]
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  if {[$inst getOrient] ni {R0 MY}} {
+    error "macro [$inst getName] stands [$inst getOrient]; the stripe search takes R0 and MY"
+  }
+  set box [$inst getBBox]
+  foreach net {VDD VSS} {
+    set over {}
+    foreach strap $straps($net) {
+      lassign $strap x1 x2
+      if {$x2 > [$box xMin] && $x1 < [$box xMax]} {
+        lappend over [list [expr {max($x1, [$box xMin])}] [expr {min($x2, [$box xMax])}]]
+      }
+    }
+    set mterm [$master findMTerm $net]
+    if {$mterm eq "NULL"} {
+      error "macro [$inst getName] has no $net pin"
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] ne "M4"} continue
+        set y [expr {[$box yMin] + ([$shape yMin] + [$shape yMax]) / 2}]
+        lappend stripes [list $net $y $over]
+      }
+    }
   }
 }
 
-foreach {net first} $tie_rows {
+proc reaches_strap {x1 x2 straps} {
+  foreach strap $straps {
+    if {[lindex $strap 1] > $x1 && [lindex $strap 0] < $x2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set tie_count 0
+set piece_count 0
+set dropped_count 0
+set joint_count 0
+for {set index 0} {[$core yMin] + $index * $row <= [$core yMax]} {incr index} {
+  set y [expr {[$core yMin] + $index * $row}]
+  set net [expr {$index % 2 ? "VDD" : "VSS"}]
   set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
-  for {set y [expr {[$core yMin] + $first * $row}]} {$y < [$core yMax]} {incr y [expr {$tie_pitch * $row}]} {
-    set blocked {}
-    foreach span $macro_spans {
-      lassign $span x1 y1 x2 y2
-      if {$y + $half > $y1 && $y - $half < $y2} {
-        lappend blocked [list $x1 $x2]
+  set blocked {}
+  foreach stripe $stripes {
+    lassign $stripe stripe_net stripe_y over
+    set distance [expr {abs($stripe_y - $y)}]
+    if {$stripe_net ne $net && $distance < $half + $keepout} {
+      foreach span $over {
+        lassign $span x1 x2
+        lappend blocked [list [expr {$x1 - [dbu $strap_keepout]}] [expr {$x2 + [dbu $strap_keepout]}]]
       }
-    }
-    set x [$core xMin]
-    foreach span [lsort -integer -index 0 $blocked] {
-      lassign $span x1 x2
-      if {$x1 > $x} {
-        odb::dbSBox_create $swire $m8 $x [expr {$y - $half}] $x1 [expr {$y + $half}] STRIPE
+    } elseif {$stripe_net eq $net && $distance < $half + $pad + $keepout} {
+      # a step out of the tie shorter than the minimum length is stretched
+      set bottom [expr {min($y - $half, $stripe_y - $pad)}]
+      set top [expr {max($y + $half, $stripe_y + $pad)}]
+      if {$bottom < $y - $half} {
+        set bottom [expr {min($bottom, $y - $half - [dbu $min_step])}]
       }
-      set x [expr {max($x, $x2)}]
-    }
-    if {$x < [$core xMax]} {
-      odb::dbSBox_create $swire $m8 $x [expr {$y - $half}] [$core xMax] [expr {$y + $half}] STRIPE
+      if {$top > $y + $half} {
+        set top [expr {max($top, $y + $half + [dbu $min_step])}]
+      }
+      if {$bottom == $y - $half && $top == $y + $half} continue
+      foreach span $over {
+        lassign $span x1 x2
+        odb::dbSBox_create $swire $m8 $x1 $bottom $x2 $top STRIPE
+        incr joint_count
+      }
     }
   }
-}
 
-# Wider cut pitch between the mesh layers, for the kit's via spacing
+  set pieces {}
+  set x [$core xMin]
+  foreach span [lsort -integer -index 0 $blocked] {
+    lassign $span x1 x2
+    if {$x1 > $x} {
+      lappend pieces [list $x $x1]
+    }
+    set x [expr {max($x, $x2)}]
+  }
+  if {$x < [$core xMax]} {
+    lappend pieces [list $x [$core xMax]]
+  }
+  foreach piece $pieces {
+    lassign $piece x1 x2
+    if {$x2 - $x1 < [dbu $min_piece] || ![reaches_strap $x1 $x2 $straps($net)]} {
+      incr dropped_count
+      continue
+    }
+    odb::dbSBox_create $swire $m8 $x1 [expr {$y - $half}] $x2 [expr {$y + $half}] STRIPE
+    incr piece_count
+  }
+  incr tie_count
+}
+puts "supply mesh: $tie_count M8 ties in $piece_count pieces, $dropped_count pieces left out, $joint_count joints to stacks"
+
+# Vias between the mesh layers
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name mesh_grid -existing
