@@ -25,7 +25,7 @@ CLOCK_TRUNK_LAYERS ?= M6-M7
 # ------------------------------------------------------------------------------
 CTS_BUFFERS      ?= BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 CTS_ROOT_BUFFER  ?= BUFx24_ASAP7_75t_L
-CTS_MACRO_BUFFER ?= BUFx6f_ASAP7_75t_L
+CTS_MACRO_BUFFER ?= BUFx12f_ASAP7_75t_L
 CTS_MAX_SKEW     ?= 40
 CTS_MAX_SLEW     ?= 55
 CTS_ROOT_LEVELS  ?= 3

@@ -45,10 +45,13 @@ clock_tree_synthesis \
 # ------------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ------------------------------------------------------------------------------
-# Each macro gets a leaf buffer of its own beside its clock pin, fed from the
-# net that feeds the nearest ungated leaf buffer, so that it is clocked with
-# the registers of that leaf. On the leaf net itself the pin took 25 fF and up
-# to 30 um of wire, and its slew reached 97 ps.
+# Each macro gets a buffer of its own beside its clock pin, fed from the net
+# two levels above the nearest ungated leaf buffer, so that the buffer and
+# the wire to it take the place of one level of the tree. Most registers
+# beside the banks are gated, and the nearest ungated leaf buffer was up to
+# 83 um away, so a buffer fed one level above it arrived at 353 ps at the
+# slow corner. On the leaf net itself the bare pin took 25 fF and up to
+# 30 um of wire, and its slew reached 97 ps.
 set macro_buffer [env_words CTS_MACRO_BUFFER]
 set choices {}
 foreach entry $sram_clock_pins {
@@ -79,6 +82,9 @@ foreach choice $choices {
   set macro [$pin getInst]
   lassign [iterm_center $pin] pin_x pin_y
   set parent [[$leaf_buffer findITerm A] getNet]
+  if {![catch {net_driver $parent} driver] && [is_clock_repeater [[$driver getInst] getMaster]]} {
+    set parent [[[$driver getInst] findITerm A] getNet]
+  }
   $pin connect $parent
 
   set box [$macro getBBox]
