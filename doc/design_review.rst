@@ -9,8 +9,8 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each finding below has its failing case, its severity, the
 fix that the plan or the specification now carries, and the run that
 covers it. Runs named ``test=...`` are runs of the top-level testbench.
-Findings from R-1 on came up while the specification and the RTL were
-written, and were treated the same way.
+Findings from R-1 on came up while the specification, the RTL and the
+testbench were written, and were treated the same way.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +151,12 @@ written, and were treated the same way.
        it and changes the function, so it waits for the same review. The
        ramp test checks rows 109 to H - 2 and columns 47 to 457.
      - ``test=ramps`` (model match everywhere, ramp error in the region)
+   * - R-7
+     - A ``rst_core_n`` pulse between two clock edges, while an output
+       beat and an input pixel are offered, left the port gate open again
+       at the next edge, before the synchronized reset had cleared the
+       core. One beat of the abandoned stripe reached the sink and one
+       pixel was accepted and dropped, a stripe start among them.
+     - moderate
+     - The port gate also takes the synchronized core reset.
+     - ``test=core_reset`` (short pulse with both transfers offered)

@@ -1299,10 +1299,14 @@ side within two ``clk_core`` edges of an applied ``rst_fab_n``.
 ---------------
 
 ``s_axis_tready`` and ``m_axis_tvalid`` are ANDed with ``rst_core_n`` at
-the port, so no transfer completes in the cycle in which a core reset is
-asserted, even between clock edges. These two outputs are the only ones
-with a combinational path from an input. The gate reads the port itself,
-not the synchronized reset, so the path does not pass the reset tree.
+the port and with the synchronized core reset, so no transfer completes in
+the cycle in which a core reset is asserted, even between clock edges, nor
+at the edges after it while the synchronizer still holds the core in reset.
+A pulse shorter than the rest of a cycle leaves the port high again at the
+next edge, and only the synchronized reset then stops the handshake. These
+two outputs are the only ones with a combinational path from an input. On
+the first layout with this gate, the path from the synchronizer through the
+reset tree to ``m_axis_tvalid`` had 91 ps of setup slack at the slow corner.
 
 9.4 Clock gates
 ---------------
@@ -1355,9 +1359,135 @@ controls the core reset directly.
 10. Floorplan and clocking
 ==========================
 
-The outline, the macro placement, the pins, the supply grid and the clock
-tree figures follow the first synthesis of the complete RTL. They are given
-in this section once the floorplan is frozen.
+10.1 Outline
+------------
+
+The core holds the standard cells and the eight macros at 46% utilization
+and is a 2:3 rectangle standing on its short side. The 2048x39 macro is
+166.6 um tall and the kit's macros are never turned, so a landscape outline
+could not hold it. With A the standard-cell area of the synthesized netlist
+and 10,409 um2 of macros, the core area is (A + 10,409) / 0.46, the width is
+the square root of two thirds of that area, and the height is 1.5 times the
+width. The width is rounded up to whole placement sites (0.054 um) and the
+height to whole row pairs (0.54 um), so that both rails end the core. The
+die extends 2.16 um beyond the core on every side.
+
+The plan's 7,500 um2 of cells would give a core of 161.1 um by 241.9 um. The
+clock-gated netlist of run r02 (75,310 cells, 22,596 um2 with macros) gives
+181.7 um by 272.7 um. The outline is frozen at RTL freeze.
+
+10.2 Macros and pins
+--------------------
+
+The macros stand at the core edges with their pin edges towards the logic
+that uses them, as the following table gives. The kit's SRAMs have all pins
+on their west edge, so an MY macro has its pins on the east.
+
+============================= ================================================ ===========
+Macros                        Lower-left corner                                Orientation
+============================= ================================================ ===========
+Level-0 banks 0 to 3          west core edge, a column centred on mid-height,  MY
+                              bank 0 lowest, four rows (1.08 um) between banks
+Fused level-0 store           east core edge, top at the north core edge       R0
+Level-1 rows                  x = 0.45 W - 16.72 um, top at the north edge     R0
+Level-2/3 rows                x = 0.45 W, top at the north edge                MY
+Fused level-1 store           x = 0.55 W, on the south core edge               MY
+============================= ================================================ ===========
+
+Rows stop 1.08 um short of every macro. Along each pin edge a soft placement
+blockage 4.32 um wide keeps global placement out, so that legalization can
+put the hold buffers of the SRAM inputs there. A 256x128 macro has 139 inputs
+on an 84 um edge, and five buffers an input take about 51 um2, a strip of
+2 um at 30% local density. The channel is twice that because the same strip
+carries the read data out. The banks stand four rows apart because abutted
+banks left the lowest read pin of each upper bank within M4 spacing of the
+supply stripe of the bank below.
+
+The ports are placed as the following table gives. Horizontal pins are on M4
+and vertical pins on M5.
+
+============================================== ======= =====================================
+Ports                                          Edge    Span
+============================================== ======= =====================================
+clk_core, rst_core_n                           west    the lowest 2 um of the core
+s_axis_*                                       west    3 um above the south edge to 1 um
+                                                       below bank 0
+m_axis_*                                       east    3 um above the south edge to 1 um
+                                                       below the fused level-0 store
+test_mode, scan_en, scan_in, scan_out          south   3 um from the west edge to 0.25 W
+ahb_*, clk_fab, rst_fab_n                      south   0.25 W to 1 um west of the fused
+                                                       level-1 store
+============================================== ======= =====================================
+
+10.3 Supply
+-----------
+
+Signals use M1 to M7, and the supply mesh uses M8 and M9 above the M1 and M2
+rails. The M9 straps are 4.0 um wide at a pitch of 10.8 um, so VSS and VDD
+alternate every 5.4 um, and they are the supply pins of the block. M8 runs
+parallel to the rails, so a wide M8 strap would cover rails of the other net.
+M8 therefore carries one tie over every rail, of the rail's own net, 0.216 um
+wide, across the whole core and over the macros. Ties of the two nets
+alternate every 0.27 um with 0.054 um between them, so each net has 40% of M8
+for lateral current.
+
+Over a macro, the stacks of the other net stand on the macro's M4 stripes
+under that net's straps. A tie whose centre lies within 0.218 um of such a
+stripe is broken over the strap, 0.2 um clear of it on each side. A piece of
+a tie that reaches no strap of its own net is left out, and a tie that passes
+within 0.266 um of a stripe of its own net is joined to that stripe's stack.
+
+Every crossing of an M9 strap with a rail of its own net has a via stack two
+cuts wide, every crossing with a macro's M4 stripe of its own net a stack of
+up to two by two cuts, and every crossing of a tie with a strap of its own net
+a row of M8 to M9 cuts. The stacks use a cut pitch of 0.144 um, which keeps
+the kit's V6 and V8 cut spacing and makes the two-cut M5 pad 0.168 um wide, an
+odd number of M5 minimum widths as the kit's rules require.
+
+The bank column draws the densest current (four banks, 16.72 um wide), and
+the nearest VSS bumps of the assumed grid lie 30 um east of it, so its VSS
+current crosses the core laterally on the M8 ties. The first layout, with
+1.6 um straps and one 0.288 um tie in 22 rows that stopped at the macros, fed
+the column only along one M9 strap from its ends, and its drop was 24.5%
+(VDD) and 22.2% (VSS) at bank 1.
+
+Until the SoC gives its bump map, the static drop analysis feeds each rail at
+bumps on a 50 um grid (VDD at 25 + 50i um, VSS at 50 + 50i um in both
+directions) with 16 um pads. Each bump feeds the M9 straps of its rail under
+the pad at points 2 um apart, never along a whole strap.
+
+10.4 Clock tree
+---------------
+
+``clk_core`` enters at the SW corner and is built as one tree from its root,
+so gated and ungated branches are balanced together. The root nets carry a
+non-default rule of double width and spacing on M6 and M7, the tree is
+estimated with the M5 resistance, and its buffers and gates are LVT. The SRAM
+clock pins are taken off the net before the tree is built, and each macro
+then gets a BUFx12f of its own beside its clock pin, fed from the net two
+levels above the nearest ungated leaf buffer, so that the buffer and its
+input wire take the place of one level of the tree. Most registers beside the
+banks are gated, and the nearest ungated leaf buffer can be 83 um from a
+bank. Fed one level above that buffer, bank 2 arrived at 353 ps, and a pin
+hung directly on a register leaf net arrived at 367 ps with 97 ps of slew at
+the far store.
+
+The insertion budget is 85 ps for the trunk to the centre, 180 ps for the
+tree and 85 ps for gate and leaf, 350 ps in all. The following table gives
+the figures of run r03 at the slow corner on extracted parasitics. They rest
+on the typical-only SRAM views and are estimates.
+
+================================================ ========= ===========
+Figure                                           Measured  Limit
+================================================ ========= ===========
+latest sink arrival (bank 0)                     344.2 ps  350 ps
+mean arrival                                     315.5 ps
+skew, registers and macro clock pins             44.1 ps   80 ps
+far store (u_fused0) arrival                     328.7 ps  350 ps
+top bank (u_bank3) arrival                       335.4 ps  350 ps
+================================================ ========= ===========
+
+``clk_fab`` has a tree of its own, with a latency of about 125 ps.
 
 11. Verification
 ================
@@ -1399,7 +1529,8 @@ listed in the following table.
      - Coverage
    * - workload
      - a stripe with fusion on, input always valid and sink always ready.
-       Prints the figure ``cycles_per_64_pixels`` over the rows 16 to 39
+       Prints the figure ``cycles_per_64_pixels`` over the rows 16 to 39.
+       The input may stall at most 32 cycles inside an odd row
    * - identity
      - fusion off on a random stripe and on a stripe of extreme codes,
        with 5% input bubbles and 80% sink ready. The output must equal the
@@ -1411,7 +1542,8 @@ listed in the following table.
        columns (design review of the plan, finding R-6)
    * - noise
      - flat noise field with fusion on, band energies and the change of
-       the output against the input variance
+       the output against the input variance, with 25% input bubbles, the
+       sink always ready and the odd-row stall bound of the workload run
    * - bright_edge
      - vertical and horizontal bright edges with a strong NIR edge, the
        largest change of the output
@@ -1422,14 +1554,19 @@ listed in the following table.
    * - core_reset
      - ``rst_core_n`` alone, mid-stripe under bubbles and back-pressure,
        with a stripe start offered as the reset ends and right after a
-       COMMIT. The rest of the interrupted stripe must be discarded
+       COMMIT. The rest of the interrupted stripe must be discarded.
+       STATUS.LOADED stays 0 while CONTROL writes hold the copy off after
+       the reset, a COMMIT right after the next stripe start gets OKAY,
+       and a pulse between two clock edges, with an input pixel and an
+       output beat offered, completes neither transfer
    * - fab_reset
      - ``rst_fab_n`` alone in a stripe, a transfer in the first
        ``clk_fab`` cycle after the release, reset values, and the stripes
        before and after a new COMMIT
    * - backpressure
      - two stripes under sink stalls of 10% to 100% ready and input
-       bubbles of up to 60%, changed at random
+       bubbles of up to 60%, changed at random, then a third with the sink
+       held at 0% in mid-stripe, which must stop the input
    * - malformed
      - TLAST early and late and TUSER inside a stripe. The stripe keeps
        its raster, LINE_ERROR is set and cleared by W1C
@@ -1444,7 +1581,8 @@ listed in the following table.
        stripe must run on exactly one whole set, the right one
 
 The sign-off command runs all twelve, each with its plusargs from the
-design description, in 12 to 16 s together in Verilator.
+design description, in about 8 s of simulation together in Verilator,
+with a build of about 40 s.
 
 11.3 Unit testbenches
 ---------------------

@@ -225,9 +225,11 @@ module ndola_dnr (
     .stripe_done         (stripe_done)
   );
 
-  // No handshake in the cycle that a core reset begins
-  assign s_axis_tready = core_tready & rst_core_n;
-  assign m_axis_tvalid = core_tvalid & rst_core_n;
+  // No handshake in the cycle that a core reset begins, nor while the
+  // synchronized reset still holds the core, which a pulse shorter than a
+  // cycle leaves low at the next edges
+  assign s_axis_tready = core_tready & rst_core_n & core_reset_n;
+  assign m_axis_tvalid = core_tvalid & rst_core_n & core_reset_n;
 
   // Scan chains are stitched after placement
   assign scan_out = '0;

@@ -224,20 +224,32 @@ module ndola_dnr_tb;
   // ==========================================================================
   // Input monitor
   // ==========================================================================
-  int        in_index      = 0;
-  bit        in_active     = 1'b0;
-  int        in_position   = 0;
+  int        in_index       = 0;
+  bit        in_active      = 1'b0;
+  int        in_position    = 0;
   dnr_stripe in_stripe;
-  longint    accepted      = 0;
-  longint    discarded     = 0;
-  bit        drain_check   = 1'b0;
-  bit        output_silent = 1'b0;
-  int        out_index     = 0;
-  int        out_position  = 0;
+  longint    accepted       = 0;
+  longint    discarded      = 0;
+  bit        drain_check    = 1'b0;
+  bit        output_silent  = 1'b0;
+  int        out_index      = 0;
+  int        out_position   = 0;
+  bit        odd_row_check  = 1'b0;
+  int        odd_row_stalls = 0;
+
+  // Odd rows lose only the slots of coarse windows spilled from the row before. The
+  // schedule table of the specification gives 7 and 13 for rows 8m + 1 and 8m + 3 at full
+  // rate, and its period total leaves about 17 for row 8m + 7.
+  localparam int ODD_ROW_STALL_LIMIT = 32;
 
   always @(posedge clk_core) begin
     if (checks_on && !rst_core_n && (s_axis_tready || m_axis_tvalid))
       fail("s_axis_tready or m_axis_tvalid high at a clock edge while rst_core_n is low");
+
+    // stalls inside an odd row, sink always ready
+    if (odd_row_check && rst_core_n && in_active && in_position % WIDTH != 0 && (in_position / WIDTH) % 2 == 1
+        && !s_axis_tready)
+      odd_row_stalls++;
     if (rst_core_n && s_axis_tvalid && s_axis_tready) begin
       accepted++;
       if (!in_active) begin
@@ -250,6 +262,7 @@ module ndola_dnr_tb;
           in_index++;
           in_active = 1'b1;
           in_position = 0;
+          odd_row_stalls = 0;
           in_stripe.start_cycle = core_cycle;
           output_silent = 1'b0;
           if (drain_check && out_index < in_index - 1)
@@ -264,6 +277,12 @@ module ndola_dnr_tb;
         if (in_position % WIDTH == 0)
           in_stripe.row_cycle[in_position / WIDTH] = core_cycle;
         in_position++;
+        if (in_position % WIDTH == 0) begin
+          if (odd_row_stalls > ODD_ROW_STALL_LIMIT)
+            fail($sformatf("stripe %s: odd row %0d held s_axis_tready low for %0d cycles, limit %0d", in_stripe.name,
+                           in_position / WIDTH - 1, odd_row_stalls, ODD_ROW_STALL_LIMIT));
+          odd_row_stalls = 0;
+        end
         if (in_position == in_stripe.pixels()) begin
           in_active = 1'b0;
           in_stripe.last_in_cycle = core_cycle;
@@ -285,6 +304,7 @@ module ndola_dnr_tb;
       out_position = 0;
       in_active = 1'b0;
       output_silent = 1'b1;
+      prev_valid = 1'b0;
     end
   end
 
@@ -738,6 +758,7 @@ module ndola_dnr_tb;
     realtime     window_end;
     c = config_set(0);
     program_set(c);
+    odd_row_check = 1'b1;
     s = make_stripe("workload", c.height);
     fill_scene(s, image_random, 8.0);
     s.add_candidate(c, "workload");
@@ -897,7 +918,9 @@ module ndola_dnr_tb;
     s = make_stripe("noise", c.height);
     fill_noise(s, image_random, 1800.0, 2200.0, 12.0, 8.0, 4.0);
     s.add_candidate(c, "noise");
-    sink_ready_percent = 95;
+    sink_ready_percent = 100;
+    source_bubble_percent = 25;
+    odd_row_check = 1'b1;
     send_stripe(s);
     wait_done(s);
     k = s.candidates[0];
@@ -1027,6 +1050,8 @@ module ndola_dnr_tb;
     dnr_stripe   s2;
     dnr_stripe   s3;
     dnr_stripe   s4;
+    dnr_stripe   s5;
+    dnr_stripe   s6;
     logic [31:0] status;
     int          remaining;
     bit          error;
@@ -1037,14 +1062,20 @@ module ndola_dnr_tb;
     s2 = make_stripe("after_reset_1", x.height);
     s3 = make_stripe("after_reset_2", x.height);
     s4 = make_stripe("reset_after_commit", z.height);
+    s5 = make_stripe("interrupted_by_pulse", z.height);
+    s6 = make_stripe("after_pulse", z.height);
     fill_scene(s1, image_random, 8.0);
     fill_scene(s2, image_random, 8.0);
     fill_scene(s3, image_random, 8.0);
     fill_scene(s4, image_random, 8.0);
+    fill_scene(s5, image_random, 8.0);
+    fill_scene(s6, image_random, 8.0);
     s1.add_candidate(x, "X");
     s2.add_candidate(x, "X");
     s3.add_candidate(x, "X");
     s4.add_candidate(z, "Z");
+    s5.add_candidate(z, "Z");
+    s6.add_candidate(z, "Z");
     sink_ready_percent = 60;
     source_bubble_percent = 10;
 
@@ -1066,6 +1097,18 @@ module ndola_dnr_tb;
         read_status(status);
         if (status[STATUS_LOADED] || status[STATUS_ACTIVE])
           fail($sformatf("STATUS %h during rst_core_n, expected LOADED 0 and ACTIVE 0", status));
+
+        // An unbroken run of CONTROL writes holds the copy grant off, so the core still has
+        // no set when STATUS is read right behind it.
+        wait (rst_core_n == 1'b1);
+        ahb_ops.delete();
+        for (int i = 0; i < 16; i++)
+          ahb_push(1'b1, REG_CONTROL, 32'h0);
+        ahb_push(1'b0, REG_STATUS, '0);
+        ahb_run();
+        ahb_check();
+        if (ahb_ops[16].rdata[STATUS_LOADED])
+          fail($sformatf("STATUS %h after rst_core_n with the copy held off, expected LOADED 0", ahb_ops[16].rdata));
       end
     join
     remaining = source_queue.size();
@@ -1075,6 +1118,7 @@ module ndola_dnr_tb;
       fail($sformatf("%0d of the interrupted stripe's %0d remaining pixels were accepted and discarded",
                      discarded, remaining));
     check_shadow("shadow set after rst_core_n");
+    expect_status_bit(STATUS_LOADED, 1'b1, "copy taken after rst_core_n");
 
     // second reset, next stripe start offered as the reset ends
     wait_row(s2, 11);
@@ -1100,8 +1144,36 @@ module ndola_dnr_tb;
     wait_fab(2);
     core_reset_pulse(4);
     send_stripe(s4);
+
+    // The release ends on a low grant before the stripe start is taken, so a COMMIT
+    // right behind the start gets OKAY.
+    wait (in_index == 4);
+    commit(error);
+    if (error)
+      fail("COMMIT right after the stripe start that followed a copy got ERROR");
     wait_done(s4);
-    if (!s1.aborted || !s2.aborted)
+
+    // Reset pulse between two edges, with the input open and an output beat offered. The
+    // port pin is high again at the next edge, so only the synchronized reset stops both.
+    send_stripe(s5);
+    send_stripe(s6);
+    wait_row(s5, 20);
+    sink_ready_percent = 100;
+    do begin
+      @(posedge clk_core);
+      #(period_ns * 0.3);
+    end while (!m_axis_tvalid || !s_axis_tready);
+    rst_core_n = 1'b0;
+    #(period_ns * 0.3);
+    rst_core_n = 1'b1;
+    @(posedge clk_core);
+    #(period_ns * 0.5);
+    if (s_axis_tready || m_axis_tvalid)
+      fail($sformatf("s_axis_tready %b m_axis_tvalid %b one edge after a short rst_core_n pulse, the core should be in reset",
+                     s_axis_tready, m_axis_tvalid));
+    sink_ready_percent = 60;
+    wait_done(s6);
+    if (!s1.aborted || !s2.aborted || !s5.aborted)
       fail("an interrupted stripe was not abandoned by the bench");
     wait_quiet(200);
   endtask
@@ -1179,6 +1251,8 @@ module ndola_dnr_tb;
   task automatic test_backpressure();
     dnr_config_t c;
     dnr_stripe   s [2];
+    dnr_stripe   held;
+    int          stopped;
     c = random_config(32);
     $display("backpressure: set %s", config_text(c));
     program_set(c);
@@ -1201,6 +1275,27 @@ module ndola_dnr_tb;
         wait_done(s[1]);
       end
     join
+
+    // sink held in mid-stripe until the fused level-0 store stops the input
+    held = make_stripe("sink_held", c.height);
+    fill_scene(held, image_random, 12.0);
+    held.add_candidate(c, "random");
+    sink_ready_percent = 100;
+    source_bubble_percent = 0;
+    send_stripe(held);
+    wait_row(held, 18);
+    sink_ready_percent = 0;
+    stopped = 0;
+    for (int cycle = 0; cycle < 40000 && stopped < 3000 && in_active; cycle++) begin
+      @(posedge clk_core);
+      stopped = s_axis_tready ? 0 : stopped + 1;
+    end
+    if (stopped < 3000)
+      fail($sformatf("input not stopped with the sink held at 0%% ready, %0d of %0d pixels accepted", in_position,
+                     held.pixels()));
+    sink_ready_percent = 70;
+    source_bubble_percent = 20;
+    wait_done(held);
     wait_quiet(200);
   endtask
 
