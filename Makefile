@@ -23,7 +23,7 @@ LOGS       := $(BUILD)/logs
 REPORTS    := $(BUILD)/reports
 
 export DESIGN SLOW_LIBS LEFS FUNC_SDC SHIFT_SDC BUILD REPORTS THREADS
-export FLOOR_UTILIZATION FLOOR_ASPECT FLOOR_CORE_MARGIN MACRO_HALO MACRO_PIN_CHANNEL
+export FLOOR_UTILIZATION FLOOR_ASPECT FLOOR_CORE_SIZE FLOOR_CORE_MARGIN MACRO_HALO MACRO_PIN_CHANNEL
 export TAP_DISTANCE TAP_CELL PLACE_DENSITY PLATFORM_DIR PNR_DONT_USE
 export SCAN_CHAINS SCAN_FAB_CHAIN SCAN_EN_FANOUT
 
@@ -230,7 +230,7 @@ CI_FUNCTION_OUT := build/signoff/ci_function
 CI_STEPS        := function flow equivalence floorplan bumps tests reset scan unit unit-core unit-reconstruct
 
 ci-step-function:
-	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_FUNCTION_OUT) -j $(THREADS)
+	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_FUNCTION_OUT) -j $(THREADS)
 ci-step-flow:
 	$(MAKE) --no-print-directory ci-flow
 ci-step-equivalence:

@@ -24,6 +24,9 @@ windows, so the throughput is 64 pixels per 85 cycles (847 Mpixel/s). This
 covers three 4K25 heads (622 Mpixel/s) with the stripe overlap and the
 drain at the end of each stripe.
 
+The RTL is frozen at commit 64edb67. A later change to the RTL needs a
+reason from a report, a review or a failing test, which its commit gives.
+
 2. Clocks, modes and resets
 ===========================
 
@@ -1373,8 +1376,11 @@ height to whole row pairs (0.54 um), so that both rails end the core. The
 die extends 2.16 um beyond the core on every side.
 
 The plan's 7,500 um2 of cells would give a core of 161.1 um by 241.9 um. The
-clock-gated netlist of run r02 (75,310 cells, 22,596 um2 with macros) gives
-181.7 um by 272.7 um. The outline is frozen at RTL freeze.
+clock-gated netlist of run r02 (75,310 cells, 22,596 um2 with macros) gave
+181.7 um by 272.7 um. The netlist of the RTL freeze (commit 64edb67, 12,259
+um2 of cells and 10,409 um2 of macros) gives 181.278 um by 272.160 um, and
+this outline is frozen in the flow settings (``FLOOR_CORE_SIZE``), so a later
+netlist no longer moves it. The die is 185.598 um by 276.480 um.
 
 10.2 Macros and pins
 --------------------

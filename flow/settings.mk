@@ -42,6 +42,8 @@ PNR_DONT_USE   ?= *x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* *DFFL* *DHL* *DLL* *SDFL*
 # Floorplan
 # ------------------------------------------------------------------------------
 FLOOR_UTILIZATION  ?= 0.46
+# Frozen at RTL freeze (64edb67), as derived from that netlist at 46%
+FLOOR_CORE_SIZE    ?= 181.278 272.160
 FLOOR_ASPECT       ?= 1.5
 FLOOR_CORE_MARGIN  ?= 2.16
 MACRO_HALO         ?= 1.08
