@@ -158,5 +158,6 @@ testbench were written, and were treated the same way.
        core. One beat of the abandoned stripe reached the sink and one
        pixel was accepted and dropped, a stripe start among them.
      - moderate
-     - The port gate also takes the synchronized core reset.
+     - The port gate takes the synchronized core reset in place of
+       ``rst_core_n``. Its flops clear as the port falls.
      - ``test=core_reset`` (short pulse with both transfers offered)

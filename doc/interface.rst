@@ -42,10 +42,10 @@ scan_in            in    8      both        scan chain inputs (chain 7 on clk_fa
 scan_out           out   8      both        scan chain outputs
 ================== ===== ====== =========== ===========================================
 
-``s_axis_tready`` and ``m_axis_tvalid`` are ANDed with ``rst_core_n``
-at the port and with the synchronized core reset, so no transfer completes
-in the cycle in which a core reset is asserted, even by a pulse between two
-clock edges, nor until the synchronizer releases the core.
+``s_axis_tready`` and ``m_axis_tvalid`` are ANDed at the port with the
+synchronized core reset, whose flops clear as ``rst_core_n`` falls, so no
+transfer completes in the cycle in which a core reset is asserted, even by a
+pulse between two clock edges, nor until the synchronizer releases the core.
 
 2. Pixel streams
 ================

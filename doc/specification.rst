@@ -1301,15 +1301,20 @@ side within two ``clk_core`` edges of an applied ``rst_fab_n``.
 9.3 Port gating
 ---------------
 
-``s_axis_tready`` and ``m_axis_tvalid`` are ANDed with ``rst_core_n`` at
-the port and with the synchronized core reset, so no transfer completes in
-the cycle in which a core reset is asserted, even between clock edges, nor
-at the edges after it while the synchronizer still holds the core in reset.
-A pulse shorter than the rest of a cycle leaves the port high again at the
-next edge, and only the synchronized reset then stops the handshake. These
-two outputs are the only ones with a combinational path from an input. On
-the first layout with this gate, the path from the synchronizer through the
-reset tree to ``m_axis_tvalid`` had 91 ps of setup slack at the slow corner.
+``s_axis_tready`` and ``m_axis_tvalid`` are ANDed at the port with the
+synchronized core reset. Both synchronizer flops are cleared asynchronously
+as ``rst_core_n`` falls, so no transfer completes in the cycle in which a core
+reset is asserted, even between clock edges, nor at the edges after it while
+the synchronizer still holds the core in reset. A pulse shorter than the rest
+of a cycle is high again at the next edge, and only the synchronized reset
+then stops the handshake. The path from ``rst_core_n`` to the two outputs
+passes the clear of the second flop and is timed as an output path.
+
+The test-mode select of the synchronized reset is one kit cell
+(``AO22x2_ASAP7_75t_R`` in ``dnr_reset_select``). Written as a multiplexer,
+it was mapped with a consensus term that gave ``rst_core_n`` a path into about
+1,700 core registers with ``test_mode`` at 0. That path changed no value, but
+it was an unsynchronized crossing in the netlist.
 
 9.4 Clock gates
 ---------------

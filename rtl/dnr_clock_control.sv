@@ -29,7 +29,12 @@ module dnr_clock_control (
   end
 
   // Scan modes take the reset from the port
-  assign reset_n = test_mode ? reset_in_n : reset_second;
+  dnr_reset_select u_reset_select (
+    .test_mode            (test_mode),
+    .port_reset_n         (reset_in_n),
+    .synchronized_reset_n (reset_second),
+    .reset_n              (reset_n)
+  );
 
   // Engine clock gate
   // The enable includes the reset, so the gated group sees its reset edges.

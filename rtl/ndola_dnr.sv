@@ -225,11 +225,13 @@ module ndola_dnr (
     .stripe_done         (stripe_done)
   );
 
-  // No handshake in the cycle that a core reset begins, nor while the
-  // synchronized reset still holds the core, which a pulse shorter than a
-  // cycle leaves low at the next edges
-  assign s_axis_tready = core_tready & rst_core_n & core_reset_n;
-  assign m_axis_tvalid = core_tvalid & rst_core_n & core_reset_n;
+  // The synchronizer's flops clear as rst_core_n falls, so the gate closes in
+  // the cycle that a core reset begins and stays closed until the core is
+  // released, also after a pulse shorter than a cycle. Taking rst_core_n here
+  // as well let synthesis share it into the core's reset logic, where it
+  // became an unsynchronized path to the registers.
+  assign s_axis_tready = core_tready & core_reset_n;
+  assign m_axis_tvalid = core_tvalid & core_reset_n;
 
   // Scan chains are stitched after placement
   assign scan_out = '0;
