@@ -23,11 +23,11 @@ CLOCK_TRUNK_LAYERS ?= M6-M7
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-CTS_BUFFERS      ?= BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+CTS_BUFFERS      ?= BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 CTS_ROOT_BUFFER  ?= BUFx24_ASAP7_75t_L
 CTS_MACRO_BUFFER ?= BUFx12f_ASAP7_75t_L
 CTS_MAX_SKEW     ?= 40
-CTS_MAX_SLEW     ?= 55
+CTS_MAX_SLEW     ?= 45
 CTS_ROOT_LEVELS  ?= 3
 
 # ------------------------------------------------------------------------------
@@ -124,12 +124,14 @@ gds: $(FINAL_GDS)
 # Layout picture
 # ------------------------------------------------------------------------------
 LAYOUT_PNG  ?= runs/layout.png
-IMAGE_WIDTH ?= 800
+IMAGE_WIDTH ?= 480
 
+# The committed picture is cut to 64 colours, which keeps it near 100 kB
 $(LAYOUT_PNG): $(FINAL_DB) scripts/layout_image.tcl
 	@mkdir -p $(@D)
-	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$(BUILD)/layout_full.png IMAGE_WIDTH=$(IMAGE_WIDTH) \
 	  nice openroad -no_init -no_splash -threads $(THREADS) -exit scripts/layout_image.tcl > $(LOGS)/layout_image.log 2>&1
+	convert $(BUILD)/layout_full.png -colors 64 $@
 
 # Congestion of the global routes, drawn before detailed routing is judged
 $(REPORTS)/5_1_congestion.png: $(GRT_DB) scripts/layout_image.tcl
@@ -166,6 +168,15 @@ $(VIEW_LEF): $(FINAL_DB) flow/views.tcl $(BACKEND_LIB) $(FUNC_SDC)
 	  VIEW_KIND=abstract $(PNR_CMD) flow/views.tcl)
 
 views: $(VIEW_LEF) $(VIEW_LIBS) $(FINAL_GDS) $(FINAL_REPORTS)
+
+# Read-cycle window paths of both corners, committed under runs/
+READ_CYCLE_TXT ?= runs/read_cycle_paths.txt
+
+read-cycle-excerpt: $(FINAL_REPORTS) scripts/read_cycle_excerpt.py
+	python3 scripts/read_cycle_excerpt.py --slow $(REPORTS)/6_final_slow.rpt --fast $(REPORTS)/6_final_fast.rpt \
+	  --commit $$(git rev-parse --short HEAD) --out $(READ_CYCLE_TXT)
+
+.PHONY: read-cycle-excerpt
 
 # ------------------------------------------------------------------------------
 # Project checks of the layout
@@ -233,7 +244,7 @@ SIGNOFF_STEPS  := layout run clock cells scan reset
 SIGNOFF_RECORD ?=
 
 signoff-step-layout:
-	$(MAKE) --no-print-directory gds views layout-picture
+	$(MAKE) --no-print-directory gds views layout-picture read-cycle-excerpt
 signoff-step-run:
 	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(if $(SIGNOFF_RECORD),--record)
 signoff-step-clock:

@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[regexp {^(ICGx[0-9]+)_ASAP7_75t_R$} $name -> base]} {
+  if {[regexp {^(ICGx[0-9a-zA-Z]+)_ASAP7_75t_R$} $name -> base]} {
     $inst swapMaster [$db findMaster ${base}_ASAP7_75t_L]
   }
 }

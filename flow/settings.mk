@@ -35,8 +35,9 @@ SYNTH_DONT_USE ?= *DFFHQx4* *DFFL* *DHL* *DLL* *SDF* *ICGx2* *ICGx3* *ICGx4* \
                   *ICGx5* *ICGx6* *ICGx8* *x1p*_ASAP7* *xp*_ASAP7*
 
 # Layout repair keeps the platform's bar on the weak cells and the flops
-# without a scan twin, and may size scan flops
-PNR_DONT_USE   ?= *x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* *DFFL* *DHL* *DLL* *SDFL*
+# without a scan twin, and may size scan flops. Clock gates stay LVT, as the
+# clock tree stage makes them, when repair sizes them.
+PNR_DONT_USE   ?= *x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* *DFFL* *DHL* *DLL* *SDFL* ICG*_ASAP7_75t_R
 
 # ------------------------------------------------------------------------------
 # Floorplan
