@@ -26,6 +26,8 @@ drain at the end of each stripe.
 
 The RTL is frozen at commit 64edb67. A later change to the RTL needs a
 reason from a report, a review or a failing test, which its commit gives.
+Since the freeze, commit 5fa323c changed the reset select and the port gate
+for the crossings failure of run r04 (section 9.3).
 
 2. Clocks, modes and resets
 ===========================
@@ -1473,7 +1475,10 @@ the pad at points 2 um apart, never along a whole strap.
 ``clk_core`` enters at the SW corner and is built as one tree from its root,
 so gated and ungated branches are balanced together. The root nets carry a
 non-default rule of double width and spacing on M6 and M7, the tree is
-estimated with the M5 resistance, and its buffers and gates are LVT. The SRAM
+estimated with the M5 resistance, and its buffers and gates are LVT. The tree
+is built from BUFx8 to BUFx24 at a slew aim of 45 ps, and repair may not size
+a clock gate back to RVT. With BUFx4 and up and a 55 ps aim, the leaf stages
+ran at 50 to 63 ps of slew and the latest sink arrived at 352 to 356 ps. The SRAM
 clock pins are taken off the net before the tree is built, and each macro
 then gets a BUFx12f of its own beside its clock pin, fed from the net two
 levels above the nearest ungated leaf buffer, so that the buffer and its
@@ -1485,17 +1490,18 @@ the far store.
 
 The insertion budget is 85 ps for the trunk to the centre, 180 ps for the
 tree and 85 ps for gate and leaf, 350 ps in all. The following table gives
-the figures of run r03 at the slow corner on extracted parasitics. They rest
-on the typical-only SRAM views and are estimates.
+the figures of run r05 at the slow corner on extracted parasitics, with the
+5% late derate. They rest on the typical-only SRAM views and are estimates.
 
 ================================================ ========= ===========
 Figure                                           Measured  Limit
 ================================================ ========= ===========
-latest sink arrival (bank 0)                     344.2 ps  350 ps
-mean arrival                                     315.5 ps
-skew, registers and macro clock pins             44.1 ps   80 ps
-far store (u_fused0) arrival                     328.7 ps  350 ps
-top bank (u_bank3) arrival                       335.4 ps  350 ps
+latest sink arrival (a scheduler register)       340.8 ps  350 ps
+mean arrival                                     322.7 ps
+earliest sink arrival (bank 3)                   290.4 ps
+skew, registers and macro clock pins             50.4 ps   80 ps
+far store (u_fused0) arrival                     296.0 ps  350 ps
+top bank (u_bank3) arrival                       290.4 ps  350 ps
 ================================================ ========= ===========
 
 ``clk_fab`` has a tree of its own, with a latency of about 125 ps.

@@ -2,10 +2,11 @@
 Ndola-DNR runs
 =================
 
-Each row is one run of the flow that decided something. Timing is clk_core
-at the slow corner with 5% OCV, and it rests on the typical-only SRAM views,
-so every slack here is an estimate. Placement slacks use ideal clocks and
-estimated wires.
+Each row is one run of the flow that decided something. Setup is clk_core
+at the slow corner with 5% OCV, and hold is at the slow corner while placed
+and at the fast corner once routed. Timing rests on the typical-only SRAM
+views, so every slack here is an estimate. Placement slacks use ideal clocks
+and estimated wires.
 
 .. list-table::
    :header-rows: 1
@@ -43,3 +44,36 @@ estimated wires.
      - 85,138 placed
      - 22,596 at synthesis (with macros)
      - `r02_clock_gating.rst`
+   * - r03
+     - ff76eb2
+     - GDS, whole sign-off run (FAIL: mutants)
+     - 0 (worst +44.5)
+     - 0
+     - +8.6
+     - 5 tracks on 5 edges (global route)
+     - 0 router violations, deck clean on 107 of 532 windows
+     - 83,203 placed
+     - 14,777 placed
+     - `r03_first_full_pass.rst`
+   * - r04
+     - 43c2bc9
+     - GDS, whole sign-off run (FAIL: crossings)
+     - 0 (worst +18.6)
+     - 0
+     - +9.2
+     - 5 tracks on 5 edges (global route)
+     - 0 router violations, deck clean on 107 of 532 windows
+     - 82,355 placed
+     - 14,675 placed
+     - `r04_freeze.rst`
+   * - r05
+     - 96ec9a0
+     - GDS, whole sign-off run (PASS)
+     - 0 (worst +17.4)
+     - 0
+     - +8.3
+     - 5 tracks on 5 edges (global route)
+     - 0 router violations, deck clean on 107 of 532 windows
+     - 84,013 placed
+     - 14,834 placed
+     - `r05_signoff_pass.rst`

@@ -8,54 +8,95 @@ soft-thresholds it and collapses the pyramid into 12-bit fused luma. It is one
 flat ASAP7 block, `ndola_dnr`, at 1.125 GHz on `clk_core`, with eight SRAM
 macros and a 32-bit AHB-Lite control port on the 400 MHz `clk_fab`.
 
-The layout picture is not drawn yet: the flow ends at placement (see Status).
+![Routed layout of run r05](runs/layout.png)
+
+The RTL is frozen at commit `64edb67`. A later change to the RTL needs a
+reason from a report, a review or a failing test, written in its commit.
+Since the freeze, commit `5fa323c` changed the test-mode reset select and the
+port gate for the crossings failure of run r04.
 
 ## Targets and results
 
-Figures come from commit `c976e23` (flow run on the RTL of that commit; the
-placed timing is at the slow corner with 5% OCV, ideal clocks and estimated
-wires, and it rests on the typical-only SRAM views, so it is an estimate).
+Figures come from run r05, the whole sign-off run of commit `96ec9a0` (see
+[runs/r05_signoff_pass.rst](runs/r05_signoff_pass.rst)). Timing, power and
+static drop rest on the typical-only SRAM views and are estimates.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_core setup at placement | WNS >= -44 ps (5% of 888.8) | +34 ps | placed, slow corner |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run`, whole |
+| clk_core setup, slow corner | >= 0 | +17.4 ps | sign-off slack |
+| Hold, fast corner | >= 0 | +8.3 ps | sign-off slack |
+| Read-cycle window paths | met at each corner | +386 ps slow, +480 ps fast | [runs/read_cycle_paths.txt](runs/read_cycle_paths.txt) |
 | Throughput | <= 85 cycles per 64 pixels | 85.00 | testbench `test=workload` |
-| Standard cells | about 50,000 (estimate) | 99,683 after synthesis | synthesis |
-| Outline | 3:2, 46% starting utilization | 190.0 x 285.1 um core, 46% | floorplan |
-| SLVT share | <= 25% of cells | 0% | placed |
-| Signal layers | M1 to M7 | M1 to M7 (flow setting) | floorplan check |
-| Supply layers | M8 and M9 mesh | M8 and M9 | floorplan check |
-| Insertion delay, skew | <= 350 ps, <= 80 ps | not measured (no clock tree yet) | |
-| Static IR drop | <= 2% per rail | not measured | |
-| Port budgets | 310 / 445 / 1100 ps | constrained, met at placement | placed |
+| Standard cells | about 50,000 (estimate) | 75,328 after synthesis, 84,013 placed | sign-off size, cell check |
+| Outline | 3:2, 46% of cells and macros | 181.278 x 272.160 um core, frozen | floorplan |
+| Utilization after routing | | 51.5% | cell check |
+| SLVT share | <= 25% of cells | 0% | cell check |
+| Clock insertion, skew | <= 350 ps, <= 80 ps | 340.8 ps, 50.4 ps | clock check |
+| Static IR drop | <= 2% per rail | 1.35% VDD, 1.87% VSS | sign-off ir |
+| Power, workload | 58 to 78 mW (plan) | 90.2 mW (typical corner) | sign-off power |
+| Signal and supply layers | M1 to M7, M8 and M9 | as specified | sign-off routing |
+| Coverage | 90% of lines and branches | 99.4%, 99.3% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off mutants |
+| Scan, reset | every chain shifts, no unknown after reset | 8 of 8 chains, 30 checks | scan and reset checks |
 
 ## Status
 
-Closed: specification, reference model, full RTL at full size (four levels,
-72 tensor multipliers, eight macros), top-level testbench, constraints for
-both modes, flow to a placed database with scan chains, equivalence of the
-placed netlist with the RTL, the floorplan check, the scan shift check and
-the four-state reset check.
+Run r05 is signed off: the whole sign-off run on the routed GDS of commit
+`96ec9a0` printed SIGNOFF PASS, and the project's own checks passed. No
+sign-off item is open, so `signoff/pending` holds no row and is not kept.
 
-Open: clock tree, routing, GDS and the hand-off views; a whole sign-off run;
-coverage and mutants in CI; the ramp error near the top border (design review
-R-6); the cell count is twice the plan's estimate. `signoff/pending` lists
-every open sign-off item with its figure. The design is not signed off.
+Closed: specification, reference model, RTL at full size (four levels, 72
+tensor multipliers, eight macros), top-level testbench with coverage and
+mutants, constraints for both modes, scan chains, clock tree, supply mesh,
+routing, GDS and the hand-off views, and a whole sign-off run recorded in
+`runs/`.
+
+Open:
+
+- The ramp error near the top border of each stripe (design review R-6).
+  The ramp test checks rows 109 to H - 2 only.
+- The cell count is 1.5 times the plan's estimate of 50,000 (75,328 after
+  synthesis), and the power of the workload (90.2 mW) is above the plan's
+  58 to 78 mW.
+- The DRC deck of the sign-off command runs on a sample of windows (107 of
+  532 in r05), and the kit has no device-level LVS deck, so LVS traces metal
+  to the cells' pins only.
+- The hold margin at the fast corner is 8.3 ps.
+- Mutant survivors with no answering test: a stuck credit of the level-1
+  live FIFO (`dnr_scheduler`, never binding in any run), and three that
+  change no output by reading of the RTL (`dnr_collapse_add` at a sum of 0,
+  `dnr_gradient` at a multiple of 8, the reset value of an idle column
+  counter in `dnr_row_reader`).
+- The IR analysis is fed at an assumed bump grid (each rail every 50 um,
+  16 um pads) until the SoC gives its bump map.
+
+The block is flat, so flat timing across a hierarchy does not apply, and its
+static drop limit is not shared with another level.
 
 ## Use
 
-The project needs the machine's sign-off command `signoff`, the open tools of
-the ASAP7 flow (OpenROAD, Yosys, Verilator, KLayout) and the synthesis,
-place-and-route, simulation and equivalence tools listed in
-[tools/README.rst](tools/README.rst).
+The project needs the machine's sign-off command `signoff`, the open tools
+of the ASAP7 flow (OpenROAD, Yosys, Verilator, KLayout, ImageMagick for the
+picture) and the synthesis, place-and-route, simulation and equivalence tools
+listed in [tools/README.rst](tools/README.rst).
 
     make ci          # the test command: function sign-off checks, flow to placement, checks
     make             # synthesis to placed database
+    make signoff     # layout to GDS and views, whole sign-off run, own checks
 
-`make ci` runs `signoff run signoff/ndola_dnr.toml --only lock,design,bench`,
-the flow through global placement with its checks, the equivalence proof of
-the placed netlist, the early sign-off run, the floorplan, scan and reset
-checks and the unit testbenches.
+`make ci` runs `signoff run signoff/ndola_dnr.toml --only
+lock,design,bench,coverage,mutants`, the flow through global placement with
+its checks, the equivalence proof of the placed netlist, the early sign-off
+run, the floorplan, scan and reset checks and the unit testbenches.
+
+`make signoff` builds the routed layout, its GDS, timing views and abstract,
+then runs `signoff run signoff/ndola_dnr.toml` whole, and then the project's
+checks of what sign-off does not measure: clock insertion delay and skew
+with the macro clock pins, utilization and the SLVT share, the scan shift
+simulation of the final netlist through all eight chains, and the four-state
+reset simulation. `SIGNOFF_RECORD=1` writes the run's figures to
+`runs/signoff.csv`.
 
 ## Documents
 
@@ -63,4 +104,4 @@ checks and the unit testbenches.
 - [Interface](doc/interface.rst)
 - [Integration notes](doc/integration.rst)
 - [Design review](doc/design_review.rst)
-- [Runs](runs/)
+- [Runs](runs/runs.rst)
