@@ -3,6 +3,10 @@
 # ==============================================================================
 
 DESIGN         := ndola_dnr
+
+# The open flow's home, where the environment does not give it
+FLOW_HOME      ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR        := $(PLATFORM_DIR)/lib/NLDM
 
