@@ -6,6 +6,8 @@ cells = 100000                     # ceiling: twice the planned 50,000 placed ce
 
 [limits]
 ir_drop_pct = 2.0                  # static drop on each supply rail
+typical_view_derate_percent = 50   # SRAMs have typical views only; the kit's flip-flops are
+                                   # 1.41 to 1.58 times slower at SS than at TT (median 1.48)
 
 [routing]
 top_layer = "M7"                   # signals on M1 to M7
@@ -68,3 +70,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_64_pixels"
 max = 85.0
+
+# outline fixed at RTL freeze: die 185.598 x 276.480 um (core 181.278 x 272.160 um,
+# near 3:2, 46% utilization of cells and macros at the freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 51314.2
