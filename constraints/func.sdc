@@ -123,7 +123,12 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM macros have a typical view only, so they get twice the cell derate
+# The SRAM macros have a typical view only. The kit's flops are about 1.5 times
+# slower at the slow corner than at the typical one, so the macros' delays take
+# 1.50 late and 0.50 early. On check arcs the early derate scales the hold
+# requirement, where 0.50 would halve it, so setup and hold times both take 1.50.
 set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeram7_2048x39}]
-set_timing_derate -early 0.90 -cell_delay $sram_cells
-set_timing_derate -late  1.10 -cell_delay $sram_cells
+set_timing_derate -early 0.50 -cell_delay $sram_cells
+set_timing_derate -late  1.50 -cell_delay $sram_cells
+set_timing_derate -early 1.50 -cell_check $sram_cells
+set_timing_derate -late  1.50 -cell_check $sram_cells

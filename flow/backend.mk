@@ -90,12 +90,19 @@ backend:      gds views
 export SLOW_LIBS FAST_LIBS
 
 FINAL_REPORTS := $(REPORTS)/6_final_slow.rpt $(REPORTS)/6_final_fast.rpt
+SHIFT_REPORTS := $(REPORTS)/6_shift_slow.rpt $(REPORTS)/6_shift_fast.rpt
 
 $(REPORTS)/6_final_%.rpt: $(FINAL_DB) flow/final_report.tcl $(BACKEND_LIB) $(FUNC_SDC)
-	$(call run,$(LOGS)/6_final_$*_report.log,env STAGE_IN=$(FINAL_DB) STAGE_OUT=$@ REPORT_CORNER=$* $(PNR_CMD) flow/final_report.tcl)
+	$(call run,$(LOGS)/6_final_$*_report.log,env STAGE_IN=$(FINAL_DB) STAGE_OUT=$@ REPORT_CORNER=$* \
+	  REPORT_MODE=func $(PNR_CMD) flow/final_report.tcl)
+
+# The shift mode reads the parasitics that the functional report extracted
+$(REPORTS)/6_shift_%.rpt: $(REPORTS)/6_final_%.rpt $(SHIFT_SDC)
+	$(call run,$(LOGS)/6_shift_$*_report.log,env STAGE_IN=$(FINAL_DB) STAGE_OUT=$@ REPORT_CORNER=$* \
+	  REPORT_MODE=shift REPORT_SPEF=$(REPORTS)/6_final_$*.spef $(PNR_CMD) flow/final_report.tcl)
 
 .PHONY: report-final
-report-final: $(FINAL_REPORTS)
+report-final: $(FINAL_REPORTS) $(SHIFT_REPORTS)
 
 # ------------------------------------------------------------------------------
 # GDS
@@ -176,7 +183,14 @@ read-cycle-excerpt: $(FINAL_REPORTS) scripts/read_cycle_excerpt.py
 	python3 scripts/read_cycle_excerpt.py --slow $(REPORTS)/6_final_slow.rpt --fast $(REPORTS)/6_final_fast.rpt \
 	  --commit $$(git rev-parse --short HEAD) --out $(READ_CYCLE_TXT)
 
-.PHONY: read-cycle-excerpt
+# Ten worst endpoints of each mode at each corner, by unit, committed under runs/
+WORST_PATHS_TXT ?= runs/worst_paths.txt
+
+worst-paths-excerpt: $(FINAL_REPORTS) $(SHIFT_REPORTS) scripts/worst_paths_excerpt.py
+	python3 scripts/worst_paths_excerpt.py --reports $(REPORTS) --commit $$(git rev-parse --short HEAD) \
+	  --out $(WORST_PATHS_TXT)
+
+.PHONY: read-cycle-excerpt worst-paths-excerpt
 
 # ------------------------------------------------------------------------------
 # Project checks of the layout
@@ -244,7 +258,7 @@ SIGNOFF_STEPS  := layout run clock cells scan reset
 SIGNOFF_RECORD ?=
 
 signoff-step-layout:
-	$(MAKE) --no-print-directory gds views layout-picture read-cycle-excerpt
+	$(MAKE) --no-print-directory gds views layout-picture read-cycle-excerpt worst-paths-excerpt
 signoff-step-run:
 	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(if $(SIGNOFF_RECORD),--record)
 signoff-step-clock:
