@@ -45,19 +45,44 @@ clock_tree_synthesis \
 # ------------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ------------------------------------------------------------------------------
-# Each macro gets a buffer of its own beside its clock pin, fed from the net
-# two levels above the nearest ungated leaf buffer, so that the buffer and
-# the wire to it take the place of one level of the tree. Most registers
-# beside the banks are gated, and the nearest ungated leaf buffer was up to
-# 83 um away, so a buffer fed one level above it arrived at 353 ps at the
-# slow corner. On the leaf net itself the bare pin took 25 fF and up to
-# 30 um of wire, and its slew reached 97 ps.
+# Each macro gets a buffer of its own beside its clock pin, fed from a net on
+# the path from the root to the nearest ungated leaf buffer. A fixed choice of
+# two levels above that leaf gave arrivals from 261 to 311 ps against a mean
+# of 323 ps at the registers, because the levels of the tree differ in delay
+# from branch to branch, and skew reached 85 ps. So the net is chosen by its
+# estimated arrival: the driver's output arrival plus one stage of the macro
+# buffer comes closest to the mean arrival at the registers. On the leaf net
+# itself the bare pin took 25 fF and up to 30 um of wire, and its slew reached
+# 97 ps, so the leaf net is never chosen.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set register_total 0.0
+set register_count 0
+foreach clock_pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
+  set master [[[$block findInst [get_full_name [get_property $clock_pin instance]]] getMaster] getName]
+  if {[string match ICG* $master]} continue
+  set arrival [get_property $clock_pin arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF"} continue
+  set register_total [expr {$register_total + $arrival}]
+  incr register_count
+}
+set register_mean [expr {$register_total / $register_count}]
+set macro_stage [env_words CTS_MACRO_STAGE]
+puts [format "sram clock: mean register arrival %.1f ps over %d pins" $register_mean $register_count]
+
+proc driver_arrival {net} {
+  set driver [net_driver $net]
+  set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  return [get_property $pin arrival_max_rise]
+}
+
 set macro_buffer [env_words CTS_MACRO_BUFFER]
 set choices {}
 foreach entry $sram_clock_pins {
   lassign $entry pin port
   lassign [iterm_center $pin] pin_x pin_y
-  set best NULL
+  set leaf NULL
   set best_distance 1e30
   foreach clock_net [clock_nets $port] {
     lassign $clock_net net depth gated
@@ -65,26 +90,41 @@ foreach entry $sram_clock_pins {
     lassign [iterm_center [net_driver $net]] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set leaf $net
       set best_distance $distance
     }
   }
-  if {$best eq "NULL"} {
+  if {$leaf eq "NULL"} {
     error "no leaf net of $port for [[$pin getInst] getName]"
   }
-  lappend choices [list $pin [[net_driver $best] getInst] $best_distance]
+
+  # Nets above the leaf buffer, up to the port
+  set best NULL
+  set best_error 1e30
+  set net [[[net_driver $leaf] getInst] findITerm A]
+  set net [$net getNet]
+  while {![catch {net_driver $net} driver] && [is_clock_repeater [[$driver getInst] getMaster]]} {
+    set predicted [expr {[driver_arrival $net] + $macro_stage}]
+    set error [expr {abs($predicted - $register_mean)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+      set best_predicted $predicted
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$best eq "NULL"} {
+    error "no clock net above [$leaf getName] for [[$pin getInst] getName]"
+  }
+  lappend choices [list $pin $best $best_predicted [$leaf getName] $best_distance]
 }
 
 # Every choice is made before the first pin is hung, so that no macro net is
 # taken for a register leaf
 foreach choice $choices {
-  lassign $choice pin leaf_buffer distance
+  lassign $choice pin parent predicted leaf distance
   set macro [$pin getInst]
   lassign [iterm_center $pin] pin_x pin_y
-  set parent [[$leaf_buffer findITerm A] getNet]
-  if {![catch {net_driver $parent} driver] && [is_clock_repeater [[$driver getInst] getMaster]]} {
-    set parent [[[$driver getInst] findITerm A] getNet]
-  }
   $pin connect $parent
 
   set box [$macro getBBox]
@@ -96,8 +136,8 @@ foreach choice $choices {
   set buffer_name [string map {. _} [$macro getName]]_clock
   insert_buffer -buffer_cell $macro_buffer -load_pins [get_pins [$macro getName]/clk] \
     -location [list $buffer_x [microns $pin_y]] -buffer_name $buffer_name -net_name $buffer_name
-  puts [format "sram clock: %s from %s, beside leaf buffer %s %.1f um away" [$macro getName] \
-    [$parent getName] [$leaf_buffer getName] [microns $distance]]
+  puts [format "sram clock: %s from %s, predicted %.1f ps, nearest leaf %s %.1f um away" [$macro getName] \
+    [$parent getName] $predicted $leaf [microns $distance]]
 }
 detailed_placement
 
