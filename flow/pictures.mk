@@ -17,7 +17,7 @@ IR_SUPPLY_V     := 0.7
 PICTURE_SOURCE   = commit $$(git rev-parse --short HEAD), $(PICTURE_FLOW)
 GRID_TSV        := $(PICTURE_WORK)/gcells.tsv
 
-.PHONY: pictures congestion-map unit-picture ir-maps
+.PHONY: pictures congestion-map unit-picture ir-maps test-pictures
 
 # ------------------------------------------------------------------------------
 # Congestion
@@ -49,3 +49,44 @@ ir-maps:
 	  --work $(PICTURE_WORK) --width $(PICTURE_WIDTH) --source "$(PICTURE_SOURCE), $(PICTURE_SIGNOFF)"
 
 pictures: congestion-map unit-picture ir-maps
+
+# ------------------------------------------------------------------------------
+# Bad inputs
+# ------------------------------------------------------------------------------
+# Each script must fail on a bad input: a database without global routes, a
+# gcell table and a voltage table with a broken line, and a unit table without
+# its tab. The pictures of the bad runs go to the work folder.
+PICTURE_TESTS := $(PICTURE_WORK)/tests
+
+# $(call expect_failure,NAME,COMMAND,MESSAGE)
+define expect_failure
+	@if $(2) > $(PICTURE_TESTS)/$(1).log 2>&1; then \
+	  echo "$(1): the script passed a bad input"; exit 1; \
+	fi
+	@grep -q '$(3)' $(PICTURE_TESTS)/$(1).log || { cat $(PICTURE_TESTS)/$(1).log; echo "$(1): wrong failure"; exit 1; }
+	@grep '$(3)' $(PICTURE_TESTS)/$(1).log | head -n 1
+	@echo "$(1): fails the bad input, as it must"
+endef
+
+test-pictures:
+	@rm -rf $(PICTURE_TESTS)
+	@mkdir -p $(PICTURE_TESTS)/signoff/ir $(PICTURE_TESTS)/signoff/power
+	$(call expect_failure,congestion_grid,env GRID_DB=$(PICTURE_FLOW)/4_cts.odb GRID_TSV=$(PICTURE_TESTS)/gcells.tsv \
+	  $(PNR_CMD) scripts/congestion_grid.tcl,holds no global routing grid)
+	@sed '100s/\t[0-9]*$$/\tfull/' $(GRID_TSV) > $(PICTURE_TESTS)/gcells.tsv
+	$(call expect_failure,congestion_map,python3 scripts/congestion_map.py --grid $(PICTURE_TESTS)/gcells.tsv \
+	  --def $(PICTURE_FLOW)/5_1_global_route.def --log $(PICTURE_FLOW)/logs/5_1_global_route.log \
+	  --report $(PICTURE_FLOW)/reports/5_1_global_route_congestion.rpt --units scripts/units.tsv \
+	  --png $(PICTURE_TESTS)/congestion.png --txt $(PICTURE_TESTS)/congestion.txt --work $(PICTURE_TESTS) \
+	  --source test,gcells.tsv:100: unparsed line)
+	@sed 's/\t/ /' scripts/units.tsv > $(PICTURE_TESTS)/units.tsv
+	$(call expect_failure,unit_placement,python3 scripts/unit_placement.py --def $(PICTURE_FLOW)/6_final.def \
+	  --units $(PICTURE_TESTS)/units.tsv --png $(PICTURE_TESTS)/units.png --txt $(PICTURE_TESTS)/units.txt \
+	  --work $(PICTURE_TESTS) --source test,expected a prefix and a unit)
+	@cp $(PICTURE_SIGNOFF)/power/instances.tsv $(PICTURE_TESTS)/signoff/power/
+	@sed '50s/,[^,]*$$/,volts/' $(PICTURE_SIGNOFF)/ir/VDD.voltage.csv > $(PICTURE_TESTS)/signoff/ir/VDD.voltage.csv
+	@cp $(PICTURE_SIGNOFF)/ir/VSS.voltage.csv $(PICTURE_TESTS)/signoff/ir/
+	$(call expect_failure,ir_map,python3 scripts/ir_map.py --signoff $(PICTURE_TESTS)/signoff \
+	  --def $(PICTURE_FLOW)/6_final.def --bumps $(BUMP_TOML) --units scripts/units.tsv --supply $(IR_SUPPLY_V) \
+	  --png-dir $(PICTURE_TESTS) --txt $(PICTURE_TESTS)/ir_drop.txt --work $(PICTURE_TESTS) \
+	  --source test,VDD.voltage.csv:50: unparsed line)
