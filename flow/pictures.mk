@@ -14,7 +14,10 @@ PICTURE_WIDTH   ?= 460
 # Supply of the typical corner that the IR check runs at
 IR_SUPPLY_V     := 0.7
 
-PICTURE_SOURCE   = commit $$(git rev-parse --short HEAD), $(PICTURE_FLOW)
+# The commit that the layout was built from, which is HEAD unless the
+# checkout has moved on since
+PICTURE_COMMIT  ?= $$(git rev-parse --short HEAD)
+PICTURE_SOURCE   = commit $(PICTURE_COMMIT), $(PICTURE_FLOW)
 GRID_TSV        := $(PICTURE_WORK)/gcells.tsv
 
 .PHONY: pictures congestion-map unit-picture ir-maps test-pictures

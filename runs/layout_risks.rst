@@ -13,9 +13,10 @@ SRAM power is their typical Liberty figure, so the drops are estimates.
 =====================
 
 ``congestion.png`` shows the router's own gcell grid from the global route
-database, and ``congestion.txt`` holds its figures. The router's final
-global route uses 16.3% of the derated tracks on M2 to M7 and leaves no
-overflow on any layer, and no congestion report was written. Counted with
+database, and ``congestion.txt`` holds its figures. The router's report
+of the first global route, before the repair added its hold buffers, shows
+16.3% of the derated tracks on M2 to M7 in use and no overflow on any
+layer, and no congestion report file was written. Counted with
 blockages, as the picture is, no gcell outside the SRAMs is over capacity.
 The regular vertical stripes every 5.4 um are the supply stacks under the
 M9 straps, which take tracks on M3 to M7.
@@ -58,10 +59,10 @@ first. 114 cells that drive only ports or nothing stay grey.
 
 The placement follows the data flow only in part. The input stage (576
 cells) lies mostly along the west edge, beside bank0 and by the pixel input
-pins, and the row banks' own cells line the bank pin channels. The window network fills
-the west centre and the north-west, and the tensor and agreement logic the
-whole south-west quadrant. The scheduler and fusion logic sit in the
-centre above the fused level-1 store. The coarse stores lie under and east
+pins, and the row banks' own cells line the bank pin channels. The window
+network fills the west centre and the north-west, and the tensor and
+agreement logic the whole south-west quadrant. The scheduler and fusion
+logic sit in the centre above the fused level-1 store. The coarse stores lie under and east
 of the north row stores, with a second group in the north-west corner. The
 reduce and prediction logic lies in the north-east between the coarse
 stores and the fused level-0 store, and the level-0 ring in a narrow strip
@@ -131,6 +132,8 @@ pictures            all of the above                 all of the above
 test-pictures       bad copies of the inputs         nothing; each script must fail
 =================== ================================ ==========================================
 
-These figures were made with ``make pictures
-PICTURE_SIGNOFF=build/signoff_ir``, after ``signoff run
-signoff/ndola_dnr.toml --only ir --out build/signoff_ir -j 4``.
+``PICTURE_COMMIT`` names the commit that the layout was built from, which
+the pictures and excerpts print (default HEAD). These figures were made
+with ``make pictures PICTURE_SIGNOFF=build/signoff_ir
+PICTURE_COMMIT=33ae93b``, after ``signoff run signoff/ndola_dnr.toml
+--only ir --out build/signoff_ir -j 4``.
