@@ -1,0 +1,51 @@
+# ==============================================================================
+# analysis.mk : size, power, scan and clock-branch figures of a layout
+# ==============================================================================
+# Each figure comes from the layout in ANALYSIS_FLOW and the sign-off power
+# runs in POWER_OUT and POWER_SLOW_OUT, and is written under runs/.
+
+ANALYSIS_FLOW  ?= $(BUILD)
+POWER_OUT      ?= build/signoff_power
+POWER_SLOW_OUT ?= build/signoff_power_slow
+ANALYSIS_WORK  ?= build/analysis
+ANALYSIS_BAD   := $(ANALYSIS_WORK)/tests
+ANALYSIS_LEFS   = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
+ANALYSIS_COMMIT = $$(git rev-parse --short HEAD)
+
+.PHONY: analysis test-analysis
+
+# $(call expect_failure,NAME,COMMAND,MESSAGE) runs a script on a broken input,
+# which must fail with its own message
+define expect_failure
+	@if $(2) > $(ANALYSIS_BAD)/$(1).log 2>&1; then \
+	  echo "$(1): passed a broken input"; exit 1; \
+	fi
+	@grep -q '$(3)' $(ANALYSIS_BAD)/$(1).log || { tail -n 3 $(ANALYSIS_BAD)/$(1).log; echo "$(1): failed without '$(3)'"; exit 1; }
+	@echo "$(1): fails the broken input, as it must ($$(tail -n 1 $(ANALYSIS_BAD)/$(1).log | cut -c1-90))"
+endef
+
+# ------------------------------------------------------------------------------
+# Size by unit and level 3
+# ------------------------------------------------------------------------------
+SIZE_TXT ?= runs/size_breakdown.txt
+
+.PHONY: size-breakdown test-size-breakdown
+
+size-breakdown:
+	python3 scripts/size_breakdown.py --netlist $(ANALYSIS_FLOW)/1_synth.v --lef $(ANALYSIS_LEFS) \
+	  --units scripts/units.tsv --pieces scripts/level3_pieces.tsv --commit $(ANALYSIS_COMMIT) --out $(SIZE_TXT)
+
+# A netlist with one line that is no Verilog statement
+test-size-breakdown:
+	@mkdir -p $(ANALYSIS_BAD)
+	@sed '0,/^ *wire /s//  not a cell ;\n&/' $(ANALYSIS_FLOW)/1_synth.v > $(ANALYSIS_BAD)/bad_synth.v
+	$(call expect_failure,test-size-breakdown,python3 scripts/size_breakdown.py --netlist $(ANALYSIS_BAD)/bad_synth.v \
+	  --lef $(ANALYSIS_LEFS) --units scripts/units.tsv --pieces scripts/level3_pieces.tsv --commit test \
+	  --out $(ANALYSIS_BAD)/size.txt,size_breakdown: .*bad_synth.v)
+
+# ------------------------------------------------------------------------------
+# All figures and tests
+# ------------------------------------------------------------------------------
+analysis: size-breakdown
+
+test-analysis: test-size-breakdown
