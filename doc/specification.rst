@@ -1389,7 +1389,85 @@ um2 of cells and 10,409 um2 of macros) gives 181.278 um by 272.160 um, and
 this outline is frozen in the flow settings (``FLOOR_CORE_SIZE``), so a later
 netlist no longer moves it. The die is 185.598 um by 276.480 um.
 
-10.2 Macros and pins
+10.2 Size
+---------
+
+The plan estimated about 50,000 standard cells with 7,500 um2 of cell area.
+It left out the holding FIFOs of the ready-driven schedule and the
+register arrays that each level keeps, so the planned size is corrected to
+the synthesized netlist: 75,000 cells, of which 21,719 are registers and
+2,558 clock gates, with 12,350 um2 of cells and 10,409 um2 in the eight
+macros. Placement adds repair, hold and clock-tree buffers, and run r05
+placed 84,013 cells.
+
+The following table gives the size of each unit in the synthesized netlist
+of commit abc5da1, as counted by ``make size-breakdown``. Registers and
+macros are counted by their instance names. Every other cell is counted in
+the unit that holds most of the registers, clock gates and macro pins that
+it reaches first in its fanout, and a clock gate in the unit of the
+registers that it clocks. A tie splits the cell evenly. The 40 cells with
+no such fanout are counted by their fanin. The 8 drivers of ``scan_out``
+reach no register either way and are listed apart, since the scan stitch
+replaces them.
+
+=========================== ======== ========== ========== ====== ==========
+Unit                        Cells    Registers  Cell area  Macros Macro area
+                                                (um2)             (um2)
+=========================== ======== ========== ========== ====== ==========
+input stage                    364        149       64.8      0        0.0
+row banks                      344          0       31.1      4     2809.0
+scheduler                    4,798      1,023      689.7      0        0.0
+window network              17,856      5,902    3,099.2      0        0.0
+tensor and agreement        17,894      2,728    2,572.8      0        0.0
+fusion                       1,482        255      215.0      0        0.0
+reduce and prediction        8,092      1,806    1,221.2      0        0.0
+level-1 store and collapse   9,235      2,936    1,523.6      1     1404.5
+coarse stores                9,762      5,476    2,132.1      2     2809.0
+level-0 ring                   816        237      126.1      1     3387.0
+output stage                 2,250        542      344.5      0        0.0
+control                      2,110        665      326.0      0        0.0
+scan_out drivers                 8          0        0.6      0        0.0
+total                       75,012     21,719   12,346.6      8    10409.4
+=========================== ======== ========== ========== ====== ==========
+
+Level 3 alone takes 9,913 cells (13.2%), 4,302 registers (19.8%) and
+1,908 um2 of cell area (15.5%), in the pieces of the following table. Logic
+that the levels share, such as the level select in front of the engine, is
+not counted, and words 128 to 255 of the level-2/3 store serve level 3.
+
+========================================== ======= ========== ========== ===========
+Piece                                      Cells   Registers  Area (um2) Fifth level
+========================================== ======= ========== ========== ===========
+level-3 column reader                       1,835      1,346      471.2  repeated
+level-3 write-back counters                   100         26       14.3  repeated
+residual reader                               627        336      132.6  moved
+residual gather and writes                    463        257       93.6  moved
+collapsed level-3 reader                      459        195       86.8  repeated
+collapsed level-3 gather and writes           524        274      101.4  repeated
+level-3 window, live FIFO, prediction rows  3,180      1,266      602.4  repeated
+collapsed level-3 rows in the window          227         96       43.1  repeated
+collapsed rows at the engine input            252         96       42.1  shared
+level-3 scheduler entries                     950        202      136.7  repeated
+prediction from collapsed level-3 rows      1,268        191      177.8  shared
+level-3 collapse result                        28         17        5.9  repeated
+========================================== ======= ========== ========== ===========
+
+A fifth level would repeat the pieces marked so. Level 3 would then take
+its collapse prediction from collapsed level-4 rows, as level 2 does from
+level 3, so a second collapsed-row reader, gather and set of window rows is
+needed. The residual reader and gather move to level 4, and the engine's
+collapse prediction and its input registers serve levels 2 and 3 in turn.
+This estimate is 7,300 cells, 3,420 registers and 1,460 um2. The level-2/3
+store has no free word, and levels 2 to 4 with the residual and both
+collapsed levels need 288 words (128 + 64 + 32 + 16 + 32 + 16), so a
+second fakeram_256x128 (1,404.5 um2) is added. That is 2,870 um2 in all,
+12.6% of the present cells and macros. The estimate leaves out the deeper
+level-0 ring and fused level-1 store that the later level-3 collapse would
+need, and the wider level fields. A fifth level also takes 341 windows per
+256 level-0 pixels, 85.25 cycles per 64 pixels, above the specification's
+85.
+
+10.3 Macros and pins
 --------------------
 
 The macros stand at the core edges with their pin edges towards the logic
@@ -1432,7 +1510,7 @@ ahb_*, clk_fab, rst_fab_n                      south   0.25 W to 1 um west of th
                                                        level-1 store
 ============================================== ======= =====================================
 
-10.3 Supply
+10.4 Supply
 -----------
 
 Signals use M1 to M7, and the supply mesh uses M8 and M9 above the M1 and M2
@@ -1469,7 +1547,7 @@ bumps on a 50 um grid (VDD at 25 + 50i um, VSS at 50 + 50i um in both
 directions) with 16 um pads. Each bump feeds the M9 straps of its rail under
 the pad at points 2 um apart, never along a whole strap.
 
-10.4 Clock tree
+10.5 Clock tree
 ---------------
 
 ``clk_core`` enters at the SW corner and is built as one tree from its root,
