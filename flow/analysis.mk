@@ -44,8 +44,40 @@ test-size-breakdown:
 	  --out $(ANALYSIS_BAD)/size.txt,size_breakdown: .*bad_synth.v)
 
 # ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+POWER_TXT ?= runs/power_breakdown.txt
+
+.PHONY: power-slow power-breakdown test-power-breakdown
+
+# Sign-off's power check at the slow corner, from a copy of the configuration
+# outside the repository that only adds the corner
+power-slow:
+	@config=$$(mktemp -d)/$(DESIGN)_slow.toml; \
+	{ cat $(SIGNOFF_CONFIG); printf '\n[power]\ncorner = "SS"\n'; } > $$config; \
+	$(SIGNOFF_EXE) run $$config --only power -D flow=$(ANALYSIS_FLOW) --out $(POWER_SLOW_OUT) -j $(THREADS); \
+	status=$$?; rm -rf $$(dirname $$config); exit $$status
+
+power-breakdown:
+	python3 scripts/power_breakdown.py --netlist $(ANALYSIS_FLOW)/6_final.v --lef $(ANALYSIS_LEFS) \
+	  --units scripts/units.tsv --typical $(POWER_OUT) --slow $(POWER_SLOW_OUT) \
+	  --macro-power signoff/$(DESIGN).limits.toml --commit $(ANALYSIS_COMMIT) --out $(POWER_TXT)
+
+# One row of the power table loses its total
+test-power-breakdown:
+	@rm -rf $(ANALYSIS_BAD)/power_out
+	@mkdir -p $(ANALYSIS_BAD)/power_out/power $(ANALYSIS_BAD)/power_out/activity
+	@cp $(POWER_OUT)/report.json $(ANALYSIS_BAD)/power_out/
+	@ln -sf $(abspath $(POWER_OUT))/activity/activity.tcl $(ANALYSIS_BAD)/power_out/activity/
+	@awk -F'\t' -v OFS='\t' 'NR == 100 { NF = 5 } { print }' $(POWER_OUT)/power/instances.tsv \
+	  > $(ANALYSIS_BAD)/power_out/power/instances.tsv
+	$(call expect_failure,test-power-breakdown,python3 scripts/power_breakdown.py --netlist $(ANALYSIS_FLOW)/6_final.v \
+	  --lef $(ANALYSIS_LEFS) --units scripts/units.tsv --typical $(ANALYSIS_BAD)/power_out --slow $(POWER_SLOW_OUT) \
+	  --macro-power signoff/$(DESIGN).limits.toml --commit test --out $(ANALYSIS_BAD)/power.txt,instances.tsv:100: 5 fields)
+
+# ------------------------------------------------------------------------------
 # All figures and tests
 # ------------------------------------------------------------------------------
-analysis: size-breakdown
+analysis: size-breakdown power-breakdown
 
-test-analysis: test-size-breakdown
+test-analysis: test-size-breakdown test-power-breakdown
