@@ -76,8 +76,30 @@ test-power-breakdown:
 	  --macro-power signoff/$(DESIGN).limits.toml --commit test --out $(ANALYSIS_BAD)/power.txt,instances.tsv:100: 5 fields)
 
 # ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+SCAN_TXT ?= runs/scan_chains.txt
+
+.PHONY: scan-report test-scan-report
+
+scan-report:
+	python3 scripts/scan_report.py --netlist $(ANALYSIS_FLOW)/6_final.v --lef $(ANALYSIS_LEFS) \
+	  --units scripts/units.tsv --sdc func=$(FUNC_SDC) shift=$(SHIFT_SDC) \
+	  --shift-reports $(ANALYSIS_FLOW)/reports/6_shift_slow.rpt $(ANALYSIS_FLOW)/reports/6_shift_fast.rpt \
+	  --commit $(ANALYSIS_COMMIT) --out $(SCAN_TXT)
+
+# The shift report loses its worst-endpoint section
+test-scan-report:
+	@mkdir -p $(ANALYSIS_BAD)
+	@sed '/^=== Worst endpoints/,$$d' $(ANALYSIS_FLOW)/reports/6_shift_slow.rpt > $(ANALYSIS_BAD)/6_shift_slow.rpt
+	$(call expect_failure,test-scan-report,python3 scripts/scan_report.py --netlist $(ANALYSIS_FLOW)/6_final.v \
+	  --lef $(ANALYSIS_LEFS) --units scripts/units.tsv --sdc func=$(FUNC_SDC) shift=$(SHIFT_SDC) \
+	  --shift-reports $(ANALYSIS_BAD)/6_shift_slow.rpt $(ANALYSIS_FLOW)/reports/6_shift_fast.rpt \
+	  --commit test --out $(ANALYSIS_BAD)/scan.txt,no .=== Worst endpoints. section)
+
+# ------------------------------------------------------------------------------
 # All figures and tests
 # ------------------------------------------------------------------------------
-analysis: size-breakdown power-breakdown
+analysis: size-breakdown power-breakdown scan-report
 
-test-analysis: test-size-breakdown test-power-breakdown
+test-analysis: test-size-breakdown test-power-breakdown test-scan-report
