@@ -278,3 +278,4 @@ FORCE:
 
 include flow/backend.mk
 include flow/pictures.mk
+include flow/analysis.mk
