@@ -18,21 +18,32 @@ read_sdc [env_words VIEW_SDC]
 set_wire_values
 
 # ------------------------------------------------------------------------------
-# Abstract, netlist and constraints
+# Abstract
 # ------------------------------------------------------------------------------
 if {[env_words VIEW_KIND] eq "abstract"} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
-  write_verilog $views/$design.v
-  write_sdc -map_hpins $views/$design.sdc
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef.tmp
+  file rename -force $views/$design.lef.tmp $views/$design.lef
   exit
 }
 
 # ------------------------------------------------------------------------------
-# Parasitics and timing model
+# Constraints of one mode
 # ------------------------------------------------------------------------------
-extract_parasitics -ext_model_file [env_words PLATFORM_DIR]/rcx_patterns.rules
-write_spef $views/${design}_$corner.spef
-read_spef $views/${design}_$corner.spef
+# Written as read on the layout, so that the port budgets name their
+# reference registers and the file needs no helper of the sign-off command
+if {[env_words VIEW_KIND] eq "constraints"} {
+  set out $views/${design}_[env_words VIEW_MODE].sdc
+  write_sdc -map_hpins $out.tmp
+  file rename -force $out.tmp $out
+  exit
+}
+
+# ------------------------------------------------------------------------------
+# Timing model
+# ------------------------------------------------------------------------------
+# The model reads the parasitics that the final report of this corner
+# extracted, so that the hand-off SPEF is the one behind the model
+read_spef [file join [env_words REPORTS] 6_final_$corner.spef]
 
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib.tmp
 file rename -force $views/${design}_$corner.lib.tmp $views/${design}_$corner.lib
