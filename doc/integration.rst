@@ -177,29 +177,81 @@ period on each side of the scan ports.
 7. Hand-off views
 =================
 
-The views that the block hands to the chip are listed in the following
-table.
+``make views`` writes the views that the block hands to the chip into
+``build/flow/views``, from the committed files and the final layout. None
+of them is committed. They are listed in the following table.
 
-=========== ====================================== ==========================================
-View        Content                                Made by
-=========== ====================================== ==========================================
-netlist     synthesized netlist, then the placed   ``make synth``, ``make place``
-            netlist with its scan chains
-SDC         functional and shift constraints       ``constraints/func.sdc``,
-                                                   ``constraints/shift.sdc``
-GDS         layout of the routed block             route and GDS stage
-LEF         abstract with pins and blockages       route and GDS stage
-Liberty     timing model of the block, one a       route and GDS stage
-            corner
-SPEF        parasitics of the routed block         route and GDS stage
-=========== ====================================== ==========================================
+========================= ====================================================
+File                      Content
+========================= ====================================================
+``ndola_dnr.gds``         layout of the routed block
+``ndola_dnr.def``         routed layout
+``ndola_dnr.v``           final netlist with the scan chains, fill and taps
+``ndola_dnr.lef``         abstract: the pins, and each layer in use blocked
+                          over the whole die
+``ndola_dnr_slow.lib``    timing model at the slow corner (SS, 0.63 V, 100 C)
+``ndola_dnr_fast.lib``    timing model at the fast corner (FF, 0.77 V, 0 C)
+``ndola_dnr_slow.spef``   parasitics of the slow corner's final report
+``ndola_dnr_fast.spef``   parasitics of the fast corner's final report
+``ndola_dnr_func.sdc``    functional constraints as read on the layout
+``ndola_dnr_shift.sdc``   shift constraints as read on the layout
+``ndola_dnr_views.sdc``   functional constraints without a driving cell, from
+                          which the models are written
+========================= ====================================================
 
-The build in this revision ends at the placed database. The route and GDS
-stage, which writes the routed netlist, GDS, LEF, Liberty and SPEF, is
-not yet part of it, so those views are not yet made.
+Each model is written in a session that has loaded its own corner's
+libraries only, from the SPEF of that corner's final report. The written
+constraints name the reference register of each port budget, so they need
+no helper of the sign-off command.
+
+7.1 Timing models
+-----------------
+
+The arcs of a model count from the rising clock edge at the block's clock
+port and hold no clock uncertainty, which the top adds. They are listed in
+the following table.
+
+=============== ============================== ======================================
+Arc             Pins                           Tables
+=============== ============================== ======================================
+setup, hold     inputs, against ``clk_core``   clock and input transition at the
+                or ``clk_fab``                 ports
+clock to output outputs, from the rising edge  clock transition and the total load
+                of their clock                 (pin capacitance and external load)
+=============== ============================== ======================================
+
+The setup and hold arcs hold the block's derates. Each output has a late
+and an early clock-to-output arc, the early one in the group with an
+``sdf_cond``. These two arcs hold no derate: the top must derate them as it
+derates its cells, 5% late and early as in the block's own constraints,
+which gives the block's flat timing.
+
+``rst_core_n`` has a recovery arc against ``clk_core`` only. The block's
+bound of one core period on it, which ignores clock latency, cannot be held
+by a model, so the top must keep its own ``set_max_delay`` on that port.
+
+7.2 Check of the views
+----------------------
+
+``make check-views`` compares each model with the flat timing of the final
+layout at its corner, read by the router with the same libraries, SPEF and
+constraints, and the abstract with the DEF: pin names, directions, layers
+and shapes, the layers in use and the outline. Model tables are read at
+zero transition, as the constraints of the views drive no port, and at the
+output's load by linear interpolation. Every compared arc must agree
+within 1.0 ps. ``make test-check-views`` shows that the check fails on a
+model with one arc changed, an abstract with one pin moved, a model with a
+line that is no Liberty and the slow model given as the fast one.
+
+The check fails on four arcs of ``m_axis_tready``: the setup of its
+falling edge and the hold of its rising edge, at both corners. Their paths
+pass the ``CON`` to ``SN`` arc of full adders, which the models time
+faster than flat timing does, by up to 8.2 ps on setup and 3.4 ps on hold
+at the slow corner (``make check-views`` on the layout of commit
+``33ae93b``). Both errors are optimistic for the top.
 
 The SRAM macros of the kit have a typical Liberty view only. The block's
-timing is analysed with twice the usual derate on the macros, and every
-timing figure that rests on a macro path, the read-cycle path of the
-level-0 banks among them, is an estimate until slow and fast views of the
-macros exist. The same holds for the block's own Liberty views.
+timing is analysed with a derate of 50% on the macros, and every timing
+figure that rests on a macro path, the read-cycle path of the level-0
+banks among them, is an estimate until slow and fast views of the macros
+exist. The same holds for the block's own Liberty views.

@@ -1,0 +1,125 @@
+# ==============================================================================
+# port_timing.tcl : flat port timing of the final layout, one corner
+# ==============================================================================
+
+source [file join [file dirname [info script]] .. flow backend.tcl]
+
+set corner [env_words VIEW_CORNER]
+foreach lib [env_words [string toupper $corner]_LIBS] {
+  read_liberty $lib
+}
+read_db [env_words STAGE_IN]
+set ::clock_tree_built 1
+read_sdc [env_words VIEW_SDC]
+set_wire_values
+read_spef [env_words PORT_SPEF]
+
+set clocks [all_clocks]
+set data_inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+
+proc add_line {args} {
+  lappend ::lines [join $args \t]
+}
+
+set lines {}
+add_line corner $corner
+foreach port [all_inputs] {
+  add_line port [get_name $port] input [expr {[llength [get_property $port clocks]] ? "clock" : "data"}]
+}
+foreach port $outputs {
+  add_line port [get_name $port] output [format %.4f [expr {[sta::port_ext_pin_cap $port max] * 1e15}]]
+}
+
+# ------------------------------------------------------------------------------
+# Reference of the timing model
+# ------------------------------------------------------------------------------
+# The model's arcs count from the clock edge at the block's own clock port and
+# hold no clock uncertainty, which the top adds. Every data input is therefore
+# launched at that edge with no delay, and the uncertainty is taken out.
+set_clock_uncertainty -setup 0 $clocks
+set_clock_uncertainty -hold 0 $clocks
+foreach clock $clocks {
+  if {[lindex [$clock waveform] 0] != 0} {
+    error "clock [get_name $clock] does not rise at time 0"
+  }
+}
+
+# A Liberty check arc cannot hold a bound that ignores clock latency, so the
+# model times rst_core_n by its recovery check alone. Setup-side exceptions
+# from the inputs are taken back here to time them the same way; their
+# hold-side false paths stay, and leave those inputs without a hold arc.
+unset_path_exceptions -setup -from $data_inputs
+
+proc clear_input_delays {} {
+  foreach clock $::clocks {
+    catch {unset_input_delay -clock $clock $::data_inputs}
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Setup and hold of the inputs
+# ------------------------------------------------------------------------------
+# Setup is the period less the worst setup slack, and hold the negated worst
+# hold slack, of the paths from the input's edge to registers of one clock.
+foreach clock $clocks {
+  clear_input_delays
+  set_input_delay 0 -clock $clock $data_inputs
+  set period [get_property $clock period]
+
+  foreach port $data_inputs {
+    foreach {kind delay} {setup max hold min} {
+      foreach edge {rise fall} {
+        set worst ""
+        foreach end [find_timing_paths -${edge}_from $port -to $clock -path_delay $delay -group_path_count 1] {
+          if {[get_name [get_property $end endpoint_clock]] ne [get_name $clock]} continue
+          set slack [get_property $end slack]
+          if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+          }
+        }
+        if {$worst eq ""} continue
+        set margin [expr {$kind eq "setup" ? $period - $worst : -$worst}]
+        add_line $kind [get_name $port] [get_name $clock] $edge [format %.3f $margin]
+      }
+    }
+  }
+
+  # Paths from an input straight to an output, which the model would hold as
+  # combinational arcs
+  foreach port $data_inputs {
+    foreach end [find_timing_paths -from $port -to $outputs -path_delay min_max -group_path_count 1000] {
+      add_line through [get_name $port] [get_full_name [get_property $end endpoint]] [get_name $clock] \
+        [format %.3f [get_property $end arrival]]
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Clock to output
+# ------------------------------------------------------------------------------
+# Latest and earliest arrival at each output from the rising edge of a clock,
+# with the inputs unclocked as in the model
+clear_input_delays
+foreach port $outputs {
+  foreach clock $clocks {
+    foreach {kind delay} {late max early min} {
+      foreach edge {rise fall} {
+        set times {}
+        foreach end [find_timing_paths -from $clock -${edge}_to $port -path_delay $delay -group_path_count 1] {
+          lappend times [get_property $end arrival]
+        }
+        if {[llength $times] == 0} continue
+        set time [expr {$kind eq "late" ? [tcl::mathfunc::max {*}$times] : [tcl::mathfunc::min {*}$times]}]
+        add_line $kind [get_name $port] [get_name $clock] $edge [format %.3f $time]
+      }
+    }
+  }
+}
+
+add_line end [llength $lines]
+set out [env_words PORT_TIMING]
+set channel [open $out.tmp w]
+puts $channel [join $lines \n]
+close $channel
+file rename -force $out.tmp $out

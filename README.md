@@ -84,6 +84,7 @@ listed in [tools/README.rst](tools/README.rst).
     make ci          # the test command: function sign-off checks, flow to placement, checks
     make             # synthesis to placed database
     make signoff     # layout to GDS and views, whole sign-off run, own checks
+    make check-views # hand-off views against the final layout
 
 `make ci` runs `signoff run signoff/ndola_dnr.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with
