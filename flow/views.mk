@@ -57,7 +57,7 @@ PORT_TIMINGS    := $(VIEWS_CHECK)/port_timing_slow.tsv $(VIEWS_CHECK)/port_timin
 CHECK_VIEWS     := scripts/check_views.py
 CHECK_VIEWS_RPT := $(REPORTS)/check_views.txt
 
-.PHONY: check-views
+.PHONY: check-views test-check-views
 
 $(VIEWS_CHECK)/port_timing_%.tsv: $(FINAL_DB) $(REPORTS)/6_final_%.rpt $(VIEW_SDC) scripts/port_timing.tcl $(BACKEND_LIB)
 	@mkdir -p $(@D)
@@ -72,3 +72,32 @@ check_views = python3 $(CHECK_VIEWS) --sdc $(VIEW_SDC) \
 check-views: $(HANDOFF_VIEWS) $(PORT_TIMINGS) $(CHECK_VIEWS)
 	@$(call check_views,$(VIEWS)/$(DESIGN)_slow.lib,$(VIEWS)/$(DESIGN)_fast.lib,$(VIEW_LEF)) > $(CHECK_VIEWS_RPT); \
 	  status=$$?; cat $(CHECK_VIEWS_RPT); exit $$status
+
+# The check must fail on a model with one arc changed, an abstract with one
+# pin moved, a model with a line that is no Liberty, and the slow model given
+# as the fast one, and name each fault
+BAD_VIEWS := $(BUILD)/tests/views
+
+test-check-views: $(HANDOFF_VIEWS) $(PORT_TIMINGS) $(CHECK_VIEWS) tests/cases/bad_views.py
+	@mkdir -p $(BAD_VIEWS)
+	@arc=$$(python3 tests/cases/bad_views.py arc $(VIEWS)/$(DESIGN)_fast.lib $(BAD_VIEWS)/arc_fast.lib) || exit 1; \
+	if $(call check_views,$(VIEWS)/$(DESIGN)_slow.lib,$(BAD_VIEWS)/arc_fast.lib,$(VIEW_LEF)) > $(BAD_VIEWS)/arc.log; then \
+	  echo "check_views passed a model with one arc changed"; exit 1; \
+	fi; \
+	grep -F "FAIL fast: $$arc model" $(BAD_VIEWS)/arc.log || { echo "check_views missed the changed arc $$arc"; exit 1; }
+	@pin=$$(python3 tests/cases/bad_views.py pin $(VIEW_LEF) $(BAD_VIEWS)/pin.lef) || exit 1; \
+	if $(call check_views,$(VIEWS)/$(DESIGN)_slow.lib,$(VIEWS)/$(DESIGN)_fast.lib,$(BAD_VIEWS)/pin.lef) > $(BAD_VIEWS)/pin.log; then \
+	  echo "check_views passed an abstract with one pin moved"; exit 1; \
+	fi; \
+	grep -F "FAIL pin $$pin: shapes differ" $(BAD_VIEWS)/pin.log || { echo "check_views missed the moved pin $$pin"; exit 1; }
+	@python3 tests/cases/bad_views.py line $(VIEWS)/$(DESIGN)_slow.lib $(BAD_VIEWS)/line_slow.lib > /dev/null || exit 1; \
+	if $(call check_views,$(BAD_VIEWS)/line_slow.lib,$(VIEWS)/$(DESIGN)_fast.lib,$(VIEW_LEF)) > $(BAD_VIEWS)/line.log; then \
+	  echo "check_views passed a model with a stray line"; exit 1; \
+	fi; \
+	grep -F "line_slow.lib" $(BAD_VIEWS)/line.log | grep -F "unparsed" || { echo "check_views missed the stray line"; exit 1; }
+	@if $(call check_views,$(VIEWS)/$(DESIGN)_slow.lib,$(VIEWS)/$(DESIGN)_slow.lib,$(VIEW_LEF)) > $(BAD_VIEWS)/swap.log; then \
+	  echo "check_views passed the slow model as the fast one"; exit 1; \
+	fi; \
+	grep -c "^FAIL fast: late" $(BAD_VIEWS)/swap.log | sed 's/^/slow model as the fast one: late clock-to-output failures /'; \
+	grep -F "share nominal conditions" $(BAD_VIEWS)/swap.log || { echo "check_views missed the corner swap"; exit 1; }
+	@echo "check_views fails each bad view, as it must"

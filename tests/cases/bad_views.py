@@ -1,0 +1,68 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# bad_views.py : hand-off views with one deliberate fault
+# ==============================================================================
+# Test inputs for the check of the views. Each form writes a changed copy and
+# prints what it changed, which the check must then name.
+
+import re
+import sys
+
+SHIFT_PS = 20.0
+SHIFT_UM = 0.144
+
+
+def changed_arc(lines):
+    pin = clock = None
+    for index, line in enumerate(lines):
+        match = re.match(r'\s*pin\("([^"]+)"\)', line)
+        if match:
+            pin = match.group(1)
+        match = re.match(r'\s*related_pin : "([^"]+)"', line)
+        if match:
+            clock = match.group(1)
+        if re.match(r"\s*timing_type : setup_rising;", line):
+            start = index
+            break
+    else:
+        sys.exit("bad_views.py: no setup arc in the model")
+    table = next(index for index in range(start, len(lines)) if "rise_constraint(" in lines[index])
+    end = next(index for index in range(table, len(lines)) if lines[index].strip() == "}")
+    for index in range(table + 1, end):
+        lines[index] = re.sub(r"-?\d+(?:\.\d+)?", lambda match: f"{float(match.group(0)) + SHIFT_PS:g}", lines[index])
+    return f"setup {pin} {clock} rise"
+
+
+def moved_pin(lines):
+    pin = None
+    for index, line in enumerate(lines):
+        match = re.match(r"\s*PIN (\S+)", line)
+        if match:
+            pin = match.group(1)
+        if pin and "USE SIGNAL" in line:
+            rect = next(position for position in range(index, len(lines)) if lines[position].strip().startswith("RECT"))
+            words = lines[rect].split()
+            x1, y1, x2, y2 = (float(value) for value in words[1:5])
+            lines[rect] = f"        RECT  {x1 + SHIFT_UM:g} {y1:g} {x2 + SHIFT_UM:g} {y2:g} ;\n"
+            return pin
+    sys.exit("bad_views.py: no signal pin in the abstract")
+
+
+def stray_line(lines):
+    at = next(index for index, line in enumerate(lines) if "cell (" in line or 'cell("' in line)
+    lines.insert(at + 1, "    this line is no liberty\n")
+    return f"line {at + 2}"
+
+
+def main():
+    if len(sys.argv) != 4 or sys.argv[1] not in ("arc", "pin", "line"):
+        sys.exit("usage: bad_views.py arc|pin|line SOURCE TARGET")
+    form, source, target = sys.argv[1:]
+    lines = open(source).readlines()
+    change = {"arc": changed_arc, "pin": moved_pin, "line": stray_line}[form](lines)
+    open(target, "w").writelines(lines)
+    print(change)
+
+
+if __name__ == "__main__":
+    main()
