@@ -279,3 +279,4 @@ FORCE:
 include flow/backend.mk
 include flow/pictures.mk
 include flow/analysis.mk
+include flow/views.mk
