@@ -78,7 +78,7 @@ $(eval $(call backend_stage,global_route,$(CTS_DB),flow/global_route.tcl,$(GRT_D
 $(eval $(call backend_stage,route,$(GRT_DB),flow/route.tcl,$(ROUTE_DB)))
 $(eval $(call backend_stage,finish,$(ROUTE_DB),flow/finish.tcl,$(FINAL_DB)))
 
-.PHONY: cts global-route route finish gds layout-picture congestion-picture views backend
+.PHONY: cts global-route route finish gds layout-picture views backend
 
 cts:          $(CTS_DB)
 global-route: $(GRT_DB)
@@ -142,20 +142,13 @@ $(LAYOUT_PNG): $(FINAL_DB) scripts/layout_image.tcl
 	  nice openroad -no_init -no_splash -threads $(THREADS) -exit scripts/layout_image.tcl > $(LOGS)/layout_image.log 2>&1
 	convert $(BUILD)/layout_full.png -colors 64 $@
 
-# Congestion of the global routes, drawn before detailed routing is judged
-$(REPORTS)/5_1_congestion.png: $(GRT_DB) scripts/layout_image.tcl
-	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(GRT_DB:.odb=.def) IMAGE_PNG=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) \
-	  IMAGE_CONGESTION=1 nice openroad -no_init -no_splash -threads $(THREADS) -exit scripts/layout_image.tcl \
-	  > $(LOGS)/congestion_image.log 2>&1
-
 layout-picture: $(LAYOUT_PNG)
-congestion-picture: $(REPORTS)/5_1_congestion.png
 
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 # The timing models are written from constraints without the ports' driving
-# cell, which would otherwise be counted into every arc of the model
+# cell, since the top gives its own drivers
 VIEWS     := $(BUILD)/views
 VIEW_SDC  := $(VIEWS)/$(DESIGN)_views.sdc
 VIEW_LIBS := $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib

@@ -1,9 +1,8 @@
 # ==============================================================================
-# layout_image.tcl : picture of a DEF, with congestion if asked
+# layout_image.tcl : picture of a DEF
 # ==============================================================================
 # Run by OpenROAD without a window, with QT_QPA_PLATFORM=offscreen. IMAGE_DEF is drawn into
-# IMAGE_PNG, IMAGE_WIDTH pixels wide. With IMAGE_CONGESTION set to 1 the
-# design is routed globally first and drawn with its congestion map.
+# IMAGE_PNG, IMAGE_WIDTH pixels wide.
 
 proc setting {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -20,13 +19,6 @@ foreach lef [setting LEFS] {
 }
 read_def [setting IMAGE_DEF]
 
-set congestion [setting IMAGE_CONGESTION 0]
-if {$congestion} {
-  set_routing_layers -signal [setting SIGNAL_LAYERS]
-  set_global_routing_layer_adjustment [setting SIGNAL_LAYERS] [setting GRT_ADJUSTMENT]
-  global_route -allow_congestion
-}
-
 # ------------------------------------------------------------------------------
 # View
 # ------------------------------------------------------------------------------
@@ -34,11 +26,6 @@ if {$congestion} {
 set options {}
 foreach {control value} {Nets/Power false Nets/Ground false Instances/Physical/Fill\ cell false} {
   lappend options -display_option [list $control $value]
-}
-if {$congestion} {
-  foreach {control value} {Nets/* false Shape\ Types/Routing/* false Heat\ Maps/Routing\ Congestion true} {
-    lappend options -display_option [list $control $value]
-  }
 }
 
 save_image -width [setting IMAGE_WIDTH 800] {*}$options [setting IMAGE_PNG]
