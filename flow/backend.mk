@@ -283,3 +283,23 @@ signoff:
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# DRC draws
+# ------------------------------------------------------------------------------
+# The deck runs on a sample of the die's windows, and each seed draws others.
+# make -j3 drc-draws runs three draws side by side, each with its own folder.
+DRC_SEEDS      ?= 1 2 3 4 5 6 7 8 9 10
+DRC_THREADS    ?= 4
+DRC_DRAWS_TXT  ?= runs/drc_draws.txt
+DRC_DRAW_DIRS  := $(foreach seed,$(DRC_SEEDS),build/signoff/drc_$(seed))
+
+build/signoff/drc_%/report.json: $(FINAL_GDS)
+	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --only drc --seed $* --out $(@D) -j $(DRC_THREADS) > $(@D).log 2>&1 || \
+	  { tail -n 5 $(@D).log; exit 1; }
+
+drc-draws: $(addsuffix /report.json,$(DRC_DRAW_DIRS))
+	$(PYTHON_EXE) scripts/drc_draws.py --commit $$(git rev-parse --short HEAD) --out $(DRC_DRAWS_TXT) \
+	  $(foreach seed,$(DRC_SEEDS),$(seed)=build/signoff/drc_$(seed))
+
+.PHONY: drc-draws
