@@ -9,6 +9,7 @@ include tools/tools.mk
 include flow/settings.mk
 include tests/reset/reset.mk
 include tests/scan/scan.mk
+include tests/mutants/mutants.mk
 
 .DEFAULT_GOAL := all
 
@@ -227,7 +228,7 @@ ci-tests: test-ci-checks test-check-floorplan test-equivalence test-check-bumps
 # one line. make ci fails if any step failed.
 CI_LOGS         := build/ci
 CI_FUNCTION_OUT := build/signoff/ci_function
-CI_STEPS        := function flow equivalence floorplan bumps tests reset scan unit unit-core unit-reconstruct
+CI_STEPS        := function flow equivalence floorplan bumps tests reset scan unit unit-core unit-reconstruct proofs
 
 ci-step-function:
 	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_FUNCTION_OUT) -j $(THREADS)
@@ -251,9 +252,11 @@ ci-step-unit-core:
 	BUILD_DIR=$(abspath $(CI_LOGS))/core tests/unit/run_core.sh
 ci-step-unit-reconstruct:
 	BUILD_DIR=$(abspath $(CI_LOGS))/reconstruct tests/unit/run_reconstruct.sh
+ci-step-proofs:
+	$(MAKE) --no-print-directory mutant-proofs mutant-proofs-fault MUTANT_BUILD=$(CI_LOGS)/mutants
 
 .PHONY: ci-step-function ci-step-flow ci-step-equivalence ci-step-floorplan ci-step-bumps ci-step-tests \
-        ci-step-reset ci-step-scan ci-step-unit ci-step-unit-core ci-step-unit-reconstruct
+        ci-step-reset ci-step-scan ci-step-unit ci-step-unit-core ci-step-unit-reconstruct ci-step-proofs
 
 ci:
 	@mkdir -p $(CI_LOGS)
