@@ -1673,3 +1673,77 @@ while the schedule runs.
 
 Gate-level simulation is not part of the verification. The synchronizers
 resolve at once in RTL simulation, so metastability is not simulated.
+
+11.6 Mutants
+------------
+
+The mutants check of the sign-off command must catch 26 of 30 mutants
+drawn over all modules and 14 of 20 in control logic. Its run with the RTL
+and testbench of commit 62e58ba caught 28 of 30 and 18 of 20, and left the
+four survivors of the following table. Three of them change no output
+under any input, which a proof shows for each, so no test can catch them.
+
+====== ================= ============================================== ==================
+Mutant Module            Change                                         Answer
+====== ================= ============================================== ==================
+11     dnr_collapse_add  bit 0 of the constant of ``sum < 0``           proved equivalent
+                         (``sum < 1``)
+12     dnr_gradient      bit 7 of the difference (bit 2 of ``rounded``) proved equivalent
+                         inverted at the low clamp, in one use
+94     dnr_scheduler     ``space_next[0]`` stuck at 1                   none, survives
+109    dnr_row_reader    reset value 4 of ``column`` in                 proved equivalent
+                         ``u_collapsed_reader``
+====== ================= ============================================== ==================
+
+The proofs use Yosys and SymbiYosys. ``make mutant-proofs`` compares the
+RTL with a copy that carries the mutant, and ``make mutant-proofs-fault``
+compares it with a copy that carries an observable change at the same
+place, which must be found different. The changes are listed in
+``tests/mutants/proofs.toml``. No proof assumes anything about the inputs.
+Both targets print one line a proof, here on commit 62e58ba.
+
+.. code-block:: text
+
+   collapse_add_sign (change): equivalent
+   gradient_low_clamp (change): equivalent
+   row_reader_column_reset (change): equivalent
+   3 passed, 0 failed
+   collapse_add_sign (fault): different
+   gradient_low_clamp (fault): different
+   row_reader_column_reset (fault): different
+   3 passed, 0 failed
+
+The methods and results are given in the following table.
+
+====== ======================================= ======================= ==================================
+Mutant Method                                  Mutant                  Fault and result
+====== ======================================= ======================= ==================================
+11     registers paired, every register input  51 of 51 points equal   ``sum < 2``: ``collapsed[0]``
+       and output equal from any common state                          differs
+12     as for 11, with the change in all 36    289 of 289 points equal bit 7 of ``rounded`` at the clamp:
+       uses at once                                                    288 points differ
+109    both readers with the parameters of the equal in every cycle    ``active`` reset to 1: the
+       instance, every output compared in      (PDR, 9 s)              outputs differ in cycle 1
+       every cycle from a start of zeros
+====== ======================================= ======================= ==================================
+
+At a sum of 0 both arms of the collapse clamp give 0. The low clamp of the
+gradient compares with -128, a multiple of 8, so bit 2 of the rounded
+difference never moves a value across it. Each use of the gradient
+function drives its own output register, so the proof of all 36 uses
+covers the one mutated use. The column counter of the reader is cleared by
+the stripe start that activates the reader, and its bit 2 reaches only the
+field select of a read, which is always requested after that clear. The
+reader proof starts both copies from zeros, as the mutants check does, so
+it does not cover unequal power-up contents of registers without reset.
+
+Mutant 94 holds the credit of the level-1 live FIFO at 1. No run of the
+testbench makes that credit bind. In every run level 1 took each sample of
+level 0 as soon as the reduce had delivered it. A count added to a copy of
+the scheduler found at most 5 of the 8 entries used or in flight when
+level 0 decided a producing step. This held in all twelve runs, in the
+backpressure run with eleven more seeds, with the sink held for 300 to
+8000 cycles at points across an eight-row period, and with the sink ready
+3% to 95% of the time. A held sink stops level 0 through the F0 credit
+before the F1 credit falls. That the credit never binds is not proved, so
+the mutant remains a survivor.

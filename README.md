@@ -63,11 +63,12 @@ Open:
   532 in r05), and the kit has no device-level LVS deck, so LVS traces metal
   to the cells' pins only.
 - The hold margin at the fast corner is 8.3 ps.
-- Mutant survivors with no answering test: a stuck credit of the level-1
-  live FIFO (`dnr_scheduler`, never binding in any run), and three that
-  change no output by reading of the RTL (`dnr_collapse_add` at a sum of 0,
-  `dnr_gradient` at a multiple of 8, the reset value of an idle column
-  counter in `dnr_row_reader`).
+- A mutant that holds the credit of the level-1 live FIFO at 1
+  (`dnr_scheduler`) survives: no run makes the credit bind, and that it
+  never binds is not proved. Three other survivors (`dnr_collapse_add` at a
+  sum of 0, `dnr_gradient` at its low clamp, the reset value of the column
+  counter in `dnr_row_reader`) are proved to change no output by `make
+  mutant-proofs` (specification, section 11.6).
 - The IR analysis is fed at an assumed bump grid (each rail every 50 um,
   16 um pads) until the SoC gives its bump map.
 
@@ -77,9 +78,9 @@ static drop limit is not shared with another level.
 ## Use
 
 The project needs the machine's sign-off command `signoff`, the open tools
-of the ASAP7 flow (OpenROAD, Yosys, Verilator, KLayout, ImageMagick for the
-picture) and the synthesis, place-and-route, simulation and equivalence tools
-listed in [tools/README.rst](tools/README.rst).
+of the ASAP7 flow (OpenROAD, Yosys, SymbiYosys, Verilator, KLayout,
+ImageMagick for the picture) and the synthesis, place-and-route, simulation
+and equivalence tools listed in [tools/README.rst](tools/README.rst).
 
     make ci          # the test command: function sign-off checks, flow to placement, checks
     make             # synthesis to placed database
@@ -88,7 +89,8 @@ listed in [tools/README.rst](tools/README.rst).
 `make ci` runs `signoff run signoff/ndola_dnr.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with
 its checks, the equivalence proof of the placed netlist, the early sign-off
-run, the floorplan, scan and reset checks and the unit testbenches.
+run, the floorplan, scan and reset checks, the unit testbenches and the
+equivalence proofs of the surviving mutants.
 
 `make signoff` builds the routed layout, its GDS, timing views and abstract,
 then runs `signoff run signoff/ndola_dnr.toml` whole, and then the project's
