@@ -117,23 +117,44 @@ x, and R[h][x] is the residual (level 4) row h.
 ----------
 
 The reduce is the separable 1-4-6-4-1 filter with decimation by two in
-both directions, centred on the even rows and columns of the finer level,
-with mirrored borders. For l = 0, 1, 2 and each channel:
+both directions, centred on the even rows and columns of the finer level.
+Columns are mirrored at both sides of the stripe. Rows above the top and
+below the bottom of the level are extended linearly about the border row,
+so a vertical ramp stays a ramp on every level. For l = 0, 1, 2 and each
+channel:
 
 .. code-block:: text
+
+   E_l[y][x] = 2 G_l[0][x] - G_l[-y][x]                         y < 0
+   E_l[y][x] = 2 G_l[H_l - 1][x] - G_l[2 (H_l - 1) - y][x]      y > H_l - 1
+   E_l[y][x] = G_l[y][x]                                         otherwise
 
    w = (1, 4, 6, 4, 1) for offsets -2 .. 2
-   S = sum over a, b of w[a] * w[b] * G_l[mir(2i + a, H_l)][mir(2j + b, W_l)]
+   S = sum over a, b of w[a] * w[b] * E_l[2i + a][mir(2j + b, W_l)]
    G_{l+1}[i][j] = rnd(S, 8 + q_{l+1}) << q_{l+1}
 
+An extended sample can lie outside the sample range, but S cannot. Folded
+onto the rows of the level, the vertical weights on rows 2i - 2 to
+2i + 2 are those of the following table. They are never negative, so S
+lies in 0 to 256 * 65535 as it does away from the borders.
+
+========================= ======================= ============================
+Coarse row                Weights on rows         Vertical sum
+                          2i - 2 .. 2i + 2
+========================= ======================= ============================
+i = 0                     0, 0, 16, 0, 0          16 G_l[0]
+2i = H_l - 2 (last row)   1, 4, 5, 6, 0           row H_l is the extended row
+every other row           1, 4, 6, 4, 1
+========================= ======================= ============================
+
 The residual rows are reduced from level 3 in the same way, centred on
-level-3 row 2h, with the top border mirrored. Only rows h = 0 to
-H_4 - 2 are used. Row H_4 - 1 would need the level-3 row below the
-stripe and is never formed.
+level-3 row 2h, with the top border extended linearly. Only rows h = 0 to
+H_4 - 2 are used, so the bottom border is never reached. Row H_4 - 1
+would need the level-3 row below the stripe and is never formed.
 
 .. code-block:: text
 
-   R[h][j] = rnd(S over G_3 centred on (2h, 2j), 8)      0 <= h <= H_4 - 2
+   R[h][j] = rnd(S over E_3 centred on (2h, 2j), 8)      0 <= h <= H_4 - 2
 
 4.3 Window and detail row
 -------------------------
@@ -141,7 +162,7 @@ stripe and is never formed.
 The window of level l is a 5x5 block of samples W[r][s], r and s from -2
 to 2. For levels 0 to 2 the window is centred on the detail row c, so
 W[r][s] = G_l[mir(c + r, H_l)][mir(x + s, W_l)] and the detail sample is
-G_l[c][x].
+G_l[c][x]. Unlike the reduce, the window mirrors its rows at both borders.
 
 Level 3 takes its detail at the newest row m of the window, because a
 centred level-3 detail would be complete only long after the level-0 rows
@@ -171,8 +192,9 @@ A is coarse row a and B is coarse row a - 1. When a - 1 is negative, B is
 row a. When a itself is negative, the detail row is a seed row: its
 prediction is 0 and fusion passes it unchanged (section 4.6). The seed
 rows are row 0 of levels 0 to 2 and rows 0 to 2 of level 3. The weights
-are exact on linear ramps, so a smooth gradient leaves no detail in any
-band.
+are exact on linear ramps, so a smooth gradient leaves no detail away
+from the side columns of section 5.3, except in the rows whose B repeats
+A (rows 1 and 2 of levels 0 to 2, rows 3 and 4 of level 3).
 
 The prediction is computed in half units vertically and expanded
 horizontally with the usual 1-4-6-4-1 expand, then rounded to the grid
@@ -324,14 +346,41 @@ Before the first pixel of a stripe is accepted, the configuration set of
 section 8 is copied into the core if a new set has been committed or the
 core has none since its reset. Each stripe runs entirely on one set.
 
-The top rows of every level are mirrored from the stripe's own rows 1 and
-2, and predictions start from the seed rows of section 4.4, so nothing
-that the stores hold of the previous stripe reaches the new one.
+Above its top row, every level takes the stripe's own rows 0 to 2, which
+the windows mirror and the reduce extends (section 4.2), and predictions
+start from the seed rows of section 4.4, so nothing that the stores hold
+of the previous stripe reaches the new one.
 
 After the last input row, ``s_axis_tready`` stays low while the scheduler
-runs the mirrored bottom rows of every level and the collapse, until the
+runs the bottom border rows of every level and the collapse, until the
 last pixel of the stripe and its TLAST have been written to the output
 FIFO. Only then is the next TUSER pixel accepted.
+
+5.3 Side columns
+----------------
+
+The sides of a stripe stay mirrored on every level. The mirror bends the
+reduced samples of the first two columns and of the last column of each
+coarse level. The reduce, the expand of the prediction and the 5x5 window
+then widen the bent band at every finer level to twice its width and one
+or two columns more. The columns of each level that depend on the sides
+are given in the following table.
+
+======= ================ ================
+Level   Left side        Right side
+======= ================ ================
+3       0 to 4           60 to 63
+2       0 to 10          118 to 127
+1       0 to 22          234 to 255
+0       0 to 46          466 to 511
+======= ================ ================
+
+Output columns 47 to 465 do not depend on the sides. Two stripes cut from
+one frame at columns that differ by a multiple of 16 keep the same
+sampling grid on every level, so they give exactly the same output in the
+frame columns that both hold among their columns 47 to 465. The left side
+is one column wider than the right because the coarse samples sit on the
+even columns, so column 0 is a sample position and column 511 is not.
 
 6. Architecture
 ===============
@@ -1553,10 +1602,15 @@ listed in the following table.
        with 5% input bubbles and 80% sink ready. The output must equal the
        input luma
    * - ramps
-     - planar and horizontal ramps on a 32-row and a taller stripe, the
-       set changed between them. The output must stay within one code of
-       the input away from the top rows, the last row and the side
-       columns (design review of the plan, finding R-6)
+     - planar and horizontal ramps on a 32-row and a 112-row stripe, the
+       set changed between them. In every row 0 to H - 1 and in the
+       columns 47 to 465 that the sides leave exact (section 5.3), the
+       output must be within one code of the input (design review of the
+       plan, finding R-6). With fusion on, rows 1 to 20 and 31 to 60 of the two
+       planar stripes miss this bound, by up to 48 and 271 codes in the
+       reference model, because fusion changes the ramp detail of the rows
+       whose B repeats A (section 4.4) and the collapse carries the change
+       into the finer levels. The run fails on these rows
    * - noise
      - flat noise field with fusion on, band energies and the change of
        the output against the input variance, with 25% input bubbles, the
