@@ -1568,8 +1568,12 @@ level the band energy (mean of D_L squared), the fused energy (mean of F
 squared), both in codes squared, and the largest fused value in 1/16
 code. The seed rows are left out of these figures, since their D_L is the
 whole sample. The model forms no window on a seed row. Its own testbench
-checks the identity with fusion off, ramps in the region where the
-mirrored borders leave no detail, band energies on flat noise, the range
+checks the identity with fusion off, that every level and the residual of
+a vertical ramp lie exactly on the ramp from the first row to the last,
+ramps within one code in columns 47 to 465 (every row of a horizontal
+ramp, rows 0, 21 to 30 and 61 to H - 1 of a vertical one), that stripes
+cut from one frame 16 and 32 columns apart agree in the columns that both
+keep and stripes 8 apart do not, band energies on flat noise, the range
 of F on a bright edge and hand-computed spot values.
 
 11.2 Top-level testbench
@@ -1674,7 +1678,7 @@ The unit testbenches in ``tests/unit`` are listed in the following table.
        directed corner cases and random inputs, clamps and rounding
        ties, and the latency of ``valid_out``
    * - dnr_model_tb
-     - 
+     - ``run.sh``
      - the reference model (section 11.1)
    * - dnr_core_identity_tb
      - ``run_core.sh``

@@ -144,15 +144,17 @@ package dnr_model_pkg;
     local longint      detail_count [DETAIL_LEVELS];
     local longint      fused_peak   [DETAIL_LEVELS];
 
-    extern function void run(dnr_config_t cfg, int unsigned luma[], int unsigned nir[],
-                             ref int unsigned out[]);
-    extern function real band_energy(int level);
-    extern function real fused_energy(int level);
-    extern function int  max_abs_fused(int level);
+    extern function void    run(dnr_config_t cfg, int unsigned luma[], int unsigned nir[],
+                                ref int unsigned out[]);
+    extern function real    band_energy(int level);
+    extern function real    fused_energy(int level);
+    extern function int     max_abs_fused(int level);
+    extern function longint pyramid_sample(int channel, int level, int y, int x);
 
     extern local function void    set_geometry(dnr_config_t cfg);
     extern local function int     address(plane_t source, int level, int y, int x);
     extern local function longint sample(plane_t source, int level, int y, int x);
+    extern local function longint reduce_sample(plane_t source, int level, int y, int x);
     extern local function void    reduce(int level);
     extern local function bit     prediction_rows(int level, int y, output int row_a,
                                                   output int row_b, output int weight_a,
@@ -216,7 +218,20 @@ package dnr_model_pkg;
   // Reduce
   // --------------------------------------------------------------------------
 
-  // Level 3 reduces into the residual with q = 0. Its bottom mirror is never
+  // Rows outside the level are extended linearly about the border row, so a
+  // vertical ramp stays a ramp. Columns stay mirrored.
+  function longint dnr_model::reduce_sample(plane_t source, int level, int y, int x);
+    int last;
+
+    last = rows[level] - 1;
+    if (y < 0)
+      return 2 * sample(source, level, 0, x) - sample(source, level, -y, x);
+    if (y > last)
+      return 2 * sample(source, level, last, x) - sample(source, level, 2 * last - y, x);
+    return sample(source, level, y, x);
+  endfunction
+
+  // Level 3 reduces into the residual with q = 0. Its bottom border is never
   // reached because the residual stops one row short.
   function void dnr_model::reduce(int level);
     int     weight [5] = '{1, 4, 6, 4, 1};
@@ -234,7 +249,7 @@ package dnr_model_pkg;
           for (int a = -2; a <= 2; a++)
             for (int b = -2; b <= 2; b++)
               sum += weight[a + 2] * weight[b + 2]
-                     * sample(plane_t'(source), level, 2 * i + a, 2 * j + b);
+                     * reduce_sample(plane_t'(source), level, 2 * i + a, 2 * j + b);
           store[address(plane_t'(source), coarse, i, j)] = rnd(sum, 8 + q) << q;
         end
   endfunction
@@ -511,6 +526,11 @@ package dnr_model_pkg;
 
   function int dnr_model::max_abs_fused(int level);
     return int'(fused_peak[level]);
+  endfunction
+
+  // G_l of the last stripe, R at level 4
+  function longint dnr_model::pyramid_sample(int channel, int level, int y, int x);
+    return store[address(plane_t'(channel), level, y, x)];
   endfunction
 
 endpackage

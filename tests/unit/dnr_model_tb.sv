@@ -118,13 +118,15 @@ module dnr_model_tb;
   // Ramps pass within one code
   // ==========================================================================
 
-  // The mirrored top rows bend a ramp in G_1 rows 0 to 1 and in rows 0 to 2 of
-  // G_2, G_3 and the residual. Through the row predictions this reaches level-0
-  // row 108. The mirrored bottom row reaches only the last level-0 row, and the
-  // mirrored columns reach columns 0 to 46 and 458 to 511.
-  localparam int CLEAN_ROW_FIRST    = 109;
-  localparam int CLEAN_COLUMN_FIRST = 47;
-  localparam int CLEAN_COLUMN_LAST  = 457;
+  // Output columns 0 to 46 and 466 to 511 depend on the mirrored sides. On a
+  // vertical ramp, rows 1 to 20 and 31 to 60 take ramp detail from the rows
+  // whose prediction repeats one coarse row, and fusion changes it.
+  localparam int KEPT_COLUMN_FIRST = 47;
+  localparam int KEPT_COLUMN_LAST  = 465;
+
+  function automatic bit single_row_reach(int y);
+    return (y >= 1 && y <= 20) || (y >= 31 && y <= 60);
+  endfunction
 
   task automatic run_ramp(string name, bit vertical, int luma_slope, int nir_slope);
     dnr_model    model;
@@ -134,8 +136,10 @@ module dnr_model_tb;
     int unsigned out  [];
     int          height;
     int          position;
-    int          interior;
+    int          clean;
+    int          reached;
     int          whole;
+    int          row_error;
 
     height = 256;
     model  = new();
@@ -151,12 +155,81 @@ module dnr_model_tb;
     cfg = make_config(height, 4'b1111);
     model.run(cfg, luma, nir, out);
 
-    interior = max_error(out, luma, CLEAN_ROW_FIRST, height - 2,
-                         CLEAN_COLUMN_FIRST, CLEAN_COLUMN_LAST);
-    whole    = max_error(out, luma, 0, height - 1, 0, 511);
-    $display("      %s: max |out - in| %0d inside, %0d over the whole stripe",
-             name, interior, whole);
-    check(interior <= 1, $sformatf("ramp %s within 1 code inside the borders", name));
+    clean   = 0;
+    reached = 0;
+    for (int y = 0; y < height; y++) begin
+      row_error = max_error(out, luma, y, y, KEPT_COLUMN_FIRST, KEPT_COLUMN_LAST);
+      if (vertical && single_row_reach(y)) begin
+        if (row_error > reached)
+          reached = row_error;
+      end else if (row_error > clean) begin
+        clean = row_error;
+      end
+    end
+    whole = max_error(out, luma, 0, height - 1, 0, 511);
+    $display("      %s: max |out - in| %0d in columns %0d to %0d, %0d in rows 1 to 20 and 31 to 60, %0d over the whole stripe",
+             name, clean, KEPT_COLUMN_FIRST, KEPT_COLUMN_LAST, reached, whole);
+    if (vertical)
+      check(clean <= 1, $sformatf("ramp %s within 1 code in rows 0, 21 to 30 and 61 to %0d", name, height - 1));
+    else
+      check(clean <= 1, $sformatf("ramp %s within 1 code in every row", name));
+  endtask
+
+  // Every level of a vertical ramp lies on the ramp, its first and last rows included
+  task automatic test_vertical_borders();
+    dnr_model    model;
+    dnr_config_t cfg;
+    int unsigned luma [];
+    int unsigned nir  [];
+    int unsigned out  [];
+    int          height;
+    int          slope [2] = '{2, 3};
+    int          base  [2] = '{1000, 300};
+    int          rows;
+    int          columns;
+    int          step;
+    int          misses;
+    longint      expected;
+    longint      got;
+
+    height = 256;
+    model  = new();
+    luma   = new[512 * height];
+    nir    = new[512 * height];
+    for (int y = 0; y < height; y++)
+      for (int x = 0; x < 512; x++) begin
+        luma[y * 512 + x] = base[0] + slope[0] * y;
+        nir[y * 512 + x]  = base[1] + slope[1] * y;
+      end
+
+    cfg = make_config(height, 4'b1111);
+    model.run(cfg, luma, nir, out);
+
+    for (int level = 1; level <= 4; level++) begin
+      rows    = (level == 4) ? height / 16 - 1 : height >> level;
+      columns = 512 >> level;
+      step    = 1 << level;
+      for (int channel = 0; channel < 2; channel++) begin
+        misses = 0;
+        for (int y = 0; y < rows; y++)
+          for (int x = 0; x < columns; x++) begin
+            expected = 16 * (base[channel] + slope[channel] * step * y);
+            got      = model.pyramid_sample(channel, level, y, x);
+            if (got != expected) begin
+              if (misses == 0)
+                $display("      level %0d channel %0d row %0d column %0d: %0d, ramp %0d",
+                         level, channel, y, x, got, expected);
+              misses++;
+            end
+          end
+        check(misses == 0, $sformatf("vertical ramp on level %0d channel %0d, rows 0 to %0d", level, channel,
+                                  rows - 1));
+      end
+    end
+
+    check(max_error(out, luma, 0, 0, 0, 511) == 0, "vertical ramp, output row 0 exact");
+    check(max_error(out, luma, height - 4, height - 1, 0, 511) == 0,
+          $sformatf("vertical ramp, output rows %0d to %0d exact", height - 4, height - 1));
   endtask
 
   task automatic test_ramps();
@@ -164,6 +237,91 @@ module dnr_model_tb;
     run_ramp("vertical different slopes",   1, 2, 3);
     run_ramp("horizontal equal slopes",     0, 2, 2);
     run_ramp("horizontal different slopes", 0, 2, 3);
+    test_vertical_borders();
+  endtask
+
+  // ==========================================================================
+  // Side columns
+  // ==========================================================================
+
+  // Two stripes cut from one frame agree in the columns that both keep only
+  // when their offset is a multiple of 16.
+  task automatic cut_stripe(int unsigned frame_luma[], int unsigned frame_nir[], int frame_width,
+                            int height, int offset, ref int unsigned luma[], ref int unsigned nir[]);
+    luma = new[512 * height];
+    nir  = new[512 * height];
+    for (int y = 0; y < height; y++)
+      for (int x = 0; x < 512; x++) begin
+        luma[y * 512 + x] = frame_luma[y * frame_width + offset + x];
+        nir[y * 512 + x]  = frame_nir[y * frame_width + offset + x];
+      end
+  endtask
+
+  task automatic test_side_columns();
+    dnr_model    model;
+    dnr_config_t cfg;
+    int unsigned frame_luma [];
+    int unsigned frame_nir  [];
+    int unsigned luma       [];
+    int unsigned nir        [];
+    int unsigned reference  [];
+    int unsigned shifted    [];
+    int          frame_width;
+    int          height;
+    int          offsets [3] = '{16, 32, 8};
+    int          offset;
+    int          differ_kept;
+    int          differ_left;
+    int          differ_right;
+    real         shade;
+
+    frame_width = 1024;
+    height      = 64;
+    model       = new();
+    frame_luma  = new[frame_width * height];
+    frame_nir   = new[frame_width * height];
+    for (int y = 0; y < height; y++)
+      for (int x = 0; x < frame_width; x++) begin
+        shade = 1500.0 + 800.0 * $sin(x / 37.0) * $cos(y / 11.0) + 200.0 * $sin(x / 5.0 + y / 3.0);
+        frame_luma[y * frame_width + x] = $rtoi(shade) + next_random() % 120;
+        frame_nir[y * frame_width + x]  = $rtoi(0.7 * shade) + 300 + next_random() % 60;
+      end
+
+    cfg = make_config(height, 4'b1111);
+    cut_stripe(frame_luma, frame_nir, frame_width, height, 0, luma, nir);
+    model.run(cfg, luma, nir, reference);
+
+    foreach (offsets[n]) begin
+      offset = offsets[n];
+      cut_stripe(frame_luma, frame_nir, frame_width, height, offset, luma, nir);
+      model.run(cfg, luma, nir, shifted);
+
+      // frame column f is column f of the reference and f - offset of the shifted stripe
+      differ_kept  = 0;
+      differ_left  = -1;
+      differ_right = 512;
+      for (int y = 0; y < height; y++)
+        for (int f = offset; f < 512; f++) begin
+          if (reference[y * 512 + f] == shifted[y * 512 + f - offset])
+            continue;
+          if (f - offset >= KEPT_COLUMN_FIRST && f <= KEPT_COLUMN_LAST)
+            differ_kept++;
+          if (f - offset < KEPT_COLUMN_FIRST && f - offset > differ_left)
+            differ_left = f - offset;
+          if (f > KEPT_COLUMN_LAST && f < differ_right)
+            differ_right = f;
+        end
+      $display("      offset %0d: %0d pixels differ in the columns both keep, side columns differ up to column %0d and from column %0d",
+               offset, differ_kept, differ_left, differ_right);
+
+      if (offset % 16 == 0) begin
+        check(differ_kept == 0, $sformatf("offset %0d, stripes agree in the columns both keep", offset));
+        check(differ_left >= 0 && differ_right < 512,
+              $sformatf("offset %0d, stripes differ in the side columns", offset));
+      end else begin
+        check(differ_kept > 0, $sformatf("offset %0d, stripes differ off the 16-column grid", offset));
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -312,6 +470,7 @@ module dnr_model_tb;
     test_spot_values();
     test_identity();
     test_ramps();
+    test_side_columns();
     test_noise();
     test_bright_edge();
 

@@ -1,13 +1,13 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run.sh : build and run the arithmetic unit testbenches
+# run.sh : build and run the arithmetic unit and model testbenches
 # ============================================================================
 set -u -o pipefail
 
 repository=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$repository/build/unit}
 seed=${SEED:-1}
-units=${*:-gradient tensor agreement reduce predict fusion collapse_add}
+units=${*:-gradient tensor agreement reduce predict fusion collapse_add model}
 failures=0
 
 mkdir -p "$build"
@@ -15,6 +15,9 @@ mkdir -p "$build"
 for unit in $units; do
   module=dnr_$unit
   rtl=$repository/rtl/$module.sv
+  if [ "$unit" = model ]; then
+    rtl=$repository/tb/dnr_model_pkg.sv
+  fi
   testbench=$repository/tests/unit/${module}_tb.sv
   log=$build/$unit.log
 
