@@ -147,10 +147,12 @@ testbench were written, and were treated the same way.
        rows 2 to 92 (model, 512 x 256 stripe), and up to 156 codes with
        the settings of the ramps run of the testbench.
      - moderate
-     - None yet. Open: a linear extension at the top border would remove
-       it and changes the function, so it waits for the same review. The
-       ramp test checks rows 109 to H - 2 and columns 47 to 457.
-     - ``test=ramps`` (model match everywhere, ramp error in the region)
+     - The reduce extends the rows of every level linearly at the top and
+       bottom (specification 4.2). In the reference model this makes rows
+       0, 21 to 30 and 61 to H - 1 exact on a ramp. Open: with fusion on,
+       rows 1 to 20 and 31 to 60 still miss one code, because fusion
+       changes the ramp detail of the rows whose B repeats A.
+     - ``test=ramps`` (every row, columns 47 to 465), model testbench
    * - R-7
      - A ``rst_core_n`` pulse between two clock edges, while an output
        beat and an input pixel are offered, left the port gate open again

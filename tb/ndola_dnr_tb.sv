@@ -827,45 +827,85 @@ module ndola_dnr_tb;
   // --------------------------------------------------------------------------
   // ramps: linear gradients pass within one code
   // --------------------------------------------------------------------------
-  // The mirrored top rows and the single-row predictions near them leave ramp detail in
-  // rows 1 to 92 of every stripe, so the one-code check starts at row 96 of a tall stripe.
-  localparam int RAMP_COLUMN_FIRST = 48;
-  localparam int RAMP_COLUMN_LAST  = 463;
+  // Columns 0 to 46 and 466 to 511 depend on the mirrored sides. Every row is
+  // held to one code, so the rows 1 to 20 and 31 to 60 of a vertical ramp,
+  // which the single-row predictions reach with fusion on, fail here.
+  localparam int RAMP_COLUMN_FIRST = 47;
+  localparam int RAMP_COLUMN_LAST  = 465;
+  localparam int RAMP_REGIONS      = 5;
 
-  task automatic check_ramp(dnr_stripe s, int first_row);
+  task automatic check_ramp(dnr_stripe s);
+    // seed row, reach of levels 0 to 2, clean band, reach of level 3, the rest
+    int region_first [RAMP_REGIONS] = '{0, 1, 21, 31, 61};
+    int region_worst [RAMP_REGIONS];
     int worst;
     int worst_pixel;
     int over;
-    int outside;
+    int over_first_row;
+    int over_last_row;
+    int sides;
+    string summary;
     worst = 0;
     worst_pixel = 0;
     over = 0;
-    outside = 0;
+    over_first_row = -1;
+    over_last_row = -1;
+    sides = 0;
+    foreach (region_worst[r])
+      region_worst[r] = 0;
     for (int y = 0; y < int'(s.height); y++)
       for (int x = 0; x < WIDTH; x++) begin
         int p;
         int d;
+        int region;
         p = y * WIDTH + x;
         d = int'(s.received[p]) - int'(s.luma[p]);
         if (d < 0)
           d = -d;
-        if (y < first_row || y > int'(s.height) - 2 || x < RAMP_COLUMN_FIRST || x > RAMP_COLUMN_LAST) begin
-          if (d > outside)
-            outside = d;
+        if (x < RAMP_COLUMN_FIRST || x > RAMP_COLUMN_LAST) begin
+          if (d > sides)
+            sides = d;
           continue;
         end
-        if (d > 1)
+        region = 0;
+        foreach (region_first[r])
+          if (y >= region_first[r])
+            region = r;
+        if (d > region_worst[region])
+          region_worst[region] = d;
+        if (d > 1) begin
           over++;
+          if (over_first_row < 0)
+            over_first_row = y;
+          over_last_row = y;
+        end
         if (d > worst) begin
           worst = d;
           worst_pixel = p;
         end
       end
-    $display("ramp %s: largest |output - input| %0d codes in rows %0d to %0d, columns %0d to %0d; %0d codes elsewhere",
-             s.name, worst, first_row, s.height - 2, RAMP_COLUMN_FIRST, RAMP_COLUMN_LAST, outside);
+
+    // worst error per row region, the side columns last
+    summary = "";
+    foreach (region_first[r]) begin
+      int last;
+      if (region_first[r] >= int'(s.height))
+        break;
+      last = (r + 1 < RAMP_REGIONS) ? region_first[r + 1] - 1 : int'(s.height) - 1;
+      if (last > int'(s.height) - 1)
+        last = int'(s.height) - 1;
+      if (r > 0)
+        summary = {summary, ", "};
+      if (last == region_first[r])
+        summary = {summary, $sformatf("%0d in row %0d", region_worst[r], last)};
+      else
+        summary = {summary, $sformatf("%0d in rows %0d to %0d", region_worst[r], region_first[r], last)};
+    end
+    $display("ramp %s: largest |output - input| in columns %0d to %0d: %s; %0d codes in the side columns",
+             s.name, RAMP_COLUMN_FIRST, RAMP_COLUMN_LAST, summary, sides);
     if (over > 0)
-      fail($sformatf("ramp %s: %0d pixels differ from the input by more than 1 code, worst %0d at row %0d column %0d",
-                     s.name, over, worst, worst_pixel / WIDTH, worst_pixel % WIDTH));
+      fail($sformatf("ramp %s: %0d pixels in rows %0d to %0d differ from the input by more than 1 code, worst %0d at row %0d column %0d",
+                     s.name, over, over_first_row, over_last_row, worst, worst_pixel / WIDTH, worst_pixel % WIDTH));
   endtask
 
   task automatic test_ramps();
@@ -895,11 +935,11 @@ module ndola_dnr_tb;
     send_stripe(equal);
     send_stripe(different);
     wait_done(flat);
-    check_ramp(flat, 0);
+    check_ramp(flat);
     wait_done(equal);
-    check_ramp(equal, 96);
+    check_ramp(equal);
     wait_done(different);
-    check_ramp(different, 96);
+    check_ramp(different);
     wait_quiet(200);
   endtask
 

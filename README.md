@@ -55,7 +55,8 @@ routing, GDS and the hand-off views, and a whole sign-off run recorded in
 Open:
 
 - The ramp error near the top border of each stripe (design review R-6).
-  The ramp test checks rows 109 to H - 2 only.
+  With fusion on, rows 1 to 20 and 31 to 60 of a vertical ramp still miss
+  the one-code bound, and the ramps run fails on them.
 - The cell count is 1.5 times the plan's estimate of 50,000 (75,328 after
   synthesis), and the power of the workload (90.2 mW) is above the plan's
   58 to 78 mW.
