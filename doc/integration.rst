@@ -124,6 +124,59 @@ rows. This drain lasts 6,756 cycles for a 512 x 2160 stripe. The next
 stripe's TUSER pixel is accepted after the drain, and after a copy of the
 configuration if a new set was committed.
 
+4.4 Stripe overlap
+------------------
+
+The block mirrors the left and right sides of every stripe, so its output
+columns 0 to 46 and 466 to 511 depend on the sides (the Ndola-DNR block
+specification, section 5.3). The mirror bends the first two and
+the last coarse column of every level, and the filters of each finer level
+carry the bend about twice as far. A frame wider than 512 columns is
+therefore processed as overlapping stripes, and every output column is
+taken from a stripe that holds it among its columns 47 to 465. At the
+frame's own left and right edges the mirror is the intended border, so the
+first stripe is kept from its column 0 and the last up to its column 511.
+
+Stripes must start on frame columns that are a multiple of 16. Every level
+of every stripe then samples the same frame positions, the stripes agree
+exactly wherever two of them keep a column, and no seam is left. The
+largest such step that leaves no gap between the kept columns is 416
+columns, an overlap of 96 columns. A frame of 3840 columns takes nine
+stripes, which start at columns 0, 416 and so on up to 3328, so that the
+last one ends on the frame's last column. The columns kept from each
+stripe are given in the following table.
+
+=========== ======================= ===================== ===============
+Stripe      Frame columns           Stripe columns kept   Columns kept
+=========== ======================= ===================== ===============
+0           0 to 511                0 to 462              463
+k = 1 to 7  416 k to 416 k + 511    47 to 462             416 each
+8           3328 to 3839            47 to 511             465
+frame                                                     3840
+=========== ======================= ===================== ===============
+
+A frame height of 2160 rows is a multiple of 16, so each stripe holds the
+whole height and the rows need no overlap. The budget of three 4K25 heads
+(3840 x 2160 at 25 frames/s each) is given in the following table. The
+stripe time is the 512 x 2160 figure of the specification, section 6.2,
+which includes the drain.
+
+=================================================== ========================
+Figure                                              Value
+=================================================== ========================
+frame pixels of the three heads                     622.08 Mpixel/s
+stripes                                             9 a frame, 675 a second
+processed pixels, 675 x 512 x 2160                  746.50 Mpixel/s
+block throughput, 1.125 GHz x 64 / 85               847.06 Mpixel/s
+margin on the throughput                            100.56 Mpixel/s (11.9%)
+stripe time with the drain, 1,474,338 cycles        1.3105 ms
+busy time, 675 stripes                              884.6 ms a second
+margin on the time                                  115.4 ms a second (11.5%)
+=================================================== ========================
+
+A configuration copy before the stripe of another head adds about 23 ns,
+or 16 us a second, which the margin covers.
+
 5. Software sequence
 ====================
 
