@@ -11,6 +11,8 @@ package dnr_core_pkg;
     logic [1:0] weights;
     logic       seed;
     logic       produce;
+    logic       top_border;
+    logic       bottom_border;
   } window_tag_t;
 
   localparam int TAG_BITS = $bits(window_tag_t);

@@ -175,15 +175,17 @@ module dnr_engine
   logic [1:0]  reduce_source_level;
 
   dnr_reduce u_reduce (
-    .clock        (clock),
-    .reset_n      (reset_n),
-    .valid_in     (window_valid & window_tag.produce),
-    .window_luma  (window_luma),
-    .window_nir   (window_nir),
-    .grid         ((window_tag.level == 2'd0) ? 3'd3 : 3'd0),
-    .valid_out    (reduce_valid),
-    .reduced_luma (reduced_luma),
-    .reduced_nir  (reduced_nir)
+    .clock         (clock),
+    .reset_n       (reset_n),
+    .valid_in      (window_valid & window_tag.produce),
+    .window_luma   (window_luma),
+    .window_nir    (window_nir),
+    .grid          ((window_tag.level == 2'd0) ? 3'd3 : 3'd0),
+    .top_border    (window_tag.top_border),
+    .bottom_border (window_tag.bottom_border),
+    .valid_out     (reduce_valid),
+    .reduced_luma  (reduced_luma),
+    .reduced_nir   (reduced_nir)
   );
 
   assign reduce_source_level = stage_tag[REDUCE_LATENCY].level;

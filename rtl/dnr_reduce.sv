@@ -9,6 +9,8 @@ module dnr_reduce (
   input  logic [4:0][4:0][15:0] window_luma,
   input  logic [4:0][4:0][15:0] window_nir,
   input  logic [2:0]            grid,
+  input  logic                  top_border,
+  input  logic                  bottom_border,
   output logic                  valid_out,
   output logic [15:0]           reduced_luma,
   output logic [15:0]           reduced_nir
@@ -30,17 +32,30 @@ module dnr_reduce (
   // Stage 1: vertical taps, outer and centre rows
   // ==========================================================================
 
-  logic [1:0][4:0][16:0] edge_pair;
-  logic [1:0][4:0][16:0] inner_pair;
-  logic [1:0][4:0][19:0] outer_s1;
-  logic [1:0][4:0][17:0] center_s1;
-  logic [2:0]            grid_s1;
+  logic [1:0][4:0][4:0][15:0] tap;
+  logic [1:0][4:0][15:0]      center_tap;
+  logic [1:0][4:0][16:0]      edge_pair;
+  logic [1:0][4:0][16:0]      inner_pair;
+  logic [1:0][4:0][19:0]      outer_s1;
+  logic [1:0][4:0][17:0]      center_s1;
+  logic [2:0]                 grid_s1;
 
+  // At the top border every row takes the centre row, so the vertical sum is
+  // 16 times the centre row. At the bottom border row 4 mirrors row 2, and a
+  // centre term of 2 row 2 + row 3 in place of 3 row 2 adds 2 (row 3 - row 2)
+  // to the mirrored sum, which gives the linear weights 1, 4, 5, 6 without a
+  // negative term.
   always_comb begin
     for (int channel = 0; channel < 2; channel++) begin
+      for (int row = 0; row < 5; row++) begin
+        for (int column = 0; column < 5; column++) begin
+          tap[channel][row][column] = top_border ? window[channel][2][column] : window[channel][row][column];
+        end
+      end
       for (int column = 0; column < 5; column++) begin
-        edge_pair[channel][column]  = 17'(window[channel][0][column]) + 17'(window[channel][4][column]);
-        inner_pair[channel][column] = 17'(window[channel][1][column]) + 17'(window[channel][3][column]);
+        center_tap[channel][column] = bottom_border ? window[channel][3][column] : window[channel][2][column];
+        edge_pair[channel][column]  = 17'(tap[channel][0][column]) + 17'(tap[channel][4][column]);
+        inner_pair[channel][column] = 17'(tap[channel][1][column]) + 17'(tap[channel][3][column]);
       end
     end
   end
@@ -50,7 +65,7 @@ module dnr_reduce (
       for (int channel = 0; channel < 2; channel++) begin
         for (int column = 0; column < 5; column++) begin
           outer_s1[channel][column]  <= 20'(edge_pair[channel][column]) + (20'(inner_pair[channel][column]) << 2);
-          center_s1[channel][column] <= 18'(window[channel][2][column]) + (18'(window[channel][2][column]) << 1);
+          center_s1[channel][column] <= 18'(center_tap[channel][column]) + (18'(window[channel][2][column]) << 1);
         end
       end
       grid_s1 <= grid;
@@ -128,5 +143,17 @@ module dnr_reduce (
   end
 
   assign valid_out = valid_stage[LATENCY];
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  always_ff @(posedge clock) begin
+    if (reset_n && valid_in) begin
+      assert (!(top_border && bottom_border)) else $error("dnr_reduce: window at both borders");
+      assert (!bottom_border || (window[LUMA][4] == window[LUMA][2] && window[NIR][4] == window[NIR][2]))
+        else $error("dnr_reduce: row 4 at the bottom border is not the mirror of row 2");
+    end
+  end
 
 endmodule

@@ -107,6 +107,10 @@ module dnr_scheduler
     logic            seed;
     logic            tail_seed;
     logic            produce;
+    logic            top_border;
+    logic            bottom_border;
+    logic            tail_top_border;
+    logic            tail_bottom_border;
     logic [4:0][2:0] source;
   } pass_flags_t;
 
@@ -164,6 +168,14 @@ module dnr_scheduler
     end
     flags.seed = seed_of(level, live_row);
     flags.tail_seed = seed_of(level, live_row - 13'd1);
+
+    // The reduce extends the level linearly, not mirrored, when its window
+    // is centred on row 0 (n = 2) or on row H_l - 2 (n = H_l).
+    flags.top_border = live_row == 13'd2;
+    flags.bottom_border = live_row == rows;
+    flags.tail_top_border = live_row == 13'd3;
+    flags.tail_bottom_border = live_row == rows + 13'd1;
+
     for (int row = 0; row < 5; row++) begin
       flags.source[row] = row_source(live_row, rows, window_rows[row]);
     end
@@ -213,6 +225,8 @@ module dnr_scheduler
   logic [3:0]             pass_end;
   logic [3:0]             issue_odd_row;
   logic [3:0]             issue_seed;
+  logic [3:0]             issue_top_border;
+  logic [3:0]             issue_bottom_border;
   logic [3:0][9:0]        issue_column;
   logic [3:0]             produces;
 
@@ -224,12 +238,16 @@ module dnr_scheduler
       has_issue[0] = flags[0].windows;
       issue_odd_row[0] = pass[0][0];
       issue_seed[0] = flags[0].seed;
+      issue_top_border[0] = flags[0].top_border;
+      issue_bottom_border[0] = flags[0].bottom_border;
       issue_column[0] = step[0] - 10'd2;
       produces[0] = flags[0].windows && !pass[0][0] && !step[0][0];
     end else begin
       has_issue[0] = flags[0].tail_windows;
       issue_odd_row[0] = !pass[0][0];
       issue_seed[0] = flags[0].tail_seed;
+      issue_top_border[0] = flags[0].tail_top_border;
+      issue_bottom_border[0] = flags[0].tail_bottom_border;
       issue_column[0] = width[0] - 10'd2 + step[0];
       produces[0] = flags[0].tail_windows && pass[0][0] && !step[0][0];
     end
@@ -245,6 +263,8 @@ module dnr_scheduler
       has_issue[level] = flags[level].windows && step[level] >= 10'd2;
       issue_odd_row[level] = pass[level][0];
       issue_seed[level] = flags[level].seed;
+      issue_top_border[level] = flags[level].top_border;
+      issue_bottom_border[level] = flags[level].bottom_border;
       issue_column[level] = step[level] - 10'd2;
       produces[level] = has_issue[level] && flags[level].produce && !step[level][0];
       has_shift[level] = !step[level][0] && step[level] <= width[level];
@@ -399,6 +419,8 @@ module dnr_scheduler
     tag_next.weights = {chosen_level == 2'd3, issue_odd_row[chosen_level]};
     tag_next.seed = issue_seed[chosen_level];
     tag_next.produce = produces[chosen_level];
+    tag_next.top_border = issue_top_border[chosen_level];
+    tag_next.bottom_border = issue_bottom_border[chosen_level];
   end
 
   // ==========================================================================
