@@ -10,6 +10,7 @@ package dnr_core_pkg;
     logic       odd_column;
     logic [1:0] weights;
     logic       seed;
+    logic       single;
     logic       produce;
     logic       top_border;
     logic       bottom_border;

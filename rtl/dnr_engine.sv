@@ -309,11 +309,13 @@ module dnr_engine
 
   logic [1:0]         fusion_level;
   logic               fusion_seed;
+  logic               fusion_single;
   logic               fusion_valid;
   logic signed [16:0] fused;
 
-  assign fusion_level = stage_tag[AGREEMENT_AT].level;
-  assign fusion_seed  = stage_tag[AGREEMENT_AT].seed;
+  assign fusion_level  = stage_tag[AGREEMENT_AT].level;
+  assign fusion_seed   = stage_tag[AGREEMENT_AT].seed;
+  assign fusion_single = stage_tag[AGREEMENT_AT].single;
 
   dnr_fusion u_fusion (
     .clock        (clock),
@@ -325,7 +327,7 @@ module dnr_engine
     .energy_index (energy_index),
     .threshold    (threshold[fusion_level]),
     .energy_table (energy_table),
-    .enable       (fusion_enable[fusion_level] & !fusion_seed),
+    .enable       (fusion_enable[fusion_level] & !fusion_seed & !fusion_single),
     .grid         (grid_of(fusion_level)),
     .valid_out    (fusion_valid),
     .fused        (fused)

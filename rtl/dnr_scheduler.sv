@@ -106,6 +106,8 @@ module dnr_scheduler
     logic            last;
     logic            seed;
     logic            tail_seed;
+    logic            single;
+    logic            tail_single;
     logic            produce;
     logic            top_border;
     logic            bottom_border;
@@ -135,18 +137,25 @@ module dnr_scheduler
     return {1'b0, row[1:0]};
   endfunction
 
-  // Seed rows have no coarse row A (the table of the prediction rows)
-  function automatic logic seed_of(input int level, input logic [12:0] live_row);
+  // Coarse row A of the detail row (the table of the prediction rows)
+  function automatic logic signed [13:0] newer_row(input int level, input logic [12:0] live_row);
     logic signed [13:0] detail;
-    logic signed [13:0] newer;
     if (level == 3) begin
       detail = signed'(14'(live_row));
-      newer = (detail >>> 1) - (detail[0] ? 14'sd1 : 14'sd2);
-    end else begin
-      detail = signed'(14'(live_row)) - 14'sd2;
-      newer = (detail >>> 1) - (detail[0] ? 14'sd0 : 14'sd1);
+      return (detail >>> 1) - (detail[0] ? 14'sd1 : 14'sd2);
     end
-    return newer < 0;
+    detail = signed'(14'(live_row)) - 14'sd2;
+    return (detail >>> 1) - (detail[0] ? 14'sd0 : 14'sd1);
+  endfunction
+
+  // Seed rows have no coarse row A
+  function automatic logic seed_of(input int level, input logic [12:0] live_row);
+    return newer_row(level, live_row) < 0;
+  endfunction
+
+  // Rows whose prediction has coarse row A alone pass fusion unchanged
+  function automatic logic single_of(input int level, input logic [12:0] live_row);
+    return newer_row(level, live_row) == 0;
   endfunction
 
   function automatic pass_flags_t flags_of(input int level, input logic [12:0] live_row, input logic [12:0] rows,
@@ -168,6 +177,8 @@ module dnr_scheduler
     end
     flags.seed = seed_of(level, live_row);
     flags.tail_seed = seed_of(level, live_row - 13'd1);
+    flags.single = single_of(level, live_row);
+    flags.tail_single = single_of(level, live_row - 13'd1);
 
     // The reduce extends the level linearly, not mirrored, when its window
     // is centred on row 0 (n = 2) or on row H_l - 2 (n = H_l).
@@ -225,6 +236,7 @@ module dnr_scheduler
   logic [3:0]             pass_end;
   logic [3:0]             issue_odd_row;
   logic [3:0]             issue_seed;
+  logic [3:0]             issue_single;
   logic [3:0]             issue_top_border;
   logic [3:0]             issue_bottom_border;
   logic [3:0][9:0]        issue_column;
@@ -238,6 +250,7 @@ module dnr_scheduler
       has_issue[0] = flags[0].windows;
       issue_odd_row[0] = pass[0][0];
       issue_seed[0] = flags[0].seed;
+      issue_single[0] = flags[0].single;
       issue_top_border[0] = flags[0].top_border;
       issue_bottom_border[0] = flags[0].bottom_border;
       issue_column[0] = step[0] - 10'd2;
@@ -246,6 +259,7 @@ module dnr_scheduler
       has_issue[0] = flags[0].tail_windows;
       issue_odd_row[0] = !pass[0][0];
       issue_seed[0] = flags[0].tail_seed;
+      issue_single[0] = flags[0].tail_single;
       issue_top_border[0] = flags[0].tail_top_border;
       issue_bottom_border[0] = flags[0].tail_bottom_border;
       issue_column[0] = width[0] - 10'd2 + step[0];
@@ -263,6 +277,7 @@ module dnr_scheduler
       has_issue[level] = flags[level].windows && step[level] >= 10'd2;
       issue_odd_row[level] = pass[level][0];
       issue_seed[level] = flags[level].seed;
+      issue_single[level] = flags[level].single;
       issue_top_border[level] = flags[level].top_border;
       issue_bottom_border[level] = flags[level].bottom_border;
       issue_column[level] = step[level] - 10'd2;
@@ -418,6 +433,7 @@ module dnr_scheduler
     tag_next.odd_column = column_next[0];
     tag_next.weights = {chosen_level == 2'd3, issue_odd_row[chosen_level]};
     tag_next.seed = issue_seed[chosen_level];
+    tag_next.single = issue_single[chosen_level];
     tag_next.produce = produces[chosen_level];
     tag_next.top_border = issue_top_border[chosen_level];
     tag_next.bottom_border = issue_bottom_border[chosen_level];
