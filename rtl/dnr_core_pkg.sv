@@ -10,7 +10,10 @@ package dnr_core_pkg;
     logic       odd_column;
     logic [1:0] weights;
     logic       seed;
+    logic       single;
     logic       produce;
+    logic       top_border;
+    logic       bottom_border;
   } window_tag_t;
 
   localparam int TAG_BITS = $bits(window_tag_t);

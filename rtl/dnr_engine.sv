@@ -175,15 +175,17 @@ module dnr_engine
   logic [1:0]  reduce_source_level;
 
   dnr_reduce u_reduce (
-    .clock        (clock),
-    .reset_n      (reset_n),
-    .valid_in     (window_valid & window_tag.produce),
-    .window_luma  (window_luma),
-    .window_nir   (window_nir),
-    .grid         ((window_tag.level == 2'd0) ? 3'd3 : 3'd0),
-    .valid_out    (reduce_valid),
-    .reduced_luma (reduced_luma),
-    .reduced_nir  (reduced_nir)
+    .clock         (clock),
+    .reset_n       (reset_n),
+    .valid_in      (window_valid & window_tag.produce),
+    .window_luma   (window_luma),
+    .window_nir    (window_nir),
+    .grid          ((window_tag.level == 2'd0) ? 3'd3 : 3'd0),
+    .top_border    (window_tag.top_border),
+    .bottom_border (window_tag.bottom_border),
+    .valid_out     (reduce_valid),
+    .reduced_luma  (reduced_luma),
+    .reduced_nir   (reduced_nir)
   );
 
   assign reduce_source_level = stage_tag[REDUCE_LATENCY].level;
@@ -307,11 +309,13 @@ module dnr_engine
 
   logic [1:0]         fusion_level;
   logic               fusion_seed;
+  logic               fusion_single;
   logic               fusion_valid;
   logic signed [16:0] fused;
 
-  assign fusion_level = stage_tag[AGREEMENT_AT].level;
-  assign fusion_seed  = stage_tag[AGREEMENT_AT].seed;
+  assign fusion_level  = stage_tag[AGREEMENT_AT].level;
+  assign fusion_seed   = stage_tag[AGREEMENT_AT].seed;
+  assign fusion_single = stage_tag[AGREEMENT_AT].single;
 
   dnr_fusion u_fusion (
     .clock        (clock),
@@ -323,7 +327,7 @@ module dnr_engine
     .energy_index (energy_index),
     .threshold    (threshold[fusion_level]),
     .energy_table (energy_table),
-    .enable       (fusion_enable[fusion_level] & !fusion_seed),
+    .enable       (fusion_enable[fusion_level] & !fusion_seed & !fusion_single),
     .grid         (grid_of(fusion_level)),
     .valid_out    (fusion_valid),
     .fused        (fused)
