@@ -188,13 +188,29 @@ Level    Row parity   Row a of A   Weights      Value at the detail row
 3        odd          k - 1        (5, -3)      2.5 A - 1.5 B
 ======== ============ ============ ============ ===========================
 
-A is coarse row a and B is coarse row a - 1. When a - 1 is negative, B is
-row a. When a itself is negative, the detail row is a seed row: its
-prediction is 0 and fusion passes it unchanged (section 4.6). The seed
-rows are row 0 of levels 0 to 2 and rows 0 to 2 of level 3. The weights
-are exact on linear ramps, so a smooth gradient leaves no detail away
-from the side columns of section 5.3, except in the rows whose B repeats
-A (rows 1 and 2 of levels 0 to 2, rows 3 and 4 of level 3).
+A is coarse row a and B is coarse row a - 1. When a is 0, B is row a as
+well, and the detail row is a single-row row, predicted from one coarse
+row. When a is negative, the detail row is a seed row and its prediction
+is 0. Fusion passes the detail of seed rows and single-row rows unchanged
+(section 4.6). These rows are given in the following table.
+
+======== ============ =================
+Level    Seed rows    Single-row rows
+======== ============ =================
+0 to 2   0            1 and 2
+3        0 to 2       3 and 4
+======== ============ =================
+
+The weights are exact on linear ramps, so a smooth gradient leaves no
+detail away from the side columns of section 5.3, except in the
+single-row rows, whose prediction is flat. Fusion is kept off on these
+rows because the rows below them are predicted by extrapolation from
+them, so a change that fusion made to their ramp detail would be carried
+down the collapse into the finer levels. The cost is that the single-row
+rows are not denoised in their own band, as on seed rows. On the flat
+noise field of the model's testbench (section 11.1), rows 1 and 2 of the
+512 x 256 output keep a variance of 1417 codes squared, about that of the
+input (1366 over the stripe), while rows 3 to 255 fall to 1037.
 
 The prediction is computed in half units vertically and expanded
 horizontally with the usual 1-4-6-4-1 expand, then rounded to the grid
@@ -281,7 +297,7 @@ configuration of the stripe.
 
 .. code-block:: text
 
-   if seed row or FUSION_ENABLE[l] = 0:
+   if seed row, single-row row or FUSION_ENABLE[l] = 0:
      F = D_L
    else:
      B = D_L + rnd(A8 * (D_N - D_L), 8)
@@ -527,8 +543,12 @@ Each level runs passes in order. Pass n of a level has the live row n,
 which is the row that the finer level is producing (the input row at
 level 0), and the window rows n - 4 to n, mirrored at both borders of the
 level. Levels 0 to 2 centre their windows on row c = n - 2. Level 3 takes
-its detail at the newest row m = n (section 4.3). The passes are given in
-the following table.
+its detail at the newest row m = n (section 4.3). The reduce takes the
+same mirrored rows, together with two flags that the scheduler issues
+with the window, ``top_border`` in pass 2 (centre row 0) and
+``bottom_border`` in pass H_l (centre row H_l - 2). With them it applies
+the border weights of section 4.2, so the extension is linear although
+the window is mirrored. The passes are given in the following table.
 
 ======= ============== =============================== ==================== ================================
 Level   Passes         Live row of pass n              Passes with windows  Rows written
@@ -634,10 +654,12 @@ drain, last input pixel to end of drain           6,756 cycles
 ================================================= ===================================
 
 Everything that depends on the pass number alone (live row, window rows,
-last pass, seed rows, mirrored row sources) is decoded for the next pass
-in a three-stage pipeline and taken over at the end of the pass. A pass
-lasts at least 64 steps, and an assertion checks that the decode is ready
-at every pass end.
+last pass, seed rows, single-row rows, reduce border flags, mirrored row
+sources) is decoded for the next pass in a three-stage pipeline and taken
+over at the end of the pass. The seed, single-row and border flags travel
+with each window in its descriptor, and the seed and single-row flags
+switch fusion off for that window. A pass lasts at least 64 steps, and an
+assertion checks that the decode is ready at every pass end.
 
 After input row H - 1 the input stage holds ``s_axis_tready`` low
 (section 5.2). The scheduler then runs the passes without a live row,
@@ -1567,14 +1589,17 @@ configuration set and the input planes of a stripe. It also returns per
 level the band energy (mean of D_L squared), the fused energy (mean of F
 squared), both in codes squared, and the largest fused value in 1/16
 code. The seed rows are left out of these figures, since their D_L is the
-whole sample. The model forms no window on a seed row. Its own testbench
-checks the identity with fusion off, that every level and the residual of
-a vertical ramp lie exactly on the ramp from the first row to the last,
-ramps within one code in columns 47 to 465 (every row of a horizontal
-ramp, rows 0, 21 to 30 and 61 to H - 1 of a vertical one), that stripes
+whole sample. The single-row rows are kept, since their D_L is a detail,
+and their F equals it. The model forms no window on a seed row or a
+single-row row. Its own testbench checks the identity with fusion off,
+that every level and the residual of a vertical ramp lie exactly on the
+ramp from the first row to the last, that horizontal and vertical ramps
+stay within one code in every row and in columns 47 to 465, that stripes
 cut from one frame 16 and 32 columns apart agree in the columns that both
-keep and stripes 8 apart do not, band energies on flat noise, the range
-of F on a bright edge and hand-computed spot values.
+keep and stripes 8 apart do not, band energies and output variance on
+flat noise, that fusion leaves F equal to D_L on the seed and single-row
+rows of every level and changes every other row of a noise field, the
+range of F on a bright edge and hand-computed spot values.
 
 11.2 Top-level testbench
 ------------------------
@@ -1610,11 +1635,8 @@ listed in the following table.
        set changed between them. In every row 0 to H - 1 and in the
        columns 47 to 465 that the sides leave exact (section 5.3), the
        output must be within one code of the input (design review of the
-       plan, finding R-6). With fusion on, rows 1 to 20 and 31 to 60 of the two
-       planar stripes miss this bound, by up to 48 and 271 codes in the
-       reference model, because fusion changes the ramp detail of the rows
-       whose B repeats A (section 4.4) and the collapse carries the change
-       into the finer levels. The run fails on these rows
+       plan, finding R-6). Prints the largest error in row 0, rows 1 to
+       20, 21 to 30, 31 to 60 and 61 on, and in the side columns
    * - noise
      - flat noise field with fusion on, band energies and the change of
        the output against the input variance, with 25% input bubbles, the
@@ -1676,7 +1698,8 @@ The unit testbenches in ``tests/unit`` are listed in the following table.
      - ``run.sh``
      - each arithmetic unit against its own reference of section 4,
        directed corner cases and random inputs, clamps and rounding
-       ties, and the latency of ``valid_out``
+       ties, the reduce inside the level and at both vertical borders,
+       and the latency of ``valid_out``
    * - dnr_model_tb
      - ``run.sh``
      - the reference model (section 11.1)
