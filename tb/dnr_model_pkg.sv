@@ -150,6 +150,7 @@ package dnr_model_pkg;
     extern function real    fused_energy(int level);
     extern function int     max_abs_fused(int level);
     extern function longint pyramid_sample(int channel, int level, int y, int x);
+    extern function longint fused_sample(int level, int y, int x);
 
     extern local function void    set_geometry(dnr_config_t cfg);
     extern local function int     address(plane_t source, int level, int y, int x);
@@ -160,6 +161,7 @@ package dnr_model_pkg;
                                                   output int row_b, output int weight_a,
                                                   output int weight_b);
     extern local function bit     seed_row(int level, int y);
+    extern local function bit     single_row(int level, int y);
     extern local function longint predict(plane_t source, int level, int y, int x);
     extern local function void    window_figures(int level, int center, int x,
                                                  output int a8, output int eidx);
@@ -299,6 +301,16 @@ package dnr_model_pkg;
     return prediction_rows(level, y, row_a, row_b, weight_a, weight_b);
   endfunction
 
+  // B repeats A when A is coarse row 0
+  function bit dnr_model::single_row(int level, int y);
+    int row_a;
+    int row_b;
+    int weight_a;
+    int weight_b;
+    void'(prediction_rows(level, y, row_a, row_b, weight_a, weight_b));
+    return row_a == 0;
+  endfunction
+
   // The coarse source of level l is level l + 1 of the same plane, which for
   // level 3 is the residual. COLLAPSED holds C_l, with R luma at level 4.
   function longint dnr_model::predict(plane_t source, int level, int y, int x);
@@ -408,6 +420,7 @@ package dnr_model_pkg;
   function void dnr_model::analyse(int level);
     int     center;
     bit     seed;
+    bit     single;
     longint detail_luma;
     longint detail_nir;
     int     a8;
@@ -416,13 +429,17 @@ package dnr_model_pkg;
 
     for (int y = 0; y < rows[level]; y++) begin
       seed   = seed_row(level, y);
+      single = single_row(level, y);
       center = (level == 3) ? y - 2 : y;
 
       for (int x = 0; x < columns[level]; x++) begin
         detail_luma = store[address(LUMA, level, y, x)] - predict(LUMA, level, y, x);
         detail_nir  = store[address(NIR, level, y, x)] - predict(NIR, level, y, x);
 
-        if (seed || !config_set.fusion_enable[level]) begin
+        // Fusion is off on rows predicted from coarse row 0 alone. On a ramp
+        // such a row keeps detail, and the collapse would carry any change of
+        // it into the rows below and into the finer levels.
+        if (seed || single || !config_set.fusion_enable[level]) begin
           f = detail_luma;
         end else begin
           window_figures(level, center, x, a8, eidx);
@@ -431,7 +448,7 @@ package dnr_model_pkg;
         end
         store[address(FUSED, level, y, x)] = f;
 
-        // band figures, seed rows left out
+        // band figures, seed rows left out and single-row rows kept
         if (!seed) begin
           band_sum[level]     += (real'(detail_luma) / 16.0) ** 2;
           fused_sum[level]    += (real'(f) / 16.0) ** 2;
@@ -531,6 +548,11 @@ package dnr_model_pkg;
   // G_l of the last stripe, R at level 4
   function longint dnr_model::pyramid_sample(int channel, int level, int y, int x);
     return store[address(plane_t'(channel), level, y, x)];
+  endfunction
+
+  // F_l of the last stripe, in 1/16 code
+  function longint dnr_model::fused_sample(int level, int y, int x);
+    return store[address(FUSED, level, y, x)];
   endfunction
 
 endpackage

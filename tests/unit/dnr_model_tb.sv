@@ -80,6 +80,21 @@ module dnr_model_tb;
     return square_sum / real'(a.size()) - sum * sum;
   endfunction
 
+  function automatic real row_variance(int unsigned a[], int row_first, int row_last);
+    real sum;
+    real square_sum;
+    real count;
+    sum        = 0.0;
+    square_sum = 0.0;
+    count      = real'(512 * (row_last - row_first + 1));
+    for (int index = row_first * 512; index < (row_last + 1) * 512; index++) begin
+      sum        += real'(a[index]);
+      square_sum += real'(a[index]) * real'(a[index]);
+    end
+    sum /= count;
+    return square_sum / count - sum * sum;
+  endfunction
+
   // ==========================================================================
   // Fusion off gives the input back
   // ==========================================================================
@@ -118,15 +133,9 @@ module dnr_model_tb;
   // Ramps pass within one code
   // ==========================================================================
 
-  // Output columns 0 to 46 and 466 to 511 depend on the mirrored sides. On a
-  // vertical ramp, rows 1 to 20 and 31 to 60 take ramp detail from the rows
-  // whose prediction repeats one coarse row, and fusion changes it.
+  // Output columns 0 to 46 and 466 to 511 depend on the mirrored sides
   localparam int KEPT_COLUMN_FIRST = 47;
   localparam int KEPT_COLUMN_LAST  = 465;
-
-  function automatic bit single_row_reach(int y);
-    return (y >= 1 && y <= 20) || (y >= 31 && y <= 60);
-  endfunction
 
   task automatic run_ramp(string name, bit vertical, int luma_slope, int nir_slope);
     dnr_model    model;
@@ -136,10 +145,12 @@ module dnr_model_tb;
     int unsigned out  [];
     int          height;
     int          position;
-    int          clean;
-    int          reached;
+    int          region_first [5] = '{0, 1, 21, 31, 61};
+    int          region_worst [5];
+    int          kept;
     int          whole;
     int          row_error;
+    int          region;
 
     height = 256;
     model  = new();
@@ -155,24 +166,25 @@ module dnr_model_tb;
     cfg = make_config(height, 4'b1111);
     model.run(cfg, luma, nir, out);
 
-    clean   = 0;
-    reached = 0;
+    // worst error per row region
+    region_worst = '{0, 0, 0, 0, 0};
+    kept         = 0;
     for (int y = 0; y < height; y++) begin
       row_error = max_error(out, luma, y, y, KEPT_COLUMN_FIRST, KEPT_COLUMN_LAST);
-      if (vertical && single_row_reach(y)) begin
-        if (row_error > reached)
-          reached = row_error;
-      end else if (row_error > clean) begin
-        clean = row_error;
-      end
+      region    = 0;
+      foreach (region_first[r])
+        if (y >= region_first[r])
+          region = r;
+      if (row_error > region_worst[region])
+        region_worst[region] = row_error;
+      if (row_error > kept)
+        kept = row_error;
     end
     whole = max_error(out, luma, 0, height - 1, 0, 511);
-    $display("      %s: max |out - in| %0d in columns %0d to %0d, %0d in rows 1 to 20 and 31 to 60, %0d over the whole stripe",
-             name, clean, KEPT_COLUMN_FIRST, KEPT_COLUMN_LAST, reached, whole);
-    if (vertical)
-      check(clean <= 1, $sformatf("ramp %s within 1 code in rows 0, 21 to 30 and 61 to %0d", name, height - 1));
-    else
-      check(clean <= 1, $sformatf("ramp %s within 1 code in every row", name));
+    $display("      %s: max |out - in| in columns %0d to %0d: %0d in row 0, %0d in rows 1 to 20, %0d in rows 21 to 30, %0d in rows 31 to 60, %0d in rows 61 to %0d; %0d over the whole stripe",
+             name, KEPT_COLUMN_FIRST, KEPT_COLUMN_LAST, region_worst[0], region_worst[1], region_worst[2],
+             region_worst[3], region_worst[4], height - 1, whole);
+    check(kept <= 1, $sformatf("ramp %s within 1 code in every row", name));
   endtask
 
   // Every level of a vertical ramp lies on the ramp, its first and last rows included
@@ -363,6 +375,8 @@ module dnr_model_tb;
     output_variance = variance(out);
     $display("      flat noise 512x%0d, input variance %0.2f codes^2, output %0.2f",
              height, input_variance, output_variance);
+    $display("      output variance %0.2f in row 0, %0.2f in rows 1 and 2, %0.2f in rows 3 to %0d",
+             row_variance(out, 0, 0), row_variance(out, 1, 2), row_variance(out, 3, height - 1), height - 1);
     $display("      level  band energy  fused energy  band/input  max |F| (1/16)");
     fused_below_band = 1;
     for (int level = 0; level < 4; level++) begin
@@ -374,6 +388,61 @@ module dnr_model_tb;
     end
     check(fused_below_band, "flat noise, fused energy at most band energy on every level");
     check(output_variance < input_variance, "flat noise, output variance below input variance");
+  endtask
+
+  // ==========================================================================
+  // Seed and single-row rows pass fusion unchanged
+  // ==========================================================================
+
+  // With fusion off F is D on every row. With fusion on, F must still be D on
+  // rows 0 to 2 of levels 0 to 2 and rows 0 to 4 of level 3, and must differ
+  // from it somewhere in every other row of a noise field.
+  task automatic test_single_rows();
+    dnr_model    fused_model;
+    dnr_model    plain_model;
+    int unsigned luma [];
+    int unsigned nir  [];
+    int unsigned out  [];
+    int          height;
+    int          passing;
+    int          rows;
+    int          changed;
+    int          kept_changed;
+    int          fused_rows;
+
+    height      = 64;
+    fused_model = new();
+    plain_model = new();
+    luma        = new[512 * height];
+    nir         = new[512 * height];
+    foreach (luma[index]) begin
+      luma[index] = noise_code();
+      nir[index]  = noise_code();
+    end
+    fused_model.run(make_config(height, 4'b1111), luma, nir, out);
+    plain_model.run(make_config(height, 4'b0000), luma, nir, out);
+
+    for (int level = 0; level < 4; level++) begin
+      passing      = (level == 3) ? 5 : 3;
+      rows         = height >> level;
+      kept_changed = 0;
+      fused_rows   = 0;
+      for (int y = 0; y < rows; y++) begin
+        changed = 0;
+        for (int x = 0; x < (512 >> level); x++)
+          if (fused_model.fused_sample(level, y, x) != plain_model.fused_sample(level, y, x))
+            changed++;
+        if (y < passing)
+          kept_changed += changed;
+        else if (changed > 0)
+          fused_rows++;
+      end
+      $display("      level %0d: %0d values changed by fusion in rows 0 to %0d, %0d of rows %0d to %0d changed",
+               level, kept_changed, passing - 1, fused_rows, passing, rows - 1);
+      check(kept_changed == 0, $sformatf("level %0d, fusion passes rows 0 to %0d unchanged", level, passing - 1));
+      check(fused_rows == rows - passing,
+            $sformatf("level %0d, fusion changes every row from row %0d on", level, passing));
+    end
   endtask
 
   // ==========================================================================
@@ -472,6 +541,7 @@ module dnr_model_tb;
     test_ramps();
     test_side_columns();
     test_noise();
+    test_single_rows();
     test_bright_edge();
 
     // a failing run must also end with a nonzero exit status
