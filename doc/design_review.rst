@@ -148,11 +148,17 @@ testbench were written, and were treated the same way.
        the settings of the ramps run of the testbench.
      - moderate
      - The reduce extends the rows of every level linearly at the top and
-       bottom (specification 4.2). In the reference model this makes rows
-       0, 21 to 30 and 61 to H - 1 exact on a ramp. Open: with fusion on,
-       rows 1 to 20 and 31 to 60 still miss one code, because fusion
-       changes the ramp detail of the rows whose B repeats A.
-     - ``test=ramps`` (every row, columns 47 to 465), model testbench
+       bottom (specification 4.2). That alone left rows 1 to 20 and 31 to
+       60 up to 271 codes off with fusion on, because fusion changed the
+       ramp detail of the rows predicted from one coarse row and the
+       predictions below extrapolated it. Fusion now passes those
+       single-row rows unchanged, as it does seed rows (specification
+       4.4). Their bands are not denoised, so rows 1 and 2 of the model's
+       flat-noise stripe keep about the input variance.
+     - ``test=ramps`` (every row, columns 47 to 465), in the bench run of
+       the sign-off command 0 codes in every row region of all three
+       stripes; model testbench (every ramp row, F of the seed and
+       single-row rows); reduce unit testbench at both borders
    * - R-7
      - A ``rst_core_n`` pulse between two clock edges, while an output
        beat and an input pixel are offered, left the port gate open again

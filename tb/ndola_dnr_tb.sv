@@ -828,8 +828,7 @@ module ndola_dnr_tb;
   // ramps: linear gradients pass within one code
   // --------------------------------------------------------------------------
   // Columns 0 to 46 and 466 to 511 depend on the mirrored sides. Every row is
-  // held to one code, so the rows 1 to 20 and 31 to 60 of a vertical ramp,
-  // which the single-row predictions reach with fusion on, fail here.
+  // held to one code.
   localparam int RAMP_COLUMN_FIRST = 47;
   localparam int RAMP_COLUMN_LAST  = 465;
   localparam int RAMP_REGIONS      = 5;

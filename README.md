@@ -13,7 +13,9 @@ macros and a 32-bit AHB-Lite control port on the 400 MHz `clk_fab`.
 The RTL is frozen at commit `64edb67`. A later change to the RTL needs a
 reason from a report, a review or a failing test, written in its commit.
 Since the freeze, commit `5fa323c` changed the test-mode reset select and the
-port gate for the crossings failure of run r04.
+port gate for the crossings failure of run r04, and commits `9c7eddd` and
+`fb5b24c` changed the reduce border and fusion on single-row rows for the
+ramp error of design review R-6.
 
 ## Targets and results
 
@@ -54,9 +56,10 @@ routing, GDS and the hand-off views, and a whole sign-off run recorded in
 
 Open:
 
-- The ramp error near the top border of each stripe (design review R-6).
-  With fusion on, rows 1 to 20 and 31 to 60 of a vertical ramp still miss
-  the one-code bound, and the ramps run fails on them.
+- The RTL changes for design review R-6 (linear reduce border, fusion off
+  on single-row rows) have passed the function checks of the sign-off
+  command (lock, design, bench, coverage) but not yet the flow and a whole
+  sign-off run. Run r05 stands for commit `96ec9a0` only.
 - The cell count is 1.5 times the plan's estimate of 50,000 (75,328 after
   synthesis), and the power of the workload (90.2 mW) is above the plan's
   58 to 78 mW.
