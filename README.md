@@ -58,8 +58,9 @@ Open:
 
 - The RTL changes for design review R-6 (linear reduce border, fusion off
   on single-row rows) have passed the function checks of the sign-off
-  command (lock, design, bench, coverage) but not yet the flow and a whole
-  sign-off run. Run r05 stands for commit `96ec9a0` only.
+  command (lock, design, bench, coverage at 99.4% and 99.3%, mutants at
+  28 of 30 and 18 of 20 with the same survivors) but not yet the flow and
+  a whole sign-off run. Run r05 stands for commit `96ec9a0` only.
 - The cell count is 1.5 times the plan's estimate of 50,000 (75,328 after
   synthesis), and the power of the workload (90.2 mW) is above the plan's
   58 to 78 mW.
