@@ -80,6 +80,21 @@ module dnr_model_tb;
     return square_sum / real'(a.size()) - sum * sum;
   endfunction
 
+  function automatic real row_variance(int unsigned a[], int row_first, int row_last);
+    real sum;
+    real square_sum;
+    real count;
+    sum        = 0.0;
+    square_sum = 0.0;
+    count      = real'(512 * (row_last - row_first + 1));
+    for (int index = row_first * 512; index < (row_last + 1) * 512; index++) begin
+      sum        += real'(a[index]);
+      square_sum += real'(a[index]) * real'(a[index]);
+    end
+    sum /= count;
+    return square_sum / count - sum * sum;
+  endfunction
+
   // ==========================================================================
   // Fusion off gives the input back
   // ==========================================================================
@@ -118,13 +133,9 @@ module dnr_model_tb;
   // Ramps pass within one code
   // ==========================================================================
 
-  // The mirrored top rows bend a ramp in G_1 rows 0 to 1 and in rows 0 to 2 of
-  // G_2, G_3 and the residual. Through the row predictions this reaches level-0
-  // row 108. The mirrored bottom row reaches only the last level-0 row, and the
-  // mirrored columns reach columns 0 to 46 and 458 to 511.
-  localparam int CLEAN_ROW_FIRST    = 109;
-  localparam int CLEAN_COLUMN_FIRST = 47;
-  localparam int CLEAN_COLUMN_LAST  = 457;
+  // Output columns 0 to 46 and 466 to 511 depend on the mirrored sides
+  localparam int KEPT_COLUMN_FIRST = 47;
+  localparam int KEPT_COLUMN_LAST  = 465;
 
   task automatic run_ramp(string name, bit vertical, int luma_slope, int nir_slope);
     dnr_model    model;
@@ -134,8 +145,12 @@ module dnr_model_tb;
     int unsigned out  [];
     int          height;
     int          position;
-    int          interior;
+    int          region_first [5] = '{0, 1, 21, 31, 61};
+    int          region_worst [5];
+    int          kept;
     int          whole;
+    int          row_error;
+    int          region;
 
     height = 256;
     model  = new();
@@ -151,12 +166,82 @@ module dnr_model_tb;
     cfg = make_config(height, 4'b1111);
     model.run(cfg, luma, nir, out);
 
-    interior = max_error(out, luma, CLEAN_ROW_FIRST, height - 2,
-                         CLEAN_COLUMN_FIRST, CLEAN_COLUMN_LAST);
-    whole    = max_error(out, luma, 0, height - 1, 0, 511);
-    $display("      %s: max |out - in| %0d inside, %0d over the whole stripe",
-             name, interior, whole);
-    check(interior <= 1, $sformatf("ramp %s within 1 code inside the borders", name));
+    // worst error per row region
+    region_worst = '{0, 0, 0, 0, 0};
+    kept         = 0;
+    for (int y = 0; y < height; y++) begin
+      row_error = max_error(out, luma, y, y, KEPT_COLUMN_FIRST, KEPT_COLUMN_LAST);
+      region    = 0;
+      foreach (region_first[r])
+        if (y >= region_first[r])
+          region = r;
+      if (row_error > region_worst[region])
+        region_worst[region] = row_error;
+      if (row_error > kept)
+        kept = row_error;
+    end
+    whole = max_error(out, luma, 0, height - 1, 0, 511);
+    $display("      %s: max |out - in| in columns %0d to %0d: %0d in row 0, %0d in rows 1 to 20, %0d in rows 21 to 30, %0d in rows 31 to 60, %0d in rows 61 to %0d; %0d over the whole stripe",
+             name, KEPT_COLUMN_FIRST, KEPT_COLUMN_LAST, region_worst[0], region_worst[1], region_worst[2],
+             region_worst[3], region_worst[4], height - 1, whole);
+    check(kept <= 1, $sformatf("ramp %s within 1 code in every row", name));
+  endtask
+
+  // Every level of a vertical ramp lies on the ramp, its first and last rows included
+  task automatic test_vertical_borders();
+    dnr_model    model;
+    dnr_config_t cfg;
+    int unsigned luma [];
+    int unsigned nir  [];
+    int unsigned out  [];
+    int          height;
+    int          slope [2] = '{2, 3};
+    int          base  [2] = '{1000, 300};
+    int          rows;
+    int          columns;
+    int          step;
+    int          misses;
+    longint      expected;
+    longint      got;
+
+    height = 256;
+    model  = new();
+    luma   = new[512 * height];
+    nir    = new[512 * height];
+    for (int y = 0; y < height; y++)
+      for (int x = 0; x < 512; x++) begin
+        luma[y * 512 + x] = base[0] + slope[0] * y;
+        nir[y * 512 + x]  = base[1] + slope[1] * y;
+      end
+
+    cfg = make_config(height, 4'b1111);
+    model.run(cfg, luma, nir, out);
+
+    for (int level = 1; level <= 4; level++) begin
+      rows    = (level == 4) ? height / 16 - 1 : height >> level;
+      columns = 512 >> level;
+      step    = 1 << level;
+      for (int channel = 0; channel < 2; channel++) begin
+        misses = 0;
+        for (int y = 0; y < rows; y++)
+          for (int x = 0; x < columns; x++) begin
+            expected = 16 * (base[channel] + slope[channel] * step * y);
+            got      = model.pyramid_sample(channel, level, y, x);
+            if (got != expected) begin
+              if (misses == 0)
+                $display("      level %0d channel %0d row %0d column %0d: %0d, ramp %0d",
+                         level, channel, y, x, got, expected);
+              misses++;
+            end
+          end
+        check(misses == 0, $sformatf("vertical ramp on level %0d channel %0d, rows 0 to %0d", level, channel,
+                                  rows - 1));
+      end
+    end
+
+    check(max_error(out, luma, 0, 0, 0, 511) == 0, "vertical ramp, output row 0 exact");
+    check(max_error(out, luma, height - 4, height - 1, 0, 511) == 0,
+          $sformatf("vertical ramp, output rows %0d to %0d exact", height - 4, height - 1));
   endtask
 
   task automatic test_ramps();
@@ -164,6 +249,91 @@ module dnr_model_tb;
     run_ramp("vertical different slopes",   1, 2, 3);
     run_ramp("horizontal equal slopes",     0, 2, 2);
     run_ramp("horizontal different slopes", 0, 2, 3);
+    test_vertical_borders();
+  endtask
+
+  // ==========================================================================
+  // Side columns
+  // ==========================================================================
+
+  // Two stripes cut from one frame agree in the columns that both keep only
+  // when their offset is a multiple of 16.
+  task automatic cut_stripe(int unsigned frame_luma[], int unsigned frame_nir[], int frame_width,
+                            int height, int offset, ref int unsigned luma[], ref int unsigned nir[]);
+    luma = new[512 * height];
+    nir  = new[512 * height];
+    for (int y = 0; y < height; y++)
+      for (int x = 0; x < 512; x++) begin
+        luma[y * 512 + x] = frame_luma[y * frame_width + offset + x];
+        nir[y * 512 + x]  = frame_nir[y * frame_width + offset + x];
+      end
+  endtask
+
+  task automatic test_side_columns();
+    dnr_model    model;
+    dnr_config_t cfg;
+    int unsigned frame_luma [];
+    int unsigned frame_nir  [];
+    int unsigned luma       [];
+    int unsigned nir        [];
+    int unsigned reference  [];
+    int unsigned shifted    [];
+    int          frame_width;
+    int          height;
+    int          offsets [3] = '{16, 32, 8};
+    int          offset;
+    int          differ_kept;
+    int          differ_left;
+    int          differ_right;
+    real         shade;
+
+    frame_width = 1024;
+    height      = 64;
+    model       = new();
+    frame_luma  = new[frame_width * height];
+    frame_nir   = new[frame_width * height];
+    for (int y = 0; y < height; y++)
+      for (int x = 0; x < frame_width; x++) begin
+        shade = 1500.0 + 800.0 * $sin(x / 37.0) * $cos(y / 11.0) + 200.0 * $sin(x / 5.0 + y / 3.0);
+        frame_luma[y * frame_width + x] = $rtoi(shade) + next_random() % 120;
+        frame_nir[y * frame_width + x]  = $rtoi(0.7 * shade) + 300 + next_random() % 60;
+      end
+
+    cfg = make_config(height, 4'b1111);
+    cut_stripe(frame_luma, frame_nir, frame_width, height, 0, luma, nir);
+    model.run(cfg, luma, nir, reference);
+
+    foreach (offsets[n]) begin
+      offset = offsets[n];
+      cut_stripe(frame_luma, frame_nir, frame_width, height, offset, luma, nir);
+      model.run(cfg, luma, nir, shifted);
+
+      // frame column f is column f of the reference and f - offset of the shifted stripe
+      differ_kept  = 0;
+      differ_left  = -1;
+      differ_right = 512;
+      for (int y = 0; y < height; y++)
+        for (int f = offset; f < 512; f++) begin
+          if (reference[y * 512 + f] == shifted[y * 512 + f - offset])
+            continue;
+          if (f - offset >= KEPT_COLUMN_FIRST && f <= KEPT_COLUMN_LAST)
+            differ_kept++;
+          if (f - offset < KEPT_COLUMN_FIRST && f - offset > differ_left)
+            differ_left = f - offset;
+          if (f > KEPT_COLUMN_LAST && f < differ_right)
+            differ_right = f;
+        end
+      $display("      offset %0d: %0d pixels differ in the columns both keep, side columns differ up to column %0d and from column %0d",
+               offset, differ_kept, differ_left, differ_right);
+
+      if (offset % 16 == 0) begin
+        check(differ_kept == 0, $sformatf("offset %0d, stripes agree in the columns both keep", offset));
+        check(differ_left >= 0 && differ_right < 512,
+              $sformatf("offset %0d, stripes differ in the side columns", offset));
+      end else begin
+        check(differ_kept > 0, $sformatf("offset %0d, stripes differ off the 16-column grid", offset));
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -205,6 +375,8 @@ module dnr_model_tb;
     output_variance = variance(out);
     $display("      flat noise 512x%0d, input variance %0.2f codes^2, output %0.2f",
              height, input_variance, output_variance);
+    $display("      output variance %0.2f in row 0, %0.2f in rows 1 and 2, %0.2f in rows 3 to %0d",
+             row_variance(out, 0, 0), row_variance(out, 1, 2), row_variance(out, 3, height - 1), height - 1);
     $display("      level  band energy  fused energy  band/input  max |F| (1/16)");
     fused_below_band = 1;
     for (int level = 0; level < 4; level++) begin
@@ -216,6 +388,61 @@ module dnr_model_tb;
     end
     check(fused_below_band, "flat noise, fused energy at most band energy on every level");
     check(output_variance < input_variance, "flat noise, output variance below input variance");
+  endtask
+
+  // ==========================================================================
+  // Seed and single-row rows pass fusion unchanged
+  // ==========================================================================
+
+  // With fusion off F is D on every row. With fusion on, F must still be D on
+  // rows 0 to 2 of levels 0 to 2 and rows 0 to 4 of level 3, and must differ
+  // from it somewhere in every other row of a noise field.
+  task automatic test_single_rows();
+    dnr_model    fused_model;
+    dnr_model    plain_model;
+    int unsigned luma [];
+    int unsigned nir  [];
+    int unsigned out  [];
+    int          height;
+    int          passing;
+    int          rows;
+    int          changed;
+    int          kept_changed;
+    int          fused_rows;
+
+    height      = 64;
+    fused_model = new();
+    plain_model = new();
+    luma        = new[512 * height];
+    nir         = new[512 * height];
+    foreach (luma[index]) begin
+      luma[index] = noise_code();
+      nir[index]  = noise_code();
+    end
+    fused_model.run(make_config(height, 4'b1111), luma, nir, out);
+    plain_model.run(make_config(height, 4'b0000), luma, nir, out);
+
+    for (int level = 0; level < 4; level++) begin
+      passing      = (level == 3) ? 5 : 3;
+      rows         = height >> level;
+      kept_changed = 0;
+      fused_rows   = 0;
+      for (int y = 0; y < rows; y++) begin
+        changed = 0;
+        for (int x = 0; x < (512 >> level); x++)
+          if (fused_model.fused_sample(level, y, x) != plain_model.fused_sample(level, y, x))
+            changed++;
+        if (y < passing)
+          kept_changed += changed;
+        else if (changed > 0)
+          fused_rows++;
+      end
+      $display("      level %0d: %0d values changed by fusion in rows 0 to %0d, %0d of rows %0d to %0d changed",
+               level, kept_changed, passing - 1, fused_rows, passing, rows - 1);
+      check(kept_changed == 0, $sformatf("level %0d, fusion passes rows 0 to %0d unchanged", level, passing - 1));
+      check(fused_rows == rows - passing,
+            $sformatf("level %0d, fusion changes every row from row %0d on", level, passing));
+    end
   endtask
 
   // ==========================================================================
@@ -312,7 +539,9 @@ module dnr_model_tb;
     test_spot_values();
     test_identity();
     test_ramps();
+    test_side_columns();
     test_noise();
+    test_single_rows();
     test_bright_edge();
 
     // a failing run must also end with a nonzero exit status
