@@ -290,6 +290,7 @@ signoff:
 # The deck runs on a sample of the die's windows, and each seed draws others.
 # make -j3 drc-draws runs three draws side by side, each with its own folder.
 DRC_SEEDS      ?= 1 2 3 4 5 6 7 8 9 10
+PYTHON_EXE     ?= python3
 DRC_THREADS    ?= 4
 DRC_DRAWS_TXT  ?= runs/drc_draws.txt
 DRC_DRAW_DIRS  := $(foreach seed,$(DRC_SEEDS),build/signoff/drc_$(seed))
