@@ -280,3 +280,4 @@ include flow/backend.mk
 include flow/pictures.mk
 include flow/analysis.mk
 include flow/views.mk
+include flow/integration.mk
