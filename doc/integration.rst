@@ -12,6 +12,18 @@ holds the configuration and status. The ports are listed in the Ndola-DNR
 block interface, section 1, and the function is defined in the Ndola-DNR
 block specification, sections 3 to 5.
 
+The die is 185.598 um by 276.480 um, with the core 2.16 um inside it on
+every side. It holds eight SRAM macros and, in run r05, 84,013 placed
+cells.
+Signals use M1 to M7 and the supply mesh M8 and M9. The pins lie on the
+west, south and east edges, and the supply pins are the M9 straps.
+
+The figures of this document come from two layouts. Run r05 is the whole
+sign-off run of commit ``96ec9a0``, which printed SIGNOFF PASS. Figures
+marked "interim" come from a later layout of commit ``ab0bedd``, built with
+``make gds report-final`` and not signed off. Each interim figure names the
+make target that makes it again on the closing layout.
+
 2. Clocks
 =========
 
@@ -32,6 +44,45 @@ periods apply at the slow corner (SS, 0.63 V, 100 C). In the scan shift
 mode each clock runs at 10 ns from its own port. The block has no clock
 output, no divider and no generated clock.
 
+The block's internal paths were closed with a clock uncertainty of 25 ps
+on setup and 8 ps on hold, so the jitter that the SoC brings to each clock
+port must stay within these. The timing models hold no uncertainty, which
+the top adds (section 11.1).
+
+2.1 Insertion delay
+-------------------
+
+Each clock has its own tree from its port. ``clk_core`` is one tree from
+the SW corner, with gated and ungated branches balanced together, and
+``clk_fab`` has a tree of its own. The port budgets of
+section 4.1 count from the mean arrival at the block's registers, so the
+top sees the insertion delay only as part of the timing models.
+
+The insertion at the registers that face the ports is given in the
+following table. The figures are late rising arrivals with the 5% late
+derate on extracted parasitics, from the clock branch table of the runs
+(``runs/clock_branches.txt``, ``make clock-branches``) of the layout of
+commit ``33ae93b``.
+
+========================== ======= ============================ ============================
+Registers                  Sinks   Slow, min / mean / max (ps)  Fast, min / mean / max (ps)
+========================== ======= ============================ ============================
+``s_axis_*`` registers     146     326.9 / 346.5 / 353.1        209.2 / 220.0 / 224.1
+``m_axis_*`` registers     27      341.1 / 346.9 / 347.3        217.9 / 219.8 / 220.3
+``ahb_*`` registers        233     119.1 / 122.3 / 125.7        68.1 / 70.4 / 73.1
+all ``clk_core`` sinks     21,278  301.0 / 340.4 / 363.5        192.2 / 213.2 / 232.0
+all ``clk_fab`` sinks      449     119.1 / 122.2 / 125.7        68.1 / 70.4 / 73.1
+========================== ======= ============================ ============================
+
+The clock check of run r05 measured a latest ``clk_core`` sink of
+340.8 ps and a skew of 50.4 ps against the specification's 350 ps and
+80 ps. The layout of commit ``33ae93b``, which the table describes, has
+its latest sink at 363.5 ps and was not signed off, and the interim layout
+has a latest macro clock pin at 364.0 ps (``make clock-report``), so the
+closing layout must meet the 350 ps again. The macro clock pins load the
+tree with the capacitance of the typical-only SRAM views, so these figures
+are estimates (section 12).
+
 3. Resets
 =========
 
@@ -50,17 +101,38 @@ rst_fab_n   clk_fab       asserted low and released synchronously to clk_fab, as
 therefore meet setup and hold at the ``clk_fab`` registers like any other
 AHB input. An asynchronous release is not allowed.
 
-Both resets must be applied at power-up, with both clocks running, for at
-least two edges of each clock. After that each domain can be reset alone,
-in any order and at any time. A core reset ends the stripe in progress,
-and the rest of that stripe is discarded until the next TUSER pixel. A
-fabric reset returns the registers to their reset values while the pixel
-path runs on with its copy of the configuration. The Ndola-DNR block
-specification, section 9, gives the effects in full.
+3.1 Power-up
+------------
 
-After ``rst_core_n`` the core waits 15 ``clk_core`` cycles and then
-copies the committed configuration set, which takes about 16 to 23 ns.
-Only then does ``s_axis_tready`` rise.
+The block is brought up by the following steps.
+
+1. Hold ``test_mode`` and ``scan_en`` at 0, and start both clocks.
+2. Assert ``rst_core_n`` and ``rst_fab_n`` together, and hold both low for
+   at least two edges of each clock.
+3. Release both, in either order. ``rst_fab_n`` is released on a
+   ``clk_fab`` edge and ``rst_core_n`` at any time.
+4. The core waits 15 ``clk_core`` cycles after its release and then copies
+   the committed configuration set (the reset values unless a COMMIT was
+   made), which takes about 16 to 23 ns. The copy needs the fabric side
+   out of reset.
+5. ``s_axis_tready`` rises. The block now accepts a stripe start under the
+   reset values, or under a set committed as section 5.2 describes.
+
+The core-side synchronizers of the copy grant and the new mark have no
+reset. They take their value from the fabric side within two ``clk_core``
+edges of an applied ``rst_fab_n``, which step 2 covers.
+
+3.2 Reset of one domain
+-----------------------
+
+After power-up each domain can be reset alone, in any order and at any
+time. A core reset ends the stripe in progress, and the rest of that
+stripe is discarded until the next TUSER pixel. ``s_axis_tready`` and
+``m_axis_tvalid`` fall as ``rst_core_n`` falls, so no transfer completes
+in that cycle. After the release the core copies the committed set again
+as in step 4 above. A fabric reset returns the registers to their reset
+values while the pixel path runs on with its copy of the configuration.
+The Ndola-DNR block specification, section 9, gives the effects in full.
 
 4. Pixel interfaces
 ===================
@@ -89,7 +161,8 @@ every input. The loads are 3 fF on ``s_axis_tready``, 10 fF on the
 ``s_axis_tready`` and ``m_axis_tvalid`` are ANDed with ``rst_core_n`` at
 the port. These two are the only outputs with a combinational path from
 an input, and that path starts at ``rst_core_n``. Every other output comes
-from a register.
+from a register. The slack that the layout leaves at each budget is given
+in section 8.
 
 4.2 Throughput and back-pressure
 --------------------------------
@@ -124,8 +197,44 @@ rows. This drain lasts 6,756 cycles for a 512 x 2160 stripe. The next
 stripe's TUSER pixel is accepted after the drain, and after a copy of the
 configuration if a new set was committed.
 
-5. Software sequence
-====================
+4.4 Stripe overlap and throughput of three heads
+------------------------------------------------
+
+The overlap of neighbouring stripes and the throughput of three heads are
+given by the border rule of the Ndola-DNR block specification.
+
+5. Registers and software sequence
+==================================
+
+5.1 Registers
+-------------
+
+The register file is on ``clk_fab`` and takes 32-bit aligned word
+transfers only. It holds the registers in the following table. The
+Ndola-DNR block interface, section 3, gives the fields, reset values and
+ERROR cases, and section 4 gives the rules of the commit and the copy.
+
+======= ================ ====== =====================================================
+Offset  Name             Access Use
+======= ================ ====== =====================================================
+0x000   ID               RO     block identifier and version (0x4E440100)
+0x004   CONTROL          WO     COMMIT of the shadow set
+0x008   STATUS           RO/W1C PENDING, LOADED, ACTIVE and the sticky LINE_ERROR,
+                                STRIPE_DONE and COMMIT_ERROR
+0x00C   STRIPE_COUNT     RO     stripes completed since ``rst_fab_n``
+0x010   GEOMETRY         RW     stripe height in rows, a multiple of 16
+0x014   FUSION_ENABLE    RW     fusion enable of levels 0 to 3
+0x020   THRESHOLD0 to 3  RW     threshold of each level, in 1/16 code
+0x030   ENERGY_TABLE0    RW     16 energy weights, four a register, 128 is unity
+        to 3
+======= ================ ====== =====================================================
+
+A transfer to any other offset, or with an HSIZE other than 2, gets the
+ERROR response and changes nothing. The registers from GEOMETRY to
+ENERGY_TABLE3 form the shadow set.
+
+5.2 Software sequence
+---------------------
 
 The configuration is written into the shadow registers, which take effect
 only through a commit. A set is programmed by the following steps.
@@ -174,8 +283,160 @@ not on a chain. Each scan flop inverts, so the parity of each chain must
 be taken from the delivered netlist. In shift the tester has 40% of the
 period on each side of the scan ports.
 
-7. Hand-off views
-=================
+7. Pins
+=======
+
+Every signal pin is a small rectangle that touches the die edge. The west
+and east pins are on M4 and the south pins on M5, and the north edge has
+no pin. The top connects each pin at the die edge on the pin's own layer.
+``clk_core`` and ``rst_core_n`` sit in the lowest 2 um of the core on the
+west edge, the scan ports at the west end of the south edge, and the AHB
+ports with ``clk_fab`` and ``rst_fab_n`` east of them.
+
+The pin positions depend on the placement and can move when the layout is
+rebuilt, so the tables are generated from the routed DEF by
+``make pin-map``. Those below are interim.
+
+.. include:: pin_map.rst
+   :end-before: .. supply-pins
+
+8. Port timing
+==============
+
+The worst slack at each port budget of the functional mode is given in
+the following table. It is interim (``make port-slack`` on the layout of
+commit ``ab0bedd``, recorded in ``runs/port_slack.txt``). Setup is timed
+at the slow corner and hold at the fast corner, each on its own extracted
+parasitics with the block's functional constraints. Inputs are timed from
+the port and outputs to it.
+
+================ ========= ==================== ============== ============
+Group            Clock     Budget               Setup, slow    Hold, fast
+================ ========= ==================== ============== ============
+s_axis_* in      clk_core  310 ps               +64.7 ps       +16.3 ps
+s_axis_* out     clk_core  310 ps               +116.5 ps      +89.7 ps
+m_axis_* in      clk_core  445 ps               +23.8 ps       +18.5 ps
+m_axis_* out     clk_core  445 ps               +111.5 ps      +51.7 ps
+ahb_* in         clk_fab   1.1 ns               +896.4 ps      +11.1 ps
+ahb_* out        clk_fab   1.1 ns               +1152.9 ps     +48.0 ps
+scan_in          both      a quarter period     +394.6 ps      +12.8 ps
+scan_out         both      a quarter period     +366.6 ps      +29.5 ps
+rst_fab_n        clk_fab   1.1 ns               +975.1 ps      +36.8 ps
+rst_core_n       none      888.8 ps bound       +496.1 ps      no check
+================ ========= ==================== ============== ============
+
+No path of these groups starts or ends at an SRAM pin. The scan ports carry
+nothing in the functional mode and get a quarter of their clock's period
+there (222.2 ps on ``clk_core``, 625 ps on ``clk_fab`` for chain 7).
+``rst_core_n`` is bounded to one ``clk_core`` period without clock latency
+and has no hold check, since its release passes the synchronizer. Its
+worst bounded path ends at the test-mode reset select, where
+``test_mode`` at 0 stops it, and the recovery checks of the two
+synchronizer flops have more slack.
+
+The assertion of ``rst_core_n`` reaches ``s_axis_tready`` and
+``m_axis_tvalid`` through the asynchronous clear of the synchronizer's
+second flop. The timing analysis does not propagate that clear arc, so
+no path from ``rst_core_n`` to these outputs is timed in the block, and the
+interim timing models (``make views``) hold no arc from ``rst_core_n`` to
+either output. The top must not count on a bound for this assertion. The
+outputs' paths from the flop's clock are timed and are in the table.
+
+The whole block has +11.4 ps of setup slack at the slow corner and
++8.1 ps of hold slack at the fast corner on the interim layout (``make
+report-final``), and +17.4 ps and +8.3 ps in run r05. These block figures
+include the SRAM paths and are estimates (section 12). The port slacks
+above meet no SRAM pin.
+
+9. Supply
+=========
+
+9.1 Mesh and straps
+-------------------
+
+The supply mesh has the layers in the following table, set in the
+floorplan script. VSS is the rail on the core's south edge.
+
+======= ============ =========== =========== ===============================================
+Layer   Shape        Width       Pitch       Position
+======= ============ =========== =========== ===============================================
+M1, M2  rails        0.018 um    0.27 um     on every row boundary, nets alternating
+M8      ties         0.216 um    0.27 um     over every rail, of the rail's own net, across
+                                             the core and over the macros
+M9      straps       4.0 um      10.8 um     vertical, the first 2.7 um east of the core's
+                                 a net       west edge (VSS), VDD 5.4 um further east
+======= ============ =========== =========== ===============================================
+
+Every crossing of an M9 strap with a rail of its own net has a via stack
+two cuts wide, and the M8 ties reach the straps through rows of M8 to M9
+cuts. The M9 straps are the block's only supply pins.
+
+.. include:: pin_map.rst
+   :start-after: .. supply-pins
+   :end-before: .. macros
+
+The top feeds the block only through these straps, from the Pad layer
+above M9 by V9 cuts. It draws no wire of its own on M8 or M9 over the
+block. The M8 ties cover 80% of M8 over the core, and the straps of both
+nets 74% of M9.
+
+9.2 Bumps
+---------
+
+The static drop of the block was analysed with the bumps in the following
+table, in block coordinates and for every i that keeps the centre on the
+die. The SoC must provide this grid or a denser one.
+Each bump feeds the M9 straps of its own net that lie under its pad, at
+points 2 um apart along each strap, never along a whole strap.
+
+======= ======================== ======== ============ ===========================
+Net     Bump centres (um)        Pad      Bump sites   Feed points on M9
+======= ======================== ======== ============ ===========================
+VDD     x, y = 25 + 50 i         16 um    24           294
+VSS     x, y = 50 + 50 i         16 um    15           180
+======= ======================== ======== ============ ===========================
+
+With this grid run r05 gave a static drop of 1.35% on VDD and 1.87% on
+VSS against the specification's limit of 2% per rail. The drop rests on
+the SRAM power of the typical views and the specification's fixed macro
+power, so it is an estimate. The nearest VSS bumps stand about 30 um east
+of the west bank column, which sets the VSS figure.
+
+The feed points are those of the sign-off configuration
+(``signoff/ndola_dnr.bumps.toml``, written from the floorplan by ``make
+bumps``). The SoC's bump map must put a bump of each net at least as close
+to every point of the block as this grid does, on the straps of its own
+net. A different bump map needs a new static drop analysis with its own
+feed points before the block can be signed off in the chip. The VDD row at
+y = 275 um has pads that reach past the north edge of the die, and feeds
+only the last 7 um of the straps.
+
+10. Layers and keep-outs
+========================
+
+The block routes its signals on M1 to M7. M1 serves pin access only, and
+the clock trunks use M6 and M7 with double width and spacing. M7 is
+therefore the top signal layer of the block, and the supply takes M8 and
+M9. The abstract of the hand-off views blocks each of these layers over
+the whole die.
+
+The top must keep the following clear over the block:
+
+- every signal and clock route on M1 to M7, since the block's own routes
+  may take any track there,
+- every wire on M8, where the block's ties run,
+- every wire on M9, where the straps run. The bumps reach the straps from
+  the Pad layer through V9 cuts (section 9.1).
+
+Inside the block, rows stop 1.08 um short of every macro, and a soft
+placement blockage 4.32 um wide runs along the pin edge of each macro to
+hold the hold buffers of the SRAM inputs.
+
+.. include:: pin_map.rst
+   :start-after: .. macros
+
+11. Hand-off views
+==================
 
 ``make views`` writes the views that the block hands to the chip into
 ``build/flow/views``, from the committed files and the final layout. None
@@ -204,8 +465,8 @@ libraries only, from the SPEF of that corner's final report. The written
 constraints name the reference register of each port budget, so they need
 no helper of the sign-off command.
 
-7.1 Timing models
------------------
+11.1 Timing models
+------------------
 
 The arcs of a model count from the rising clock edge at the block's clock
 port and hold no clock uncertainty, which the top adds. They are listed in
@@ -222,16 +483,16 @@ clock to output outputs, from the rising edge  clock transition and the total lo
 
 The setup and hold arcs hold the block's derates. Each output has a late
 and an early clock-to-output arc, the early one in the group with an
-``sdf_cond``. These two arcs hold no derate: the top must derate them as it
-derates its cells, 5% late and early as in the block's own constraints,
+``sdf_cond``. These two arcs hold no derate, so the top must derate them as
+it derates its cells, 5% late and early as in the block's own constraints,
 which gives the block's flat timing.
 
 ``rst_core_n`` has a recovery arc against ``clk_core`` only. The block's
 bound of one core period on it, which ignores clock latency, cannot be held
 by a model, so the top must keep its own ``set_max_delay`` on that port.
 
-7.2 Check of the views
-----------------------
+11.2 Check of the views
+-----------------------
 
 ``make check-views`` compares each model with the flat timing of the final
 layout at its corner, read by the router with the same libraries, SPEF and
@@ -250,8 +511,52 @@ faster than flat timing does, by up to 8.2 ps on setup and 3.4 ps on hold
 at the slow corner (``make check-views`` on the layout of commit
 ``33ae93b``). Both errors are optimistic for the top.
 
-The SRAM macros of the kit have a typical Liberty view only. The block's
-timing is analysed with a derate of 50% on the macros, and every timing
-figure that rests on a macro path, the read-cycle path of the level-0
-banks among them, is an estimate until slow and fast views of the macros
-exist. The same holds for the block's own Liberty views.
+12. Typical-only SRAM views
+===========================
+
+The SRAM macros of the kit have a typical Liberty view only. Both corners
+use it, with the macros' delays derated by 1.50 late and 0.50 early and
+their setup and hold times by 1.50, because the kit's flops are about 1.5
+times slower at the slow corner than at the typical one. The figures in
+the following table rest on that view and are estimates until slow and
+fast views of the macros exist.
+
+=============================== ======================================== =====================================
+Figure                          Value                                    Source
+=============================== ======================================== =====================================
+read-cycle window paths, slow   +300.6 ps setup, +104.3 ps hold          interim, ``make read-cycle-excerpt``
+read-cycle window paths, fast   +397.6 ps setup, +101.8 ps hold          interim, ``make read-cycle-excerpt``
+other SRAM pin paths, worst     +53.2 ps setup (slow), +11.4 ps hold     interim, ``make report-final``
+                                (fast)
+workload power                  90.2 mW at the typical corner, of which  run r05
+                                28.0 mW is the specification's fixed
+                                macro power
+static drop                     1.35% VDD, 1.87% VSS                     run r05
+block slack                     +17.4 ps setup (slow), +8.3 ps hold      run r05
+                                (fast)
+=============================== ======================================== =====================================
+
+On the interim layout no port path starts or ends at an SRAM pin
+(section 8), so the block's timing models do not depend on the SRAM views.
+
+13. Open items
+==============
+
+The items in the following list are open.
+
+- The ramp error near the top border of each stripe (design review R-6).
+  The ramp test checks rows 109 to H - 2 only.
+- The cell count is 1.5 times the plan's estimate of 50,000 (75,328 after
+  synthesis), and the power of the workload (90.2 mW) is above the plan's
+  58 to 78 mW.
+- The DRC deck of the sign-off command runs on a sample of windows (107 of
+  532 in r05), and the kit has no device-level LVS deck, so LVS traces metal
+  to the cells' pins only.
+- The hold margin at the fast corner is 8.3 ps.
+- Mutant survivors with no answering test: a stuck credit of the level-1
+  live FIFO (``dnr_scheduler``, never binding in any run), and three that
+  change no output by reading of the RTL (``dnr_collapse_add`` at a sum of 0,
+  ``dnr_gradient`` at a multiple of 8, the reset value of an idle column
+  counter in ``dnr_row_reader``).
+- The IR analysis is fed at an assumed bump grid (each rail every 50 um,
+  16 um pads) until the SoC gives its bump map.
