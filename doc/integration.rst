@@ -109,8 +109,9 @@ The block is brought up by the following steps.
 1. Hold ``test_mode`` and ``scan_en`` at 0, and start both clocks.
 2. Assert ``rst_core_n`` and ``rst_fab_n`` together, and hold both low for
    at least two edges of each clock.
-3. Release both, in either order. ``rst_fab_n`` is released on a
-   ``clk_fab`` edge and ``rst_core_n`` at any time.
+3. Release ``rst_fab_n`` on a ``clk_fab`` edge, and then ``rst_core_n``
+   at any time. This is the order that the top-level testbench runs at
+   power-up.
 4. The core waits 15 ``clk_core`` cycles after its release and then copies
    the committed configuration set (the reset values unless a COMMIT was
    made), which takes about 16 to 23 ns. The copy needs the fabric side
