@@ -747,21 +747,23 @@ budget at the slow corner is given in the following table.
 =================================================== ==========
 Item                                                Budget
 =================================================== ==========
-macro clock to output                               320 ps
-macro derate (10%)                                  32 ps
+macro clock to output, typical view                 218 ps
+macro late derate (50%)                             109 ps
 wire from the macro pins to the rotation            60 ps
 bank selection, source select and load enable       90 ps
 derate on cells and wires (5%)                      8 ps
 setup of the window register                        30 ps
 clock uncertainty                                   25 ps
 clock arrival difference, macro to register         40 ps
-Total                                               605 ps
+Total                                               580 ps
 =================================================== ==========
 
-The path takes about 600 ps of the 888.8 ps period. The macro's Liberty
-view is typical only and gives 218 ps from clock to output. The 320 ps
-allow for the slow corner, which that view does not describe, so the
-budget is an estimate. The coarse stores and the fused stores capture
+The path takes about 580 ps of the 888.8 ps period. The macro's Liberty
+view is typical only and gives 218 ps from clock to output. The kit's own
+flip-flops are 1.41 to 1.58 times slower at the slow corner than at the
+typical one, so the macros take a late derate of 1.50 and an early derate
+of 0.50, and their setup and hold times a derate of 1.50, in both modes.
+The budget rests on that view and is an estimate. The coarse stores and the fused stores capture
 their read data directly in holding FIFOs or read queues in the cycle
 after the read edge, so their read paths are shorter.
 

@@ -77,7 +77,7 @@ the control logic sits south by the AHB pins.
 bin, with each SRAM in the colour of its supply pin. ``ir_drop.txt`` lists
 the six worst separate spots of each net. The worst drops are 10.81 mV
 (1.54%) on VDD and 12.99 mV (1.86%) on VSS, against the specification's
-limit of 5%.
+limit of 2%.
 
 The following table gives the three worst spots of each net.
 
