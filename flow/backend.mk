@@ -304,3 +304,41 @@ drc-draws: $(addsuffix /report.json,$(DRC_DRAW_DIRS))
 	  $(foreach seed,$(DRC_SEEDS),$(seed)=build/signoff/drc_$(seed))
 
 .PHONY: drc-draws
+
+# ------------------------------------------------------------------------------
+# The excerpt scripts must fail on a broken report
+# ------------------------------------------------------------------------------
+EXCERPT_TESTS := $(BUILD)/tests/excerpts
+
+test-excerpts: $(FINAL_REPORTS) $(SHIFT_REPORTS)
+	@mkdir -p $(EXCERPT_TESTS)
+	@cp $(FINAL_REPORTS) $(SHIFT_REPORTS) $(EXCERPT_TESTS)/
+	@sed -i 's/^setup /setup x/' $(EXCERPT_TESTS)/6_final_slow.rpt
+	@if python3 scripts/worst_paths_excerpt.py --reports $(EXCERPT_TESTS) --commit test \
+	    --out $(EXCERPT_TESTS)/worst.txt > $(EXCERPT_TESTS)/worst.log 2>&1; then \
+	  echo "worst_paths_excerpt passed a broken report"; exit 1; \
+	fi
+	@cat $(EXCERPT_TESTS)/worst.log
+	@sed -i '/=== SRAM pin paths/,$$d' $(EXCERPT_TESTS)/6_final_fast.rpt
+	@if python3 scripts/read_cycle_excerpt.py --slow $(REPORTS)/6_final_slow.rpt --fast $(EXCERPT_TESTS)/6_final_fast.rpt \
+	    --commit test --out $(EXCERPT_TESTS)/read.txt > $(EXCERPT_TESTS)/read.log 2>&1; then \
+	  echo "read_cycle_excerpt passed a report without its SRAM section"; exit 1; \
+	fi
+	@cat $(EXCERPT_TESTS)/read.log
+	@echo "the excerpt scripts fail the broken reports, as they must"
+
+.PHONY: test-excerpts
+
+# The draw count must fail on a draw whose window files do not match its report
+test-drc-draws: build/signoff/drc_$(firstword $(DRC_SEEDS))/report.json
+	@rm -rf $(EXCERPT_TESTS)/drc_draw && mkdir -p $(EXCERPT_TESTS)
+	@cp -r build/signoff/drc_$(firstword $(DRC_SEEDS)) $(EXCERPT_TESTS)/drc_draw
+	@rm -f $(EXCERPT_TESTS)/drc_draw/drc/window0.gds
+	@if $(PYTHON_EXE) scripts/drc_draws.py --commit test --out $(EXCERPT_TESTS)/drc.txt \
+	    1=$(EXCERPT_TESTS)/drc_draw > $(EXCERPT_TESTS)/drc.log 2>&1; then \
+	  echo "drc_draws passed a draw with a window missing"; exit 1; \
+	fi
+	@cat $(EXCERPT_TESTS)/drc.log
+	@echo "drc_draws fails the draw with a window missing, as it must"
+
+.PHONY: test-drc-draws
