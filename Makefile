@@ -277,3 +277,4 @@ clean-flow:
 FORCE:
 
 include flow/backend.mk
+include flow/eco.mk

@@ -74,7 +74,7 @@ endef
 $(eval $(call backend_stage,cts,$(PLACE_DB),flow/cts.tcl,$(CTS_DB)))
 $(eval $(call backend_stage,global_route,$(CTS_DB),flow/global_route.tcl,$(GRT_DB)))
 $(eval $(call backend_stage,route,$(GRT_DB),flow/route.tcl,$(ROUTE_DB)))
-$(eval $(call backend_stage,finish,$(ROUTE_DB),flow/finish.tcl,$(FINAL_DB)))
+$(eval $(call backend_stage,finish,$(BUILD)/5_2_eco.odb,flow/finish.tcl,$(FINAL_DB)))
 
 .PHONY: cts global-route route finish gds layout-picture congestion-picture views backend
 
