@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco.mk : ECO stage on the routed database
+# eco.mk : ECO stage on the routed database, and its test
 # ==============================================================================
 
 ECO_DB     := $(BUILD)/5_2_eco.odb
@@ -13,7 +13,7 @@ $(SUMS)/eco.sum: $(ROUTE_DB) FORCE
 $(ECO_DB): $(SUMS)/eco.sum
 	$(call run,$(LOGS)/$(notdir $(basename $(ECO_DB))).log,env STAGE_IN=$(ROUTE_DB) STAGE_OUT=$@ $(PNR_CMD) flow/eco.tcl)
 
-.PHONY: eco eco-excerpt
+.PHONY: eco eco-excerpt test-eco
 
 eco: $(ECO_DB)
 
@@ -30,3 +30,40 @@ eco-excerpt: $(ECO_DB)
 	    END { if (listed > $(ECO_LISTED)) print "(" $(ECO_LISTED) " of the " listed " change lines of the report shown)" }' \
 	    $(ECO_REPORT); } > $(ECO_TXT)
 	@echo "wrote $(ECO_TXT)"
+
+# ------------------------------------------------------------------------------
+# Test on a damaged copy of the routed database
+# ------------------------------------------------------------------------------
+# Hold buffers are taken off the worst hold paths of the fast corner, and the
+# copy is routed again. The hold check must fail on that copy and pass once
+# the ECO has repaired it.
+ECO_TEST      := $(BUILD)/tests/eco
+ECO_TEST_IN   := $(ECO_TEST)/5_route.odb
+ECO_TEST_OUT  := $(ECO_TEST)/5_2_eco.odb
+ECO_TEST_ENDS := $(ECO_TEST)/damaged_ends.txt
+ECO_DAMAGED   ?= 6
+
+$(ECO_TEST_IN): $(ROUTE_DB) tests/cases/weak_hold.tcl
+	@mkdir -p $(@D)
+	$(call run,$(ECO_TEST)/weak_hold.log,env STAGE_IN=$(ROUTE_DB) STAGE_OUT=$@ ECO_TEST_ENDS=$(ECO_TEST_ENDS) \
+	  ECO_DAMAGED=$(ECO_DAMAGED) REPORTS=$(ECO_TEST) $(PNR_CMD) tests/cases/weak_hold.tcl)
+
+ECO_CHECK = env STAGE_IN=$(1) ECO_TEST_ENDS=$(ECO_TEST_ENDS) $(PNR_CMD) tests/cases/eco_hold_check.tcl
+
+test-eco: $(ECO_TEST_IN) flow/eco.tcl tests/cases/eco_hold_check.tcl
+	@if $(call ECO_CHECK,$(ECO_TEST_IN)) > $(ECO_TEST)/check_damaged.log 2>&1; then \
+	  tail -n 20 $(ECO_TEST)/check_damaged.log; echo "the hold check passed the damaged database"; exit 1; \
+	fi
+	@grep -E '^(FAIL|hold)' $(ECO_TEST)/check_damaged.log
+	@damaged=$$(wc -l < $(ECO_TEST_ENDS)); \
+	  missed=$$(grep -E '^hold +-[0-9]' $(ECO_TEST)/check_damaged.log | grep -vc 'worst of the design'); \
+	  test "$$missed" -eq "$$damaged" || { echo "$$missed of the $$damaged damaged endpoints miss hold"; exit 1; }
+	@echo "the hold check fails the damaged database, as it must"
+	$(call run,$(ECO_TEST)/eco.log,env STAGE_IN=$(ECO_TEST_IN) STAGE_OUT=$(ECO_TEST_OUT) REPORTS=$(ECO_TEST) \
+	  $(PNR_CMD) flow/eco.tcl)
+	@sed -n '/^Slack in ps/,/^Repairs/p' $(ECO_TEST)/5_2_eco.rpt | head -n -1
+	@if ! $(call ECO_CHECK,$(ECO_TEST_OUT)) > $(ECO_TEST)/check_repaired.log 2>&1; then \
+	  tail -n 20 $(ECO_TEST)/check_repaired.log; echo "the ECO did not repair the damaged hold paths"; exit 1; \
+	fi
+	@grep -E '^(pass|hold)' $(ECO_TEST)/check_repaired.log
+	@echo "the ECO repairs the damaged hold paths"
