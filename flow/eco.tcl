@@ -283,9 +283,10 @@ if {[llength $reroute] > 0} {
 # ------------------------------------------------------------------------------
 # Database
 # ------------------------------------------------------------------------------
-# An unchanged database is copied, since writing it anew changes its bytes.
-# A changed one is written ahead of the extraction below, which drops the
-# router's patches in OpenROAD.
+# An unchanged database is copied, since writing it anew changes its bytes,
+# and dated now, since the copy keeps the input's date. A changed one is
+# written ahead of the extraction below, which drops the router's patches in
+# OpenROAD.
 set out [env_words STAGE_OUT]
 set changed [expr {$changed_cells > 0 || [llength $reroute] > 0}]
 write_def [file rootname $out].def
@@ -293,6 +294,7 @@ if {$changed} {
   write_db $out.tmp
 } else {
   file copy -force [env_words STAGE_IN] $out.tmp
+  file mtime $out.tmp [clock seconds]
 }
 
 # ------------------------------------------------------------------------------
