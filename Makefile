@@ -280,6 +280,7 @@ clean-flow:
 FORCE:
 
 include flow/backend.mk
+include flow/eco.mk
 include flow/pictures.mk
 include flow/analysis.mk
 include flow/views.mk
