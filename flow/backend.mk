@@ -253,7 +253,7 @@ SIGNOFF_STEPS  := layout run clock cells scan reset
 SIGNOFF_RECORD ?=
 
 signoff-step-layout:
-	$(MAKE) --no-print-directory gds views layout-picture read-cycle-excerpt worst-paths-excerpt
+	$(MAKE) --no-print-directory gds views layout-picture read-cycle-excerpt worst-paths-excerpt eco-excerpt
 signoff-step-run:
 	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(if $(SIGNOFF_RECORD),--record)
 signoff-step-clock:
