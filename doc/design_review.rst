@@ -169,3 +169,104 @@ testbench were written, and were treated the same way.
      - The port gate takes the synchronized core reset in place of
        ``rst_core_n``. Its flops clear as the port falls.
      - ``test=core_reset`` (short pulse with both transfers offered)
+
+2. Closure findings
+===================
+
+Run r05 was read against the revised limits of the specification, a 50%
+derate on views that exist only at the typical corner and the die area
+frozen at the RTL freeze. The findings and their fixes are listed in the
+following table. Run r06 is the whole sign-off run that closes them
+(see the run records).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-1
+     - The SRAMs have typical views only and were derated by 10%, while
+       the kit's flops are 1.41 to 1.58 times slower at the slow corner
+       than at the typical one, so every path at an SRAM pin was timed
+       about 30% too kind. In r05 the launching bank's clock arrived
+       42 ps after the capturing window register.
+     - serious
+     - The macros take 1.50 late and 0.50 early in both modes, and their
+       setup and hold times 1.50, since an early derate of 0.50 would
+       halve the hold requirement. Each SRAM clock pin now hangs on the
+       tree net whose estimated arrival plus one buffer stage comes
+       closest to the registers' mean. The fixed choice of two levels
+       above the nearest leaf had given the banks 261 to 311 ps against
+       a mean of 323 ps and a skew of 85 ps on the new netlist. The macros
+       now arrive at 321 to 340 ps. The bank clock still trails the
+       window register by 60 ps (late against early arrival), and the
+       window read keeps 311 ps at the slow corner as a single-cycle path
+       without exception. Moving the banks earlier would take from the
+       hold of the macro inputs, which keep only 10 to 28 ps at the fast
+       corner, so it was left.
+     - sign-off slack in both modes, read-cycle excerpt with every path
+       class at each SRAM pin and corner, clock check
+   * - RV-2
+     - The mirrored top border bent a ramp in the first rows of every
+       level (design review R-6), up to 31 codes in the top 92 rows of
+       every stripe, 156 codes at the ramps run's settings.
+     - serious
+     - As R-6. The reduce extends every level linearly at the top and
+       bottom, and fusion passes the rows predicted from one coarse row
+       unchanged. The side columns stay mirrored, and the stripe overlap
+       keeps output columns 47 to 465 of each stripe (integration notes,
+       stripe overlap). Three 4K25 heads then need 746.5 Mpixel/s of the
+       block's 847.1 Mpixel/s.
+     - ``test=ramps`` (every row 0 to H - 1 within one code over columns
+       47 to 465), model and reduce unit testbenches
+   * - RV-3
+     - Four mutants survived r05, and three of them were judged
+       equivalent by reading only.
+     - moderate
+     - Mutants 11 (``dnr_collapse_add``), 12 (``dnr_gradient``) and 109
+       (``dnr_row_reader``) are proved equivalent to the RTL by formal
+       runs of the mutated against the original module, each seen to find
+       a real change at the same place (specification, section 11.6).
+       Mutant 94, the level-1 live FIFO credit, is neither killed nor
+       proved. No run found the credit binding, the FIFO peaked at 5 of 8
+       entries, and a proof needs the pacing of the whole core. It stays
+       open.
+     - ``make mutant-proofs``, ``make mutant-proofs-fault``, sign-off
+       mutants (28 of 30, 18 of 20)
+   * - RV-4
+     - The DRC deck checked 107 of the die's 532 windows in r05.
+     - moderate
+     - Ten draws of the deck with their own seeds on the GDS of r06. The
+       draws, the distinct windows and the markers per rule are recorded
+       in the run records.
+     - ``make drc-draws``
+   * - RV-5
+     - The worst paths were not recorded after closure.
+     - minor
+     - The ten worst setup endpoints at the slow corner and the ten worst
+       hold endpoints at the fast corner of each mode, by unit, are
+       written by every ``make signoff``. The run record says what limits
+       them.
+     - worst-path excerpt of r06
+   * - RV-6
+     - The pyramid depth was kept at 4 by reasoning, and the cell count
+       came out 1.5 times the 50,000 estimate.
+     - minor
+     - The planned size in the specification (section 10.2) is corrected
+       to the count of the closing synthesis, with the breakdown by unit,
+       the cells of level 3 alone and an estimate of a fifth level. The
+       depth stays 4.
+     - size breakdown of r06
+   * - RV-7
+     - The flow had no ECO stage for what final timing still reports.
+     - moderate
+     - A scripted ECO stage on the routed database, between routing and
+       finish, extracts both corners, repairs hold, setup, slew and
+       capacitance, routes incrementally and writes what it changed. It
+       ran in r06 and changed nothing, and on a copy with six hold
+       buffers removed it repaired every damaged path.
+     - ``make test-eco``, ECO excerpt of r06

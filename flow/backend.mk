@@ -246,16 +246,19 @@ backend-tests: test-clock-report test-cell-report
 # make signoff builds the layout and its views, runs the whole sign-off
 # configuration and then the project's own checks of what sign-off does not
 # measure. Every step runs, even after a failure, and prints one line. Set
-# SIGNOFF_RECORD=1 to write the run's figures to runs/signoff.csv.
+# SIGNOFF_RECORD=1 to write the run's figures to runs/signoff.csv, and
+# SIGNOFF_RELEASE=1 to apply the release bars.
 SIGNOFF_OUT    := build/signoff/$(DESIGN)
 SIGNOFF_LOGS   := build/signoff/logs
-SIGNOFF_STEPS  := layout run clock cells scan reset
+SIGNOFF_STEPS  := layout run clock cells scan reset views
 SIGNOFF_RECORD ?=
+SIGNOFF_RELEASE ?=
 
 signoff-step-layout:
 	$(MAKE) --no-print-directory gds views layout-picture read-cycle-excerpt worst-paths-excerpt eco-excerpt
 signoff-step-run:
-	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(if $(SIGNOFF_RECORD),--record)
+	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(if $(SIGNOFF_RECORD),--record) \
+	  $(if $(SIGNOFF_RELEASE),--release)
 signoff-step-clock:
 	$(MAKE) --no-print-directory clock-report
 signoff-step-cells:
@@ -264,9 +267,11 @@ signoff-step-scan:
 	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(BUILD)/6_final.v SCAN_BUILD=build/scan_final
 signoff-step-reset:
 	$(MAKE) --no-print-directory reset-check
+signoff-step-views:
+	$(MAKE) --no-print-directory check-views
 
 .PHONY: signoff signoff-step-layout signoff-step-run signoff-step-clock signoff-step-cells \
-        signoff-step-scan signoff-step-reset
+        signoff-step-scan signoff-step-reset signoff-step-views
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
