@@ -1468,60 +1468,59 @@ netlist no longer moves it. The die is 185.598 um by 276.480 um.
 The plan estimated about 50,000 standard cells with 7,500 um2 of cell area.
 It left out the holding FIFOs of the ready-driven schedule and the
 register arrays that each level keeps, so the planned size is corrected to
-the synthesized netlist: 75,000 cells, of which 21,719 are registers and
-2,558 clock gates, with 12,350 um2 of cells and 10,409 um2 in the eight
-macros. Placement adds repair, hold and clock-tree buffers, and run r05
-placed 84,013 cells.
+the closing synthesis (commit 2e9c896, run r06): 76,900 cells, of which
+21,775 are registers and 2,563 clock gates, with 12,533 um2 of cells and
+10,409 um2 in the eight macros. Placement adds repair, hold and clock-tree
+buffers, and run r06 placed 87,054 cells.
 
-The following table gives the size of each unit in the synthesized netlist
-of commit abc5da1, as counted by ``make size-breakdown``. Registers and
-macros are counted by their instance names. Every other cell is counted in
-the unit that holds most of the registers, clock gates and macro pins that
-it reaches first in its fanout, and a clock gate in the unit of the
-registers that it clocks. A tie splits the cell evenly. The 40 cells with
-no such fanout are counted by their fanin. The 8 drivers of ``scan_out``
-reach no register either way and are listed apart, since the scan stitch
-replaces them.
+The following table gives the size of each unit in that netlist, as
+counted by ``make size-breakdown``. Registers and macros are counted by
+their instance names. Every other cell is counted in the unit that holds
+most of the registers, clock gates and macro pins that it reaches first in
+its fanout, and a clock gate in the unit of the registers that it clocks. A
+tie splits the cell evenly. The 38 cells with no such fanout are counted by
+their fanin. The 8 drivers of ``scan_out`` reach no register either way and
+are listed apart, since the scan stitch replaces them.
 
 =========================== ======== ========== ========== ====== ==========
 Unit                        Cells    Registers  Cell area  Macros Macro area
                                                 (um2)             (um2)
 =========================== ======== ========== ========== ====== ==========
-input stage                    364        149       64.8      0        0.0
-row banks                      344          0       31.1      4     2809.0
-scheduler                    4,798      1,023      689.7      0        0.0
-window network              17,856      5,902    3,099.2      0        0.0
-tensor and agreement        17,894      2,728    2,572.8      0        0.0
-fusion                       1,482        255      215.0      0        0.0
-reduce and prediction        8,092      1,806    1,221.2      0        0.0
-level-1 store and collapse   9,235      2,936    1,523.6      1     1404.5
-coarse stores                9,762      5,476    2,132.1      2     2809.0
-level-0 ring                   816        237      126.1      1     3387.0
-output stage                 2,250        542      344.5      0        0.0
-control                      2,110        665      326.0      0        0.0
+input stage                    346        149       63.6      0        0.0
+row banks                      349          0       31.3      4     2809.0
+scheduler                    5,087      1,062      723.5      0        0.0
+window network              17,955      5,905    3,105.5      0        0.0
+tensor and agreement        17,770      2,728    2,569.7      0        0.0
+fusion                       1,502        255      216.2      0        0.0
+reduce and prediction        9,722      1,820    1,365.0      0        0.0
+level-1 store and collapse   9,216      2,936    1,525.5      1     1404.5
+coarse stores                9,766      5,476    2,134.1      2     2809.0
+level-0 ring                   822        237      126.5      1     3387.0
+output stage                 2,254        542      346.5      0        0.0
+control                      2,104        665      325.5      0        0.0
 scan_out drivers                 8          0        0.6      0        0.0
-total                       75,012     21,719   12,346.6      8    10409.4
+total                       76,900     21,775   12,533.4      8    10409.4
 =========================== ======== ========== ========== ====== ==========
 
-Level 3 alone takes 9,913 cells (13.2%), 4,302 registers (19.8%) and
-1,908 um2 of cell area (15.5%), in the pieces of the following table. Logic
+Level 3 alone takes 10,040 cells (13.1%), 4,296 registers (19.7%) and
+1,914 um2 of cell area (15.3%), in the pieces of the following table. Logic
 that the levels share, such as the level select in front of the engine, is
 not counted, and words 128 to 255 of the level-2/3 store serve level 3.
 
 ========================================== ======= ========== ========== ===========
 Piece                                      Cells   Registers  Area (um2) Fifth level
 ========================================== ======= ========== ========== ===========
-level-3 column reader                       1,835      1,346      471.2  repeated
-level-3 write-back counters                   100         26       14.3  repeated
-residual reader                               627        336      132.6  moved
-residual gather and writes                    463        257       93.6  moved
-collapsed level-3 reader                      459        195       86.8  repeated
-collapsed level-3 gather and writes           524        274      101.4  repeated
-level-3 window, live FIFO, prediction rows  3,180      1,266      602.4  repeated
+level-3 column reader                       1,841      1,346      472.1  repeated
+level-3 write-back counters                   102         26       14.4  repeated
+residual reader                               618        336      132.8  moved
+residual gather and writes                    463        257       93.7  moved
+collapsed level-3 reader                      468        195       87.7  repeated
+collapsed level-3 gather and writes           518        274      101.4  repeated
+level-3 window, live FIFO, prediction rows  3,316      1,266      608.0  repeated
 collapsed level-3 rows in the window          227         96       43.1  repeated
-collapsed rows at the engine input            252         96       42.1  shared
-level-3 scheduler entries                     950        202      136.7  repeated
-prediction from collapsed level-3 rows      1,268        191      177.8  shared
+collapsed rows at the engine input            253         96       42.4  shared
+level-3 scheduler entries                     914        196      132.7  repeated
+prediction from collapsed level-3 rows      1,290        191      179.6  shared
 level-3 collapse result                        28         17        5.9  repeated
 ========================================== ======= ========== ========== ===========
 
@@ -1530,15 +1529,17 @@ its collapse prediction from collapsed level-4 rows, as level 2 does from
 level 3, so a second collapsed-row reader, gather and set of window rows is
 needed. The residual reader and gather move to level 4, and the engine's
 collapse prediction and its input registers serve levels 2 and 3 in turn.
-This estimate is 7,300 cells, 3,420 registers and 1,460 um2. The level-2/3
+This estimate is 7,400 cells, 3,420 registers and 1,470 um2. The level-2/3
 store has no free word, and levels 2 to 4 with the residual and both
 collapsed levels need 288 words (128 + 64 + 32 + 16 + 32 + 16), so a
 second fakeram_256x128 (1,404.5 um2) is added. That is 2,870 um2 in all,
-12.6% of the present cells and macros. The estimate leaves out the deeper
+12.5% of the present cells and macros. The estimate leaves out the deeper
 level-0 ring and fused level-1 store that the later level-3 collapse would
 need, and the wider level fields. A fifth level also takes 341 windows per
 256 level-0 pixels, 85.25 cycles per 64 pixels, above the specification's
-85.
+85. The depth stays 4, because the engine is shared by all levels, the
+level-2/3 store carries the level-3 rows, and the 85-slot schedule is the
+sum of the four levels.
 
 10.3 Macros and pins
 --------------------
@@ -1631,28 +1632,37 @@ is built from BUFx8 to BUFx24 at a slew aim of 45 ps, and repair may not size
 a clock gate back to RVT. With BUFx4 and up and a 55 ps aim, the leaf stages
 ran at 50 to 63 ps of slew and the latest sink arrived at 352 to 356 ps. The SRAM
 clock pins are taken off the net before the tree is built, and each macro
-then gets a BUFx12f of its own beside its clock pin, fed from the net two
-levels above the nearest ungated leaf buffer, so that the buffer and its
-input wire take the place of one level of the tree. Most registers beside the
-banks are gated, and the nearest ungated leaf buffer can be 83 um from a
-bank. Fed one level above that buffer, bank 2 arrived at 353 ps, and a pin
-hung directly on a register leaf net arrived at 367 ps with 97 ps of slew at
-the far store.
+then gets a BUFx12f of its own beside its clock pin. It is fed from the net
+on the path from the root to the nearest ungated leaf buffer whose
+estimated arrival, plus 35 ps for the macro buffer and its wire, comes
+closest to the mean arrival at the registers. A fixed choice of two levels
+above that leaf buffer gave the banks 261 to 311 ps against a mean of
+323 ps, and 85 ps of skew, once the netlist changed, because the levels of
+the tree differ in delay from branch to branch. A pin hung directly on a
+register leaf net arrived at 367 ps with 97 ps of slew at the far store.
 
 The insertion budget is 85 ps for the trunk to the centre, 180 ps for the
-tree and 85 ps for gate and leaf, 350 ps in all. The following table gives
-the figures of run r05 at the slow corner on extracted parasitics, with the
-5% late derate. They rest on the typical-only SRAM views and are estimates.
+tree and 85 ps for gate and leaf, 350 ps in all. In the layout the trunk
+from the SW corner to the centre takes about 120 ps, 35 ps over its share,
+and the tree, gate and leaf about 220 ps. The following table gives the
+figures of run r06 at the slow corner on extracted parasitics, with the 5%
+late derate. They rest on the typical-only SRAM views and are estimates.
+The margin depends on the netlist. The tree builder gave the netlist of
+commit 33ae93b, before the last RTL change, a latest sink of 363.5 ps, and
+changes to its clustering, slew aim, buffer distance and layers moved that
+figure by no more than 8 ps.
 
 ================================================ ========= ===========
 Figure                                           Measured  Limit
 ================================================ ========= ===========
-latest sink arrival (a scheduler register)       340.8 ps  350 ps
-mean arrival                                     322.7 ps
-earliest sink arrival (bank 3)                   290.4 ps
-skew, registers and macro clock pins             50.4 ps   80 ps
-far store (u_fused0) arrival                     296.0 ps  350 ps
-top bank (u_bank3) arrival                       290.4 ps  350 ps
+latest sink arrival (a configuration register)   341.4 ps  350 ps
+mean arrival                                     322.6 ps
+earliest sink arrival (a scheduler register)     304.6 ps
+skew, registers and macro clock pins             36.8 ps   80 ps
+macro clock pins                                 320.8 to
+                                                 339.8 ps
+far store (u_fused0) arrival                     337.4 ps  350 ps
+top bank (u_bank3) arrival                       325.7 ps  350 ps
 ================================================ ========= ===========
 
 ``clk_fab`` has a tree of its own, with a latency of about 125 ps.
