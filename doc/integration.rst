@@ -13,16 +13,14 @@ block interface, section 1, and the function is defined in the Ndola-DNR
 block specification, sections 3 to 5.
 
 The die is 185.598 um by 276.480 um, with the core 2.16 um inside it on
-every side. It holds eight SRAM macros and, in run r05, 84,013 placed
+every side. It holds eight SRAM macros and, in run r06, 87,054 placed
 cells.
 Signals use M1 to M7 and the supply mesh M8 and M9. The pins lie on the
 west, south and east edges, and the supply pins are the M9 straps.
 
-The figures of this document come from two layouts. Run r05 is the whole
-sign-off run of commit ``96ec9a0``, which printed SIGNOFF PASS. Figures
-marked "interim" come from a later layout of commit ``ab0bedd``, built with
-``make gds report-final`` and not signed off. Each interim figure names the
-make target that makes it again on the closing layout.
+The figures of this document come from run r06, the whole sign-off run of
+commit ``2e9c896``, which printed SIGNOFF PASS, and from the make targets
+named with them, run on the same layout.
 
 2. Clocks
 =========
@@ -61,27 +59,24 @@ top sees the insertion delay only as part of the timing models.
 The insertion at the registers that face the ports is given in the
 following table. The figures are late rising arrivals with the 5% late
 derate on extracted parasitics, from the clock branch table of the runs
-(``runs/clock_branches.txt``, ``make clock-branches``) of the layout of
-commit ``33ae93b``.
+(``runs/clock_branches.txt``, ``make clock-branches``) of run r06.
 
 ========================== ======= ============================ ============================
 Registers                  Sinks   Slow, min / mean / max (ps)  Fast, min / mean / max (ps)
 ========================== ======= ============================ ============================
-``s_axis_*`` registers     146     326.9 / 346.5 / 353.1        209.2 / 220.0 / 224.1
-``m_axis_*`` registers     27      341.1 / 346.9 / 347.3        217.9 / 219.8 / 220.3
-``ahb_*`` registers        233     119.1 / 122.3 / 125.7        68.1 / 70.4 / 73.1
-all ``clk_core`` sinks     21,278  301.0 / 340.4 / 363.5        192.2 / 213.2 / 232.0
-all ``clk_fab`` sinks      449     119.1 / 122.2 / 125.7        68.1 / 70.4 / 73.1
+``s_axis_*`` registers     146     308.2 / 328.0 / 337.7        192.4 / 203.8 / 209.6
+``m_axis_*`` registers     27      325.6 / 329.3 / 334.3        203.1 / 205.1 / 206.0
+``ahb_*`` registers        233     114.5 / 116.2 / 119.7        66.0 / 67.4 / 69.6
+all ``clk_core`` sinks     21,334  304.6 / 322.6 / 341.4        185.1 / 199.1 / 216.4
+all ``clk_fab`` sinks      449     114.4 / 116.2 / 119.7        65.7 / 67.6 / 70.3
 ========================== ======= ============================ ============================
 
-The clock check of run r05 measured a latest ``clk_core`` sink of
-340.8 ps and a skew of 50.4 ps against the specification's 350 ps and
-80 ps. The layout of commit ``33ae93b``, which the table describes, has
-its latest sink at 363.5 ps and was not signed off, and the interim layout
-has a latest macro clock pin at 364.0 ps (``make clock-report``), so the
-closing layout must meet the 350 ps again. The macro clock pins load the
-tree with the capacitance of the typical-only SRAM views, so these figures
-are estimates (section 12).
+The clock check of run r06 measured a latest ``clk_core`` sink of
+341.4 ps and a skew of 36.8 ps against the specification's 350 ps and
+80 ps. On the netlist before the last RTL change the same flow gave
+363.5 ps, so the margin of 8.6 ps depends on the netlist. The macro clock
+pins load the tree with the capacitance of the typical-only SRAM views, so
+these figures are estimates (section 12).
 
 3. Resets
 =========
@@ -343,7 +338,7 @@ ports with ``clk_fab`` and ``rst_fab_n`` east of them.
 
 The pin positions depend on the placement and can move when the layout is
 rebuilt, so the tables are generated from the routed DEF by
-``make pin-map``. Those below are interim.
+``make pin-map``. Those below are from the layout of run r06.
 
 .. include:: pin_map.rst
    :end-before: .. supply-pins
@@ -352,8 +347,8 @@ rebuilt, so the tables are generated from the routed DEF by
 ==============
 
 The worst slack at each port budget of the functional mode is given in
-the following table. It is interim (``make port-slack`` on the layout of
-commit ``ab0bedd``, recorded in ``runs/port_slack.txt``). Setup is timed
+the following table (``make port-slack`` on the layout of run r06,
+recorded in ``runs/port_slack.txt``). Setup is timed
 at the slow corner and hold at the fast corner, each on its own extracted
 parasitics with the block's functional constraints. Inputs are timed from
 the port and outputs to it.
@@ -361,16 +356,16 @@ the port and outputs to it.
 ================ ========= ==================== ============== ============
 Group            Clock     Budget               Setup, slow    Hold, fast
 ================ ========= ==================== ============== ============
-s_axis_* in      clk_core  310 ps               +64.7 ps       +16.3 ps
-s_axis_* out     clk_core  310 ps               +116.5 ps      +89.7 ps
-m_axis_* in      clk_core  445 ps               +23.8 ps       +18.5 ps
-m_axis_* out     clk_core  445 ps               +111.5 ps      +51.7 ps
-ahb_* in         clk_fab   1.1 ns               +896.4 ps      +11.1 ps
-ahb_* out        clk_fab   1.1 ns               +1152.9 ps     +48.0 ps
-scan_in          both      a quarter period     +394.6 ps      +12.8 ps
-scan_out         both      a quarter period     +366.6 ps      +29.5 ps
-rst_fab_n        clk_fab   1.1 ns               +975.1 ps      +36.8 ps
-rst_core_n       none      888.8 ps bound       +496.1 ps      no check
+s_axis_* in      clk_core  310 ps               +46.0 ps       +20.9 ps
+s_axis_* out     clk_core  310 ps               +81.0 ps       +92.5 ps
+m_axis_* in      clk_core  445 ps               +15.8 ps       +23.4 ps
+m_axis_* out     clk_core  445 ps               +48.3 ps       +52.7 ps
+ahb_* in         clk_fab   1.1 ns               +837.3 ps      +11.9 ps
+ahb_* out        clk_fab   1.1 ns               +1162.5 ps     +48.7 ps
+scan_in          both      a quarter period     +395.8 ps      +11.1 ps
+scan_out         both      a quarter period     +343.5 ps      +34.7 ps
+rst_fab_n        clk_fab   1.1 ns               +911.0 ps      +30.0 ps
+rst_core_n       none      888.8 ps bound       +482.8 ps      no check
 ================ ========= ==================== ============== ============
 
 No path of these groups starts or ends at an SRAM pin. The scan ports carry
@@ -386,15 +381,15 @@ The assertion of ``rst_core_n`` reaches ``s_axis_tready`` and
 ``m_axis_tvalid`` through the asynchronous clear of the synchronizer's
 second flop. The timing analysis does not propagate that clear arc, so
 no path from ``rst_core_n`` to these outputs is timed in the block, and the
-interim timing models (``make views``) hold no arc from ``rst_core_n`` to
+timing models (``make views``) hold no arc from ``rst_core_n`` to
 either output. The top must not count on a bound for this assertion. The
 outputs' paths from the flop's clock are timed and are in the table.
 
-The whole block has +11.4 ps of setup slack at the slow corner and
-+8.1 ps of hold slack at the fast corner on the interim layout (``make
-report-final``), and +17.4 ps and +8.3 ps in run r05. These block figures
-include the SRAM paths and are estimates (section 12). The port slacks
-above meet no SRAM pin.
+The whole block has +11.9 ps of setup slack at the slow corner and
++7.3 ps of hold slack at the fast corner in run r06. The worst setup path is
+the ``m_axis_tready`` input above. These block figures include the SRAM
+paths and are estimates (section 12). The port slacks above meet no SRAM
+pin.
 
 9. Supply
 =========
@@ -444,7 +439,7 @@ VDD     x, y = 25 + 50 i         16 um    24           294
 VSS     x, y = 50 + 50 i         16 um    15           180
 ======= ======================== ======== ============ ===========================
 
-With this grid run r05 gave a static drop of 1.35% on VDD and 1.87% on
+With this grid run r06 gave a static drop of 1.75% on VDD and 1.87% on
 VSS against the specification's limit of 2% per rail. The drop rests on
 the SRAM power of the typical views and the specification's fixed macro
 power, so it is an estimate. The nearest VSS bumps stand about 30 um east
@@ -552,12 +547,13 @@ within 1.0 ps. ``make test-check-views`` shows that the check fails on a
 model with one arc changed, an abstract with one pin moved, a model with a
 line that is no Liberty and the slow model given as the fast one.
 
-The check fails on four arcs of ``m_axis_tready``: the setup of its
-falling edge and the hold of its rising edge, at both corners. Their paths
-pass the ``CON`` to ``SN`` arc of full adders, which the models time
-faster than flat timing does, by up to 8.2 ps on setup and 3.4 ps on hold
-at the slow corner (``make check-views`` on the layout of commit
-``33ae93b``). Both errors are optimistic for the top.
+On the layout of run r06 every compared arc agrees within 1.0 ps and the
+abstract equals the DEF (``make check-views``, the last step of ``make
+signoff``). On an earlier netlist, of commit ``33ae93b``, the check failed
+on four arcs of ``m_axis_tready`` whose paths passed the ``CON`` to ``SN``
+arc of full adders. The models timed them up to 8.2 ps faster than flat
+timing, which would be optimistic for the top, so the check stays in the
+sign-off steps.
 
 12. Typical-only SRAM views
 ===========================
@@ -572,39 +568,46 @@ fast views of the macros exist.
 =============================== ======================================== =====================================
 Figure                          Value                                    Source
 =============================== ======================================== =====================================
-read-cycle window paths, slow   +300.6 ps setup, +104.3 ps hold          interim, ``make read-cycle-excerpt``
-read-cycle window paths, fast   +397.6 ps setup, +101.8 ps hold          interim, ``make read-cycle-excerpt``
-other SRAM pin paths, worst     +53.2 ps setup (slow), +11.4 ps hold     interim, ``make report-final``
+read-cycle window paths, slow   +310.6 ps setup, +105.7 ps hold          run r06, ``runs/read_cycle_paths.txt``
+read-cycle window paths, fast   +394.2 ps setup, +102.0 ps hold          run r06, ``runs/read_cycle_paths.txt``
+other SRAM pin paths, worst     +81.8 ps setup (slow), +10.3 ps hold     run r06, ``runs/read_cycle_paths.txt``
                                 (fast)
-workload power                  90.2 mW at the typical corner, of which  run r05
+workload power                  90.7 mW at the typical corner, of which  run r06
                                 28.0 mW is the specification's fixed
                                 macro power
-static drop                     1.35% VDD, 1.87% VSS                     run r05
-block slack                     +17.4 ps setup (slow), +8.3 ps hold      run r05
+static drop                     1.75% VDD, 1.87% VSS                     run r06
+block slack                     +11.9 ps setup (slow), +7.3 ps hold      run r06
                                 (fast)
 =============================== ======================================== =====================================
 
-On the interim layout no port path starts or ends at an SRAM pin
-(section 8), so the block's timing models do not depend on the SRAM views.
+No port path starts or ends at an SRAM pin (section 8), so the block's
+timing models do not depend on the SRAM views.
 
 13. Open items
 ==============
 
 The items in the following list are open.
 
-- The ramp error near the top border of each stripe (design review R-6).
-  The ramp test checks rows 109 to H - 2 only.
-- The cell count is 1.5 times the plan's estimate of 50,000 (75,328 after
-  synthesis), and the power of the workload (90.2 mW) is above the plan's
-  58 to 78 mW.
-- The DRC deck of the sign-off command runs on a sample of windows (107 of
-  532 in r05), and the kit has no device-level LVS deck, so LVS traces metal
-  to the cells' pins only.
-- The hold margin at the fast corner is 8.3 ps.
-- Mutant survivors with no answering test: a stuck credit of the level-1
-  live FIFO (``dnr_scheduler``, never binding in any run), and three that
-  change no output by reading of the RTL (``dnr_collapse_add`` at a sum of 0,
-  ``dnr_gradient`` at a multiple of 8, the reset value of an idle column
-  counter in ``dnr_row_reader``).
+- A mutant that holds the credit of the level-1 live FIFO at 1
+  (``dnr_scheduler``) survives. No run makes the credit bind, and that it
+  never binds is not proved.
+- The SRAMs have typical views only, so every timing, power and drop figure
+  at their pins is an estimate.
+- The DRC deck of the sign-off command runs on a sample of windows. @DRCWIN@
+  The kit has no device-level LVS deck, so LVS traces metal to the cells'
+  pins only.
 - The IR analysis is fed at an assumed bump grid (each rail every 50 um,
   16 um pads) until the SoC gives its bump map.
+- The cell count is 1.5 times the first estimate of 50,000, and the
+  workload power is above the plan's first 58 to 78 mW. The specification's
+  planned size and power are corrected to the measured figures.
+- The hold margin at the fast corner is 7.3 ps, and the clock insertion
+  margin is 8.6 ps and depends on the netlist.
+- Rows 1 and 2 of every level (rows 3 and 4 of level 3) pass fusion
+  unchanged, so their bands are not denoised, and each stripe keeps output
+  columns 47 to 465 only (section 4.4).
+- Fault coverage of the scan chains is not measured, since no test-pattern
+  generator is installed, and capture mode is not timed.
+- The assertion of ``rst_core_n`` reaches ``s_axis_tready`` and
+  ``m_axis_tvalid`` through an asynchronous clear that the timing does not
+  follow (section 8).

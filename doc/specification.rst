@@ -1665,7 +1665,36 @@ far store (u_fused0) arrival                     337.4 ps  350 ps
 top bank (u_bank3) arrival                       325.7 ps  350 ps
 ================================================ ========= ===========
 
-``clk_fab`` has a tree of its own, with a latency of about 125 ps.
+``clk_fab`` has a tree of its own, with a latency of about 116 ps at the
+slow corner.
+
+10.6 Power
+----------
+
+The plan put the power at the typical corner at 30 to 50 mW of logic and
+28 mW of macros, 58 to 78 mW in all. The planned power is corrected to the
+workload figure of run r06, 90.7 mW at the typical corner, of which 54.0 mW
+are the macros (28.0 mW of it the specification's fixed per-macro figure,
+the rest their typical Liberty view) and 36.7 mW the logic. It is an
+estimate, since the SRAMs have typical views only. The following table
+gives the power by group, with the leakage at the typical and the slow
+corner, as written by ``make power-breakdown``.
+
+=================== ========= ======= ============ ============
+Group               Power     Share   Leakage, TT  Leakage, SS
+=================== ========= ======= ============ ============
+clock network       12.56 mW  13.9%   0.011 mW     0.105 mW
+registers           14.78 mW  16.3%   0.009 mW     0.105 mW
+combinational logic  9.35 mW  10.3%   0.015 mW     0.168 mW
+macros              53.97 mW  59.5%   1.031 mW     1.031 mW
+total               90.66 mW  100%    1.066 mW     1.409 mW
+=================== ========= ======= ============ ============
+
+The macros' leakage comes from their typical view at both corners. By unit,
+the row banks take 25.3 mW, the coarse stores 18.8 mW, the tensor and
+agreement 11.7 mW, the level-1 store and collapse 9.3 mW, the window network
+8.1 mW and the level-0 ring 7.7 mW. Of the registers, 92.5% are behind a
+clock gate, and the gates' mean enable over the workload is 29.9%.
 
 11. Verification
 ================

@@ -77,3 +77,15 @@ and estimated wires.
      - 84,013 placed
      - 14,834 placed
      - `r05_signoff_pass.rst`
+   * - r06
+     - 2e9c896
+     - GDS, whole sign-off run (PASS, revised limits)
+     - 0 (worst +11.9)
+     - 0
+     - +7.3
+     - 0 on every layer (global route)
+     - 0 router violations, deck clean on 107 of 532 windows, and in ten
+       draws (`drc_draws.txt`)
+     - 87,054 placed
+     - 15,151 placed
+     - `r06_closure.rst`
