@@ -267,6 +267,9 @@ following table. Run r06 is the whole sign-off run that closes them
      - A scripted ECO stage on the routed database, between routing and
        finish, extracts both corners, repairs hold, setup, slew and
        capacitance, routes incrementally and writes what it changed. It
-       ran in r06 and changed nothing, and on a copy with six hold
-       buffers removed it repaired every damaged path.
-     - ``make test-eco``, ECO excerpt of r06
+       ran in r06 and changed nothing. On a routed copy with the hold
+       buffers of six paths removed (fast-corner hold -35.9 ps) it added
+       23 hold buffers, rerouted 36 nets and brought the worst hold to
+       +10.3 ps.
+     - ``make test-eco``, ECO excerpts of r06 (``eco.txt``,
+       ``eco_test.txt``)

@@ -38,6 +38,14 @@ foreach end $ends {
     set inst [$block findInst [inst_of $name]]
     if {$inst eq "NULL" || ![string match hold* [$inst getName]] || [$inst isDoNotTouch]} continue
     if {[llength [[[$inst findITerm Y] getNet] getBTerms]] > 0} continue
+    # A load that may not be touched, such as a port buffer, keeps its driver
+    set loads_touchable 1
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$load getInst] ne $inst && [[$load getInst] isDoNotTouch]} {
+        set loads_touchable 0
+      }
+    }
+    if {!$loads_touchable} continue
     if {[string match */A $name]} {
       set input_arrival [get_property $point arrival]
     } elseif {$input_arrival ne ""} {
