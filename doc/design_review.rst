@@ -240,10 +240,14 @@ following table. Run r06 is the whole sign-off run that closes them
    * - RV-4
      - The DRC deck checked 107 of the die's 532 windows in r05.
      - moderate
-     - Ten draws of the deck with their own seeds on the GDS of r06. The
-       draws, the distinct windows and the markers per rule are recorded
-       in the run records.
-     - ``make drc-draws``
+     - Ten draws of the deck on the GDS of r06, the whole run's and
+       seeds 1 to 9, each with its own folder. They reached 328 of the
+       532 windows, with no judged marker, and the markers of the rules
+       that stock blocks break too are counted per rule. No fault was
+       found, so the flow was not changed. The draws reach fewer new
+       windows each time (105 in the first, 3 in the tenth), so the other
+       204 windows stay unchecked.
+     - ``make drc-draws``, ``runs/drc_draws.txt``
    * - RV-5
      - The worst paths were not recorded after closure.
      - minor
