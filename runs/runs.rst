@@ -89,3 +89,14 @@ and estimated wires.
      - 87,054 placed
      - 15,151 placed
      - `r06_closure.rst`
+   * - r07
+     - fcca79e
+     - GDS from a clean checkout, whole sign-off run with the release bars (PASS), release 1.0
+     - 0 (worst +11.9)
+     - 0
+     - +7.3
+     - 0 on every layer (global route)
+     - 0 router violations, deck clean on 107 of 532 windows
+     - 87,054 placed
+     - 15,151 placed
+     - `r07_release.rst`
