@@ -78,11 +78,10 @@ Open:
   output by `make mutant-proofs` (specification, section 11.6).
 - The SRAMs have typical views only, so every timing, power and drop figure
   at their pins is an estimate.
-- The DRC deck of the sign-off command runs on a sample of windows. Ten draws on the GDS of run r06
-  reached 328 of the die's 532 windows with no judged marker
-  ([runs/drc_draws.txt](runs/drc_draws.txt)).
-  The kit has no device-level LVS deck, so LVS traces metal to the cells'
-  pins only.
+- The DRC deck of the sign-off command runs on a sample of windows. Ten
+  draws on the GDS of run r06 reached 328 of the die's 532 windows with no
+  judged marker ([runs/drc_draws.txt](runs/drc_draws.txt)). The kit has no
+  device-level LVS deck, so LVS traces metal to the cells' pins only.
 - The IR analysis is fed at an assumed bump grid (each rail every 50 um,
   16 um pads) until the SoC gives its bump map.
 - The cell count is 1.5 times the customer's estimate of 50,000, and the
