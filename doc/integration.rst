@@ -593,8 +593,9 @@ The items in the following list are open.
   never binds is not proved.
 - The SRAMs have typical views only, so every timing, power and drop figure
   at their pins is an estimate.
-- The DRC deck of the sign-off command runs on a sample of windows. Ten draws on the GDS of run r06 (the whole run's and seeds 1 to 9)
-  reached 328 of the die's 532 windows with no judged marker
+- The DRC deck of the sign-off command runs on a sample of windows. Ten
+  draws on the GDS of run r06 (the whole run's and seeds 1 to 9) reached
+  328 of the die's 532 windows with no judged marker
   (``runs/drc_draws.txt``).
   The kit has no device-level LVS deck, so LVS traces metal to the cells'
   pins only.

@@ -90,8 +90,9 @@ The following items are open at release 1.0.
 - The SRAMs have typical views only. Every timing, power and static drop
   figure at their pins is an estimate, with the macros derated 1.50 late
   and 0.50 early and their setup and hold times 1.50.
-- The DRC deck of the sign-off command runs on a sample of windows. Ten draws on the GDS of run r06
-  reached 328 of the die's 532 windows with no judged marker.
+- The DRC deck of the sign-off command runs on a sample of windows. Ten
+  draws on the GDS of run r06 reached 328 of the die's 532 windows with no
+  judged marker.
 - The kit has no device-level LVS deck, so LVS traces the metal of the GDS
   to the cells' pins and extracts no device.
 - The static drop is computed with an assumed bump grid, each rail every
