@@ -15,8 +15,14 @@ include tests/mutants/mutants.mk
 
 BUILD      ?= build/flow
 RTL_FILES  ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-FUNC_SDC   := constraints/func.sdc
-SHIFT_SDC  := constraints/shift.sdc
+
+# The layout closes at the faster grade's period. Each mode's constraints are
+# the grade's clock file followed by the mode's file, joined under the build.
+GRADES     := 1125 1250
+FLOW_GRADE ?= 1250
+GRADE_SDC   = constraints/clock_$(1).sdc
+FUNC_SDC   := $(BUILD)/sdc/func_$(FLOW_GRADE).sdc
+SHIFT_SDC  := $(BUILD)/sdc/shift_$(FLOW_GRADE).sdc
 FLOW_LIB   := flow/common.tcl
 
 SUMS       := $(BUILD)/sums
@@ -69,9 +75,29 @@ define run
 endef
 
 # ------------------------------------------------------------------------------
+# Constraints of each grade and mode
+# ------------------------------------------------------------------------------
+# Rewritten only where the content changes
+$(BUILD)/sdc/%.sdc: FORCE
+	@mkdir -p $(@D)
+	@mode=$(firstword $(subst _, ,$*)); grade=$(lastword $(subst _, ,$*)); \
+	  cat constraints/clock_$$grade.sdc constraints/$$mode.sdc > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+# Design description of the 1.25 GHz grade, from design.json
+GRADE_DESIGN := design_1250.json
+
+grade-designs:
+	python3 scripts/grade_design.py --period-ns 0.8 --out $(GRADE_DESIGN)
+check-grade-designs:
+	python3 scripts/grade_design.py --period-ns 0.8 --out $(GRADE_DESIGN) --check
+
+.PHONY: grade-designs check-grade-designs
+
+# ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
-$(SUMS)/synth.sum: FORCE
+$(SUMS)/synth.sum: $(FUNC_SDC) FORCE
 	$(call sum,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(RTL_FILES) $(SLOW_LIBS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_CLOCK_GATE_MIN_BITS))
 
 SYNTH_ENV = SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(LEFS)" \
@@ -91,7 +117,7 @@ synth: $(SYNTH_NETLIST)
 # ------------------------------------------------------------------------------
 # $(call stage,NAME,INPUT,SCRIPT,OUTPUT)
 define stage
-$(SUMS)/$(1).sum: $(2) FORCE
+$(SUMS)/$(1).sum: $(2) $(FUNC_SDC) FORCE
 	$$(call sum,$(2) $(3) $(FLOW_LIB) $(FUNC_SDC) flow/settings.mk,$$(SLOW_LIBS) $$(LEFS) $$(PNR_DONT_USE))
 
 $(4): $(SUMS)/$(1).sum
@@ -120,10 +146,10 @@ SIGNOFF_CONFIG  := signoff/$(DESIGN).toml
 EARLY_OUT       ?= $(BUILD)/signoff_early
 
 # Constraints, macros and supply of the CI database, in each mode
-$(REPORTS)/ci_checks_%.rpt: $(CI_DB) flow/ci_checks.tcl constraints/%.sdc FORCE
-	$(call run,$(LOGS)/ci_checks_$*.log,env STAGE_IN=$(CI_DB) STAGE_OUT=$@ CHECK_SDC=constraints/$*.sdc $(PNR_CMD) flow/ci_checks.tcl)
+$(REPORTS)/ci_checks_%.rpt: $(CI_DB) flow/ci_checks.tcl $(BUILD)/sdc/%.sdc FORCE
+	$(call run,$(LOGS)/ci_checks_$*.log,env STAGE_IN=$(CI_DB) STAGE_OUT=$@ CHECK_SDC=$(BUILD)/sdc/$*.sdc $(PNR_CMD) flow/ci_checks.tcl)
 
-ci-checks: $(REPORTS)/ci_checks_func.rpt $(REPORTS)/ci_checks_shift.rpt
+ci-checks: $(foreach grade,$(GRADES),$(REPORTS)/ci_checks_func_$(grade).rpt $(REPORTS)/ci_checks_shift_$(grade).rpt)
 
 # Floorplan targets on the first floorplan, then with the scan chains on the
 # CI database
@@ -196,8 +222,10 @@ test-check-bumps: $(BUMP_FRESH)
 	@grep '^check-bumps:' $(BUILD)/tests/stale_bumps.log
 	@echo "check-bumps fails the stale file, as it must"
 
+# Each grade's configuration, in its own folder
 early: $(CI_DB)
 	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --early $(CI_DEF) --out $(EARLY_OUT) -j $(THREADS)
+	$(SIGNOFF_EXE) run signoff/$(DESIGN)_1250.toml --early $(CI_DEF) --out $(EARLY_OUT)_1250 -j $(THREADS)
 
 equivalence: $(CI_DB)
 	$(EQUIV_CMD) $(DESIGN) $(CI_NETLIST) $(BUILD)/equivalence "$(RTL_FILES)" "$(SLOW_LIBS)" $(EQUIV_WALL_S)
@@ -228,10 +256,12 @@ ci-tests: test-ci-checks test-check-floorplan test-equivalence test-check-bumps
 # one line. make ci fails if any step failed.
 CI_LOGS         := build/ci
 CI_FUNCTION_OUT := build/signoff/ci_function
-CI_STEPS        := function flow equivalence floorplan bumps tests reset scan unit unit-core unit-reconstruct proofs
+CI_STEPS        := function function-1250 flow equivalence floorplan bumps tests reset scan unit unit-core unit-reconstruct proofs
 
 ci-step-function:
 	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_FUNCTION_OUT) -j $(THREADS)
+ci-step-function-1250:
+	$(SIGNOFF_EXE) run signoff/$(DESIGN)_1250.toml --only lock,design,bench --out $(CI_FUNCTION_OUT)_1250 -j $(THREADS)
 ci-step-flow:
 	$(MAKE) --no-print-directory ci-flow
 ci-step-equivalence:
@@ -241,7 +271,7 @@ ci-step-floorplan:
 ci-step-bumps:
 	$(MAKE) --no-print-directory check-bumps
 ci-step-tests:
-	$(MAKE) --no-print-directory ci-tests
+	$(MAKE) --no-print-directory ci-tests check-grade-designs
 ci-step-reset:
 	$(MAKE) --no-print-directory reset-check reset-check-fault
 ci-step-scan:
@@ -255,7 +285,7 @@ ci-step-unit-reconstruct:
 ci-step-proofs:
 	$(MAKE) --no-print-directory mutant-proofs mutant-proofs-fault MUTANT_BUILD=$(CI_LOGS)/mutants
 
-.PHONY: ci-step-function ci-step-flow ci-step-equivalence ci-step-floorplan ci-step-bumps ci-step-tests \
+.PHONY: ci-step-function ci-step-function-1250 ci-step-flow ci-step-equivalence ci-step-floorplan ci-step-bumps ci-step-tests \
         ci-step-reset ci-step-scan ci-step-unit ci-step-unit-core ci-step-unit-reconstruct ci-step-proofs
 
 ci:

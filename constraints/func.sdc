@@ -3,7 +3,11 @@
 # ==============================================================================
 # Units are those of the kit's Liberty: ps and fF.
 
-set core_period 888.8
+# The grade's clock file sets the core period
+global core_period
+if {![info exists core_period]} {
+  error "func.sdc: read a grade's clock_*.sdc first"
+}
 set fab_period  2500.0
 
 # ------------------------------------------------------------------------------

@@ -4,7 +4,12 @@
 # Units are those of the kit's Liberty: ps and fF.
 
 set shift_period 10000.0
-set core_period  888.8
+
+# The grade's clock file sets the core period
+global core_period
+if {![info exists core_period]} {
+  error "shift.sdc: read a grade's clock_*.sdc first"
+}
 
 # ------------------------------------------------------------------------------
 # Clocks

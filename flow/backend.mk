@@ -66,7 +66,7 @@ FINAL_GDS := $(BUILD)/6_final.gds
 
 # $(call backend_stage,NAME,INPUT,SCRIPT,OUTPUT)
 define backend_stage
-$(SUMS)/$(1).sum: $(2) FORCE
+$(SUMS)/$(1).sum: $(2) $(FUNC_SDC) FORCE
 	$$(call sum,$(2) $(3) $(FLOW_LIB) $(BACKEND_LIB) $(FUNC_SDC) flow/settings.mk,$$(SLOW_LIBS) $$(LEFS) $$(PNR_DONT_USE) $$(BACKEND_SETTINGS))
 
 $(4): $(SUMS)/$(1).sum
@@ -150,13 +150,13 @@ layout-picture: $(LAYOUT_PNG)
 # The timing models are written from constraints without the ports' driving
 # cell, since the top gives its own drivers
 VIEWS     := $(BUILD)/views
-VIEW_SDC  := $(VIEWS)/$(DESIGN)_views.sdc
+VIEW_SDC  := $(VIEWS)/$(DESIGN)_views_$(FLOW_GRADE).sdc
 VIEW_LIBS := $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
 VIEW_LEF  := $(VIEWS)/$(DESIGN).lef
 
 export VIEWS
 
-$(VIEW_SDC): $(FUNC_SDC)
+$(VIEWS)/$(DESIGN)_views_%.sdc: $(BUILD)/sdc/func_%.sdc
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
@@ -200,14 +200,17 @@ MAX_SLVT_PCT        := 25
 
 export CLOCK_MAX_INSERTION CLOCK_MAX_SKEW CLOCK_FAR_MACRO CLOCK_TOP_BANK MAX_SLVT_PCT
 
-CLOCK_REPORT := $(REPORTS)/clock_report.txt
+CLOCK_REPORT = $(REPORTS)/clock_report_$(CLOCK_GRADE).txt
 CELL_REPORT  := $(REPORTS)/cell_report.txt
 
 .PHONY: clock-report cell-report test-clock-report test-cell-report backend-tests
 
-# Arrivals on the slow corner's extracted parasitics
-clock-report: $(FINAL_DB) $(REPORTS)/6_final_slow.rpt scripts/clock_report.tcl
-	env REPORT_DB=$(FINAL_DB) REPORT_SPEF=$(REPORTS)/6_final_slow.spef $(PNR_CMD) scripts/clock_report.tcl \
+# Arrivals on the slow corner's extracted parasitics, with a grade's constraints
+CLOCK_GRADE ?= $(FLOW_GRADE)
+
+clock-report: $(FINAL_DB) $(REPORTS)/6_final_slow.rpt scripts/clock_report.tcl $(BUILD)/sdc/func_$(CLOCK_GRADE).sdc
+	env REPORT_DB=$(FINAL_DB) REPORT_SPEF=$(REPORTS)/6_final_slow.spef FUNC_SDC=$(BUILD)/sdc/func_$(CLOCK_GRADE).sdc \
+	  $(PNR_CMD) scripts/clock_report.tcl \
 	  > $(LOGS)/clock_report.log 2>&1; status=$$?; \
 	  grep -E '^(pass|FAIL|clk_core|sinks|latest|earliest|mean|skew|macro|clock_report)' $(LOGS)/clock_report.log > $(CLOCK_REPORT); \
 	  cat $(CLOCK_REPORT); exit $$status
@@ -243,35 +246,51 @@ backend-tests: test-clock-report test-cell-report
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-# make signoff builds the layout and its views, runs the whole sign-off
-# configuration and then the project's own checks of what sign-off does not
-# measure. Every step runs, even after a failure, and prints one line. Set
-# SIGNOFF_RECORD=1 to write the run's figures to runs/signoff.csv, and
-# SIGNOFF_RELEASE=1 to apply the release bars.
-SIGNOFF_OUT    := build/signoff/$(DESIGN)
-SIGNOFF_LOGS   := build/signoff/logs
-SIGNOFF_STEPS  := layout run clock cells scan reset views
-SIGNOFF_RECORD ?=
+# make signoff builds the layout and its views, signs the one GDS off under
+# each grade's configuration, each run in its own folder, and then runs the
+# project's own checks of what sign-off does not measure, for each grade.
+# Every step runs, even after a failure, and prints one line. Set
+# SIGNOFF_RECORD=1 to write the runs' figures to runs/signoff.csv and copy the
+# layout's excerpts to runs/, and SIGNOFF_RELEASE=1 to apply the release bars.
+SIGNOFF_NAMES   := $(DESIGN) $(DESIGN)_1250
+SIGNOFF_OUT     := build/signoff/$(DESIGN)
+SIGNOFF_LOGS    := build/signoff/logs
+SIGNOFF_STEPS   := layout run-1125 run-1250 clock-1125 clock-1250 cells scan reset views-1125 views-1250 records
+SIGNOFF_RECORD  ?=
 SIGNOFF_RELEASE ?=
+grade_config     = signoff/$(DESIGN)$(if $(filter 1125,$(1)),,_$(1)).toml
+grade_out        = build/signoff/$(DESIGN)$(if $(filter 1125,$(1)),,_$(1))
+
+# The layout's excerpts go under the build, and into runs/ only for a record
+RECORDS         := build/records
+RECORD_FILES    := layout.png read_cycle_paths.txt worst_paths.txt eco.txt
 
 signoff-step-layout:
-	$(MAKE) --no-print-directory gds views layout-picture read-cycle-excerpt worst-paths-excerpt eco-excerpt
-signoff-step-run:
-	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(if $(SIGNOFF_RECORD),--record) \
-	  $(if $(SIGNOFF_RELEASE),--release)
-signoff-step-clock:
-	$(MAKE) --no-print-directory clock-report
+	$(MAKE) --no-print-directory gds views layout-picture read-cycle-excerpt worst-paths-excerpt eco-excerpt \
+	  LAYOUT_PNG=$(RECORDS)/layout.png READ_CYCLE_TXT=$(RECORDS)/read_cycle_paths.txt \
+	  WORST_PATHS_TXT=$(RECORDS)/worst_paths.txt ECO_TXT=$(RECORDS)/eco.txt
+signoff-step-run-%:
+	$(SIGNOFF_EXE) run $(call grade_config,$*) --out $(call grade_out,$*) -j $(THREADS) \
+	  $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--release)
+signoff-step-clock-%:
+	$(MAKE) --no-print-directory clock-report CLOCK_GRADE=$*
 signoff-step-cells:
 	$(MAKE) --no-print-directory cell-report
 signoff-step-scan:
 	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(BUILD)/6_final.v SCAN_BUILD=build/scan_final
 signoff-step-reset:
 	$(MAKE) --no-print-directory reset-check
-signoff-step-views:
-	$(MAKE) --no-print-directory check-views
+signoff-step-views-%:
+	$(MAKE) --no-print-directory check-views VIEW_GRADE=$*
+signoff-step-records:
+	@if [ -n "$(SIGNOFF_RECORD)" ]; then \
+	  for file in $(RECORD_FILES); do cp $(RECORDS)/$$file runs/$$file || exit 1; done; \
+	  echo "copied $(RECORD_FILES) to runs/"; \
+	else \
+	  echo "not a recorded run: the excerpts stay in $(RECORDS)"; \
+	fi
 
-.PHONY: signoff signoff-step-layout signoff-step-run signoff-step-clock signoff-step-cells \
-        signoff-step-scan signoff-step-reset signoff-step-views
+.PHONY: signoff signoff-step-layout signoff-step-cells signoff-step-scan signoff-step-reset signoff-step-records
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)

@@ -10,7 +10,7 @@ HANDOFF_GDS    := $(VIEWS)/$(DESIGN).gds
 HANDOFF_DEF    := $(VIEWS)/$(DESIGN).def
 HANDOFF_V      := $(VIEWS)/$(DESIGN).v
 HANDOFF_SPEFS  := $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef
-HANDOFF_SDCS   := $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+HANDOFF_SDCS   := $(foreach grade,$(GRADES),$(VIEWS)/$(DESIGN)_func_$(grade).sdc $(VIEWS)/$(DESIGN)_shift_$(grade).sdc)
 HANDOFF_VIEWS  := $(HANDOFF_GDS) $(HANDOFF_DEF) $(HANDOFF_V) $(VIEW_LEF) $(VIEW_LIBS) $(HANDOFF_SPEFS) \
                   $(HANDOFF_SDCS) $(VIEW_SDC)
 
@@ -37,7 +37,8 @@ $(VIEWS)/$(DESIGN)_%.spef: $(REPORTS)/6_final_%.rpt
 	@mkdir -p $(@D)
 	cp $(REPORTS)/6_final_$*.spef $@
 
-$(HANDOFF_SDCS): $(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc $(FINAL_DB) flow/views.tcl $(BACKEND_LIB)
+# Each grade's constraints of each mode, named MODE_GRADE
+$(HANDOFF_SDCS): $(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/sdc/%.sdc $(FINAL_DB) flow/views.tcl $(BACKEND_LIB)
 	@mkdir -p $(@D)
 	$(call run,$(LOGS)/views_$*_sdc.log,env STAGE_IN=$(FINAL_DB) VIEW_SDC=$< VIEW_CORNER=slow VIEW_MODE=$* \
 	  VIEW_KIND=constraints $(PNR_CMD) flow/views.tcl)
@@ -52,20 +53,23 @@ views: handoff-views
 # ------------------------------------------------------------------------------
 # Each model against the flat timing of its corner, read with the same
 # libraries, SPEF and constraints, and the abstract against the DEF
-VIEWS_CHECK     := $(BUILD)/views_check
+# The models serve both grades, so each grade's constraints are checked
+VIEW_GRADE      ?= $(FLOW_GRADE)
+VIEW_CHECK_SDC  := $(VIEWS)/$(DESIGN)_views_$(VIEW_GRADE).sdc
+VIEWS_CHECK     := $(BUILD)/views_check_$(VIEW_GRADE)
 PORT_TIMINGS    := $(VIEWS_CHECK)/port_timing_slow.tsv $(VIEWS_CHECK)/port_timing_fast.tsv
 CHECK_VIEWS     := scripts/check_views.py
-CHECK_VIEWS_RPT := $(REPORTS)/check_views.txt
+CHECK_VIEWS_RPT := $(REPORTS)/check_views_$(VIEW_GRADE).txt
 
 .PHONY: check-views test-check-views
 
-$(VIEWS_CHECK)/port_timing_%.tsv: $(FINAL_DB) $(REPORTS)/6_final_%.rpt $(VIEW_SDC) scripts/port_timing.tcl $(BACKEND_LIB)
+$(VIEWS_CHECK)/port_timing_%.tsv: $(FINAL_DB) $(REPORTS)/6_final_%.rpt $(VIEW_CHECK_SDC) scripts/port_timing.tcl $(BACKEND_LIB)
 	@mkdir -p $(@D)
-	$(call run,$(LOGS)/port_timing_$*.log,env STAGE_IN=$(FINAL_DB) VIEW_SDC=$(VIEW_SDC) VIEW_CORNER=$* \
+	$(call run,$(LOGS)/port_timing_$*_$(VIEW_GRADE).log,env STAGE_IN=$(FINAL_DB) VIEW_SDC=$(VIEW_CHECK_SDC) VIEW_CORNER=$* \
 	  PORT_SPEF=$(REPORTS)/6_final_$*.spef PORT_TIMING=$@ $(PNR_CMD) scripts/port_timing.tcl)
 
 # $(call check_views,SLOW_LIB,FAST_LIB,LEF) runs the check on these views
-check_views = python3 $(CHECK_VIEWS) --sdc $(VIEW_SDC) \
+check_views = python3 $(CHECK_VIEWS) --sdc $(VIEW_CHECK_SDC) \
   --model slow $(1) $(VIEWS_CHECK)/port_timing_slow.tsv --model fast $(2) $(VIEWS_CHECK)/port_timing_fast.tsv \
   --lef $(3) --def $(HANDOFF_DEF) --kit-lef $(LEFS)
 
