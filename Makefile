@@ -92,7 +92,17 @@ grade-designs:
 check-grade-designs:
 	python3 scripts/grade_design.py --period-ns 0.8 --out $(GRADE_DESIGN) --check
 
-.PHONY: grade-designs check-grade-designs
+
+# The check must fail on a description whose period differs
+test-grade-designs:
+	@mkdir -p $(BUILD)/tests
+	@sed 's/"period_ns": 0.8,/"period_ns": 0.9,/' $(GRADE_DESIGN) > $(BUILD)/tests/design_bad.json
+	@if python3 scripts/grade_design.py --period-ns 0.8 --out $(BUILD)/tests/design_bad.json --check; then \
+	  echo "grade_design passed a description with another period"; exit 1; \
+	fi
+	@echo "grade_design fails the description with another period, as it must"
+
+.PHONY: grade-designs check-grade-designs test-grade-designs
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -271,7 +281,7 @@ ci-step-floorplan:
 ci-step-bumps:
 	$(MAKE) --no-print-directory check-bumps
 ci-step-tests:
-	$(MAKE) --no-print-directory ci-tests check-grade-designs
+	$(MAKE) --no-print-directory ci-tests check-grade-designs test-grade-designs
 ci-step-reset:
 	$(MAKE) --no-print-directory reset-check reset-check-fault
 ci-step-scan:

@@ -25,6 +25,25 @@ define expect_failure
 endef
 
 # ------------------------------------------------------------------------------
+# Setup endpoints that fail before the placement's timing repair
+# ------------------------------------------------------------------------------
+PLACED_PATHS_TXT ?= runs/placed_paths.txt
+
+.PHONY: placed-paths test-placed-paths
+
+placed-paths:
+	python3 scripts/failing_paths.py --paths $(ANALYSIS_FLOW)/reports/3_place_failing.txt --units scripts/units.tsv \
+	  --title "Commit $(ANALYSIS_COMMIT), $(ANALYSIS_FLOW): setup endpoints of the placed database that fail at the slow corner at $$(sed -n 's/^set ::core_period //p' $(call GRADE_SDC,$(FLOW_GRADE))) ps before timing repair, after buffering, with ideal clocks and estimated wires." \
+	  --out $(PLACED_PATHS_TXT)
+
+# A list with a met endpoint in it
+test-placed-paths:
+	@mkdir -p $(ANALYSIS_BAD)
+	@{ cat $(ANALYSIS_FLOW)/reports/3_place_failing.txt; echo "setup     12.5 u_core.x/D <- u_core.y/CLK"; } > $(ANALYSIS_BAD)/failing.txt
+	$(call expect_failure,failing_paths,python3 scripts/failing_paths.py --paths $(ANALYSIS_BAD)/failing.txt \
+	  --title test --out $(ANALYSIS_BAD)/failing_out.txt,lists a met endpoint)
+
+# ------------------------------------------------------------------------------
 # Size by unit and level 3
 # ------------------------------------------------------------------------------
 SIZE_TXT ?= runs/size_breakdown.txt
@@ -140,4 +159,4 @@ test-clock-branches:
 # ------------------------------------------------------------------------------
 analysis: size-breakdown power-breakdown scan-report clock-branches
 
-test-analysis: test-size-breakdown test-power-breakdown test-scan-report test-clock-branches
+test-analysis: test-placed-paths test-size-breakdown test-power-breakdown test-scan-report test-clock-branches

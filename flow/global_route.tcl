@@ -14,6 +14,11 @@ set stage_name [file rootname [file tail [env_words STAGE_OUT]]]
 # ------------------------------------------------------------------------------
 # Global routes
 # ------------------------------------------------------------------------------
+# The router writes no congestion report when nothing overflows, so an older
+# one is removed first, and the start is stamped for the excerpt's date check
+file delete -force $reports/${stage_name}_congestion.rpt
+close [open $reports/${stage_name}.start w]
+
 global_route -congestion_report_file $reports/${stage_name}_congestion.rpt -verbose
 
 # ------------------------------------------------------------------------------

@@ -31,6 +31,7 @@ congestion-map:
 	  > $(PICTURE_WORK)/congestion_grid.log 2>&1 || { tail -n 5 $(PICTURE_WORK)/congestion_grid.log; exit 1; }
 	python3 scripts/congestion_map.py --grid $(GRID_TSV) --def $(PICTURE_FLOW)/5_1_global_route.def \
 	  --log $(PICTURE_FLOW)/logs/5_1_global_route.log --report $(PICTURE_FLOW)/reports/5_1_global_route_congestion.rpt \
+	  --started $(PICTURE_FLOW)/reports/5_1_global_route.start \
 	  --units scripts/units.tsv --png $(PICTURE_DIR)/congestion.png --txt $(PICTURE_DIR)/congestion.txt \
 	  --work $(PICTURE_WORK) --width $(PICTURE_WIDTH) --source "$(PICTURE_SOURCE)"
 
@@ -80,8 +81,16 @@ test-pictures:
 	$(call expect_failure,congestion_map,python3 scripts/congestion_map.py --grid $(PICTURE_TESTS)/gcells.tsv \
 	  --def $(PICTURE_FLOW)/5_1_global_route.def --log $(PICTURE_FLOW)/logs/5_1_global_route.log \
 	  --report $(PICTURE_FLOW)/reports/5_1_global_route_congestion.rpt --units scripts/units.tsv \
+	  --started $(PICTURE_FLOW)/reports/5_1_global_route.start \
 	  --png $(PICTURE_TESTS)/congestion.png --txt $(PICTURE_TESTS)/congestion.txt --work $(PICTURE_TESTS) \
 	  --source test,gcells.tsv:100: unparsed line)
+	@echo stale > $(PICTURE_TESTS)/stale_congestion.rpt && touch -d '1 day ago' $(PICTURE_TESTS)/stale_congestion.rpt
+	$(call expect_failure,congestion_stale,python3 scripts/congestion_map.py --grid $(GRID_TSV) \
+	  --def $(PICTURE_FLOW)/5_1_global_route.def --log $(PICTURE_FLOW)/logs/5_1_global_route.log \
+	  --report $(PICTURE_TESTS)/stale_congestion.rpt --units scripts/units.tsv \
+	  --started $(PICTURE_FLOW)/reports/5_1_global_route.start \
+	  --png $(PICTURE_TESTS)/congestion.png --txt $(PICTURE_TESTS)/congestion.txt --work $(PICTURE_TESTS) \
+	  --source test,is older than the global route)
 	@sed 's/\t/ /' scripts/units.tsv > $(PICTURE_TESTS)/units.tsv
 	$(call expect_failure,unit_placement,python3 scripts/unit_placement.py --def $(PICTURE_FLOW)/6_final.def \
 	  --units $(PICTURE_TESTS)/units.tsv --png $(PICTURE_TESTS)/units.png --txt $(PICTURE_TESTS)/units.txt \

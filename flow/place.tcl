@@ -41,6 +41,18 @@ repair_design
 detailed_placement
 
 estimate_parasitics -placement
+
+# Setup endpoints that fail before timing repair, for grouping by unit
+set failing [find_timing_paths -path_delay max -sort_by_slack -slack_max 0 \
+  -group_path_count 100000 -endpoint_path_count 1]
+set channel [open [env_words REPORTS]/3_place_failing.txt w]
+puts $channel "# setup at the slow corner before timing repair, ideal clocks, estimated wires"
+foreach path_end $failing {
+  puts $channel [format "setup %8.1f %s <- %s" [get_property $path_end slack] \
+    [get_full_name [get_property $path_end endpoint]] [get_full_name [get_property $path_end startpoint]]]
+}
+close $channel
+
 repair_timing -setup
 detailed_placement
 optimize_mirroring

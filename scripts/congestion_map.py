@@ -89,6 +89,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--log", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--started", required=True, help="stamp that the global route stage writes at its start")
     parser.add_argument("--units", required=True)
     parser.add_argument("--png", required=True)
     parser.add_argument("--txt", required=True)
@@ -175,6 +176,10 @@ def main():
     for name, resource, demand, usage_pct, max_h, max_v, total in router:
         lines.append(f"{name:<7}{resource:>10}{demand:>10}{usage_pct:>7}%   {max_h} / {max_v} / {total}")
     router_overflow = int(router[-1][6])
+    if not os.path.isfile(args.started):
+        raise ld.InputError(f"{args.started} is missing, so the run's global route start is unknown")
+    if os.path.isfile(args.report) and os.path.getmtime(args.report) < os.path.getmtime(args.started):
+        raise ld.InputError(f"{args.report} is older than the global route of {args.started}")
     if os.path.isfile(args.report):
         entries = sum(1 for line in open(args.report) if line.strip())
         lines += ["", f"{args.report}: {entries} lines."]
