@@ -65,22 +65,25 @@ test-size-breakdown:
 # ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
-POWER_TXT ?= runs/power_breakdown.txt
+# One grade at a time, each with its own slow-corner run
+POWER_GRADE  ?= 1125
+POWER_SUFFIX  = $(if $(filter 1125,$(POWER_GRADE)),,_$(POWER_GRADE))
+POWER_TXT    ?= runs/power_breakdown$(POWER_SUFFIX).txt
 
 .PHONY: power-slow power-breakdown test-power-breakdown
 
 # Sign-off's power check at the slow corner, from a copy of the configuration
 # outside the repository that only adds the corner
 power-slow:
-	@config=$$(mktemp -d)/$(DESIGN)_slow.toml; \
-	{ cat $(SIGNOFF_CONFIG); printf '\n[power]\ncorner = "SS"\n'; } > $$config; \
+	@config=$$(mktemp -d)/$(DESIGN)$(POWER_SUFFIX)_slow.toml; \
+	{ cat signoff/$(DESIGN)$(POWER_SUFFIX).toml; printf '\n[power]\ncorner = "SS"\n'; } > $$config; \
 	$(SIGNOFF_EXE) run $$config --only power -D flow=$(ANALYSIS_FLOW) --out $(POWER_SLOW_OUT) -j $(THREADS); \
 	status=$$?; rm -rf $$(dirname $$config); exit $$status
 
 power-breakdown:
 	python3 scripts/power_breakdown.py --netlist $(ANALYSIS_FLOW)/6_final.v --lef $(ANALYSIS_LEFS) \
 	  --units scripts/units.tsv --typical $(POWER_OUT) --slow $(POWER_SLOW_OUT) \
-	  --macro-power signoff/$(DESIGN).limits.toml --commit $(ANALYSIS_COMMIT) --out $(POWER_TXT)
+	  --macro-power signoff/$(DESIGN)$(POWER_SUFFIX).limits.toml --commit $(ANALYSIS_COMMIT) --out $(POWER_TXT)
 
 # One row of the power table loses its total
 test-power-breakdown:
