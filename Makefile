@@ -98,9 +98,9 @@ check-grade-designs:
 # Synthesis
 # ------------------------------------------------------------------------------
 $(SUMS)/synth.sum: $(FUNC_SDC) FORCE
-	$(call sum,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(RTL_FILES) $(SLOW_LIBS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_CLOCK_GATE_MIN_BITS))
+	$(call sum,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(RTL_FILES) $(SYNTH_SLOW_LIBS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_CLOCK_GATE_MIN_BITS))
 
-SYNTH_ENV = SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(LEFS)" \
+SYNTH_ENV = SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SYNTH_SLOW_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" \
             SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(RTL_FILES)" \
             SYNTH_SDC=$(FUNC_SDC) SDC_SOURCE_DIR=$(SDC_SOURCE_DIR) SYNTH_EFFORT=$(SYNTH_EFFORT) \
             SYNTH_CLOCK_GATE_MIN_BITS=$(SYNTH_CLOCK_GATE_MIN_BITS) \
@@ -227,15 +227,17 @@ early: $(CI_DB)
 	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --early $(CI_DEF) --out $(EARLY_OUT) -j $(THREADS)
 	$(SIGNOFF_EXE) run signoff/$(DESIGN)_1250.toml --early $(CI_DEF) --out $(EARLY_OUT)_1250 -j $(THREADS)
 
+# The CI netlist comes before the clock tree, so it holds no SLVT cell and is
+# read with the synthesis views
 equivalence: $(CI_DB)
-	$(EQUIV_CMD) $(DESIGN) $(CI_NETLIST) $(BUILD)/equivalence "$(RTL_FILES)" "$(SLOW_LIBS)" $(EQUIV_WALL_S)
+	$(EQUIV_CMD) $(DESIGN) $(CI_NETLIST) $(BUILD)/equivalence "$(RTL_FILES)" "$(SYNTH_SLOW_LIBS)" $(EQUIV_WALL_S)
 
 # The equivalence step must fail on a netlist with one gate changed
 test-equivalence: $(CI_DB)
 	@mkdir -p $(BUILD)/tests
 	python3 tests/cases/bad_netlist.py $(CI_NETLIST) $(BUILD)/tests/bad_netlist.v
 	@cp -r $(BUILD)/1_synth_stages $(BUILD)/tests/
-	@if $(EQUIV_CMD) $(DESIGN) $(BUILD)/tests/bad_netlist.v $(BUILD)/tests/equivalence "$(RTL_FILES)" "$(SLOW_LIBS)" $(EQUIV_WALL_S) \
+	@if $(EQUIV_CMD) $(DESIGN) $(BUILD)/tests/bad_netlist.v $(BUILD)/tests/equivalence "$(RTL_FILES)" "$(SYNTH_SLOW_LIBS)" $(EQUIV_WALL_S) \
 	    > $(BUILD)/tests/bad_netlist.log 2>&1; then \
 	  echo "the equivalence step passed a changed netlist"; exit 1; \
 	fi

@@ -23,14 +23,21 @@ CLOCK_TRUNK_LAYERS ?= M6-M7
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-CTS_BUFFERS      ?= BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-CTS_ROOT_BUFFER  ?= BUFx24_ASAP7_75t_L
-CTS_MACRO_BUFFER ?= BUFx12f_ASAP7_75t_L
-# Estimated delay of the macro buffer and its wire, in ps, at the slow corner
+# The tree is built of SLVT buffers. On one placed design they cut the
+# estimated latency from 307-329 ps in LVT to 263-285 ps at the slow corner.
+# The clock gates stay LVT, since SLVT gates gained nothing there.
+CTS_BUFFERS      ?= BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+CTS_ROOT_BUFFER  ?= BUFx24_ASAP7_75t_SL
+CTS_MACRO_BUFFER ?= BUFx12f_ASAP7_75t_SL
+# Slow-corner estimates for hanging a macro: the buffer's stage in ps, and
+# the wire from the tree net to the buffer in ps per um. The routed LVT tree
+# gave 37 to 41 ps and 0.15 to 0.26 ps/um over the eight macros.
 CTS_MACRO_STAGE  ?= 35
+CTS_MACRO_WIRE   ?= 0.2
 CTS_MAX_SKEW     ?= 40
 CTS_MAX_SLEW     ?= 45
-CTS_ROOT_LEVELS  ?= 3
+# The wide rule reaches the first branch net, which spans about 120 um
+CTS_ROOT_LEVELS  ?= 4
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -43,15 +50,15 @@ HOLD_MARGIN      ?= 10
 # ------------------------------------------------------------------------------
 GRT_ADJUSTMENT   ?= 0.25
 FILL_MASTERS     := FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
-FILL_CELLS       ?= $(foreach vt,$(VT_TAGS),$(addsuffix _ASAP7_75t_$(vt),$(FILL_MASTERS)))
+FILL_CELLS       ?= $(foreach vt,$(LAYOUT_VT_TAGS),$(addsuffix _ASAP7_75t_$(vt),$(FILL_MASTERS)))
 
 export FAST_LIBS SIGNAL_LAYERS CLOCK_TRUNK_LAYERS
-export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MACRO_BUFFER CTS_MACRO_STAGE CTS_MAX_SKEW CTS_MAX_SLEW CTS_ROOT_LEVELS
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MACRO_BUFFER CTS_MACRO_STAGE CTS_MACRO_WIRE CTS_MAX_SKEW CTS_MAX_SLEW CTS_ROOT_LEVELS
 export SETUP_MARGIN HOLD_MARGIN GRT_ADJUSTMENT FILL_CELLS
 
 BACKEND_LIB      := flow/backend.tcl
 BACKEND_SETTINGS  = $(FAST_LIBS) $(SIGNAL_LAYERS) $(CLOCK_TRUNK_LAYERS) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MACRO_BUFFER) $(CTS_MACRO_STAGE) \
-                    $(CTS_TOOL_OPTIONS) $(CTS_ROOT_LEVELS) $(SETUP_MARGIN) $(HOLD_MARGIN) \
+                    $(CTS_MACRO_WIRE) $(CTS_TOOL_OPTIONS) $(CTS_ROOT_LEVELS) $(SETUP_MARGIN) $(HOLD_MARGIN) \
                     $(GRT_ADJUSTMENT) $(FILL_CELLS)
 
 # ------------------------------------------------------------------------------
@@ -112,7 +119,7 @@ report-final: $(FINAL_REPORTS) $(SHIFT_REPORTS)
 # The technology file names its LEFs relative to the DEF's folder. Cells stay
 # instances of the kit's layouts, and the SRAMs have no layout in the kit.
 KLAYOUT_LYT     := $(BUILD)/objects/klayout.lyt
-CELL_GDS        := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_GDS        := $(foreach vt,$(LAYOUT_VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_ALLOW_EMPTY := fakeram.*
 
 $(KLAYOUT_LYT): $(PLATFORM_DIR)/KLayout/asap7.lyt

@@ -35,7 +35,12 @@ foreach macro [sram_instances] {
 # ------------------------------------------------------------------------------
 # Trees
 # ------------------------------------------------------------------------------
-# The tool's own bounds on skew and leaf slew come from its make include
+# The tool's own bounds on skew and leaf slew come from its make include.
+# The tree's SLVT buffers are released from the flow's bar until the macros
+# hang on the tree.
+set clock_cells [lsort -unique [concat [env_words CTS_BUFFERS] [env_words CTS_ROOT_BUFFER] [env_words CTS_MACRO_BUFFER]]]
+unset_dont_use $clock_cells
+
 clock_tree_synthesis \
   -buf_list  [env_words CTS_BUFFERS] \
   -root_buf  [env_words CTS_ROOT_BUFFER] \
@@ -50,8 +55,11 @@ clock_tree_synthesis \
 # two levels above that leaf gave arrivals from 261 to 311 ps against a mean
 # of 323 ps at the registers, because the levels of the tree differ in delay
 # from branch to branch, and skew reached 85 ps. So the net is chosen by its
-# estimated arrival: the driver's output arrival plus one stage of the macro
-# buffer comes closest to the mean arrival at the registers. On the leaf net
+# estimated arrival: the driver's output arrival, the wire from the driver to
+# the macro pin and one stage of the macro buffer come closest to the mean
+# arrival at the registers. Without the wire the routed macro pins came 2 to
+# 21 ps later than predicted, and the bank 0 pin set the insertion delay of
+# the whole tree (351.6 ps). On the leaf net
 # itself the bare pin took 25 fF and up to 30 um of wire, and its slew reached
 # 97 ps, so the leaf net is never chosen.
 set_propagated_clock [all_clocks]
@@ -69,6 +77,7 @@ foreach clock_pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
 }
 set register_mean [expr {$register_total / $register_count}]
 set macro_stage [env_words CTS_MACRO_STAGE]
+set macro_wire [env_words CTS_MACRO_WIRE]
 puts [format "sram clock: mean register arrival %.1f ps over %d pins" $register_mean $register_count]
 
 proc driver_arrival {net} {
@@ -104,7 +113,9 @@ foreach entry $sram_clock_pins {
   set net [[[net_driver $leaf] getInst] findITerm A]
   set net [$net getNet]
   while {![catch {net_driver $net} driver] && [is_clock_repeater [[$driver getInst] getMaster]]} {
-    set predicted [expr {[driver_arrival $net] + $macro_stage}]
+    lassign [iterm_center $driver] x y
+    set wire [expr {$macro_wire * [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]}]
+    set predicted [expr {[driver_arrival $net] + $wire + $macro_stage}]
     set error [expr {abs($predicted - $register_mean)}]
     if {$error < $best_error} {
       set best $net
@@ -139,6 +150,7 @@ foreach choice $choices {
   puts [format "sram clock: %s from %s, predicted %.1f ps, nearest leaf %s %.1f um away" [$macro getName] \
     [$parent getName] $predicted $leaf [microns $distance]]
 }
+set_dont_use [env_words PNR_DONT_USE]
 detailed_placement
 
 # ------------------------------------------------------------------------------

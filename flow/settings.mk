@@ -13,22 +13,31 @@ LIB_DIR        := $(PLATFORM_DIR)/lib/NLDM
 # ------------------------------------------------------------------------------
 # Kit views
 # ------------------------------------------------------------------------------
-# RVT first: it sets the units, and BUFx2_ASAP7_75t_R drives the ports
+# RVT first: it sets the units, and BUFx2_ASAP7_75t_R drives the ports.
+# Synthesis maps to RVT and LVT. Layout reads SLVT as well, for the clock
+# tree's buffers alone (PNR_DONT_USE keeps every other step off it).
 VT_TAGS        ?= R L
+LAYOUT_VT_TAGS ?= $(VT_TAGS) SL
 LIB_GROUPS     := AO_%VT_SS_nldm_211120.lib.gz INVBUF_%VT_SS_nldm_220122.lib.gz \
                   OA_%VT_SS_nldm_211120.lib.gz SIMPLE_%VT_SS_nldm_211120.lib.gz \
                   SEQ_%VT_SS_nldm_220123.lib
 vt_name         = $(if $(filter R,$(1)),RVT,$(if $(filter L,$(1)),LVT,SLVT))
-SLOW_CELL_LIBS := $(foreach vt,$(VT_TAGS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %VT,$(call vt_name,$(vt)),$(LIB_GROUPS))))
+vt_libs         = $(foreach vt,$(1),$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %VT,$(call vt_name,$(vt)),$(LIB_GROUPS))))
+vt_lefs         = $(foreach vt,$(1),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SLOW_CELL_LIBS := $(call vt_libs,$(LAYOUT_VT_TAGS))
 
 SRAM_MASTERS   := fakeram_256x64 fakeram_256x128 fakeram7_2048x39
 SRAM_LIBS      := $(foreach sram,$(SRAM_MASTERS),$(LIB_DIR)/$(sram).lib)
 SRAM_LEFS      := $(foreach sram,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(sram).lef)
 
 TECH_LEF       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-CELL_LEFS      := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_LEFS      := $(call vt_lefs,$(LAYOUT_VT_TAGS))
 SLOW_LIBS      := $(SLOW_CELL_LIBS) $(SRAM_LIBS)
 LEFS           := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
+
+# Synthesis views
+SYNTH_SLOW_LIBS := $(call vt_libs,$(VT_TAGS)) $(SRAM_LIBS)
+SYNTH_LEFS      := $(TECH_LEF) $(call vt_lefs,$(VT_TAGS)) $(SRAM_LEFS)
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -40,8 +49,9 @@ SYNTH_DONT_USE ?= *DFFHQx4* *DFFL* *DHL* *DLL* *SDF* *ICGx2* *ICGx3* *ICGx4* \
 
 # Layout repair keeps the platform's bar on the weak cells and the flops
 # without a scan twin, and may size scan flops. Clock gates stay LVT, as the
-# clock tree stage makes them, when repair sizes them.
-PNR_DONT_USE   ?= *x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* *DFFL* *DHL* *DLL* *SDFL* ICG*_ASAP7_75t_R
+# clock tree stage makes them, when repair sizes them. SLVT is barred here and
+# released for the clock tree's own buffers in its stage.
+PNR_DONT_USE   ?= *x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* *DFFL* *DHL* *DLL* *SDFL* ICG*_ASAP7_75t_R *_ASAP7_75t_SL
 
 # ------------------------------------------------------------------------------
 # Floorplan

@@ -2,13 +2,15 @@
 # bad_cells.tcl : cells that break the SLVT and placement targets
 # ==============================================================================
 # Deliberate test input for cell_report.tcl: every RVT logic cell becomes its
-# SLVT twin (from the kit's SLVT LEF, which the flow does not read), and one
-# cell is left unplaced.
+# SLVT twin, and one cell is left unplaced. The kit's SLVT LEF is read only
+# where the database lacks it.
 
 read_db $::env(STAGE_IN)
-read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-set block [ord::get_db_block]
 set db [ord::get_db]
+if {[$db findMaster BUFx2_ASAP7_75t_SL] eq "NULL"} {
+  read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
+set block [ord::get_db_block]
 
 set unplaced 0
 foreach inst [$block getInsts] {
