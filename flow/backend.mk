@@ -44,6 +44,11 @@ CTS_ROOT_LEVELS  ?= 4
 # ------------------------------------------------------------------------------
 SETUP_MARGIN     ?= 0
 HOLD_MARGIN      ?= 10
+# Detailed routing takes a few ps of hold from the margin above (10 ps after
+# global routing fell to 5.4 ps), and sign-off may read about 1 ps below the
+# flow at the fast corner. The ECO therefore pads every end under 12 ps, and
+# only those ends, which are mostly scan inputs with setup to spare.
+ECO_HOLD_MARGIN  ?= 12
 
 # ------------------------------------------------------------------------------
 # Routing and finishing
@@ -54,11 +59,11 @@ FILL_CELLS       ?= $(foreach vt,$(LAYOUT_VT_TAGS),$(addsuffix _ASAP7_75t_$(vt),
 
 export FAST_LIBS SIGNAL_LAYERS CLOCK_TRUNK_LAYERS
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MACRO_BUFFER CTS_MACRO_STAGE CTS_MACRO_WIRE CTS_MAX_SKEW CTS_MAX_SLEW CTS_ROOT_LEVELS
-export SETUP_MARGIN HOLD_MARGIN GRT_ADJUSTMENT FILL_CELLS
+export SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN GRT_ADJUSTMENT FILL_CELLS
 
 BACKEND_LIB      := flow/backend.tcl
 BACKEND_SETTINGS  = $(FAST_LIBS) $(SIGNAL_LAYERS) $(CLOCK_TRUNK_LAYERS) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MACRO_BUFFER) $(CTS_MACRO_STAGE) \
-                    $(CTS_MACRO_WIRE) $(CTS_TOOL_OPTIONS) $(CTS_ROOT_LEVELS) $(SETUP_MARGIN) $(HOLD_MARGIN) \
+                    $(CTS_MACRO_WIRE) $(CTS_TOOL_OPTIONS) $(CTS_ROOT_LEVELS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ECO_HOLD_MARGIN) \
                     $(GRT_ADJUSTMENT) $(FILL_CELLS)
 
 # ------------------------------------------------------------------------------

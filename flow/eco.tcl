@@ -14,7 +14,7 @@ set reports [env_words REPORTS]
 set stage_name [file rootname [file tail [env_words STAGE_OUT]]]
 set block [ord::get_db_block]
 set setup_margin [env_words SETUP_MARGIN]
-set hold_margin [env_words HOLD_MARGIN]
+set hold_margin [env_words ECO_HOLD_MARGIN]
 set corners {slow fast}
 
 # ------------------------------------------------------------------------------
@@ -119,11 +119,11 @@ set nets_before [net_snapshot]
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
-# A repair runs only where its check fails, by negative slack or a broken
-# limit, and then aims at the flow's margin. Ends that meet hold by less than
-# HOLD_MARGIN are left alone otherwise: padding the five such ends of the
-# first routed run cost 7 ps of slow-corner setup on the m_axis_tready path,
-# which sign-off then met by 2.4 ps.
+# Limits and setup are repaired only where their check fails, by a broken
+# limit or negative slack, and setup then aims at the flow's margin. Hold is
+# repaired wherever an end misses ECO_HOLD_MARGIN, and the tool options pad
+# those ends alone. Padding every end, as the tool does by default, cost 7 ps
+# of slow-corner setup on the m_axis_tready path in the first routed run.
 global_route -start_incremental
 
 set repairs {}
@@ -135,22 +135,28 @@ if {[dict get $limits slew] + [dict get $limits capacitance] > 0} {
   lappend repairs "repair_design: not run, no slew or capacitance violation"
 }
 
-# Logic and the clock tree stay as routed: setup is repaired by sizing and
-# buffering alone
-set worst_setup [worst_of [timing_summary] setup]
-if {$worst_setup < 0} {
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_last_gasp
-  lappend repairs [format "repair_timing -setup: worst %.2f ps, repaired to a margin of %s ps" $worst_setup $setup_margin]
-} else {
-  lappend repairs [format "repair_timing -setup: not run, worst %.2f ps" $worst_setup]
-}
-
+# Hold comes first and may take setup slack from the ends that it pads. The
+# m_axis_tready path to fifo_count[2] met hold by 5.4 ps with 26 ps of setup,
+# and the smallest hold buffer costs 27 ps of setup there, so the hold repair
+# alone left it as it was. The setup repair below gets that slack back by
+# sizing.
 set worst_hold [worst_of [timing_summary] hold]
-if {$worst_hold < 0} {
-  repair_timing -hold -hold_margin $hold_margin {*}[env_words ECO_HOLD_TOOL_OPTIONS]
+if {$worst_hold < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations {*}[env_words ECO_HOLD_TOOL_OPTIONS]
   lappend repairs [format "repair_timing -hold: worst %.2f ps, repaired to a margin of %s ps" $worst_hold $hold_margin]
 } else {
   lappend repairs [format "repair_timing -hold: not run, worst %.2f ps" $worst_hold]
+}
+
+# Logic and the clock tree stay as routed, and so do the hold buffers: setup
+# is repaired by sizing and buffering alone
+set worst_setup [worst_of [timing_summary] setup]
+if {$worst_setup < 0} {
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_last_gasp \
+    -skip_buffer_removal
+  lappend repairs [format "repair_timing -setup: worst %.2f ps, repaired to a margin of %s ps" $worst_setup $setup_margin]
+} else {
+  lappend repairs [format "repair_timing -setup: not run, worst %.2f ps" $worst_setup]
 }
 
 # ------------------------------------------------------------------------------
