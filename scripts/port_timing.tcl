@@ -99,14 +99,18 @@ foreach clock $clocks {
 # Clock to output
 # ------------------------------------------------------------------------------
 # Latest and earliest arrival at each output from the rising edge of a clock,
-# with the inputs unclocked as in the model
+# with the inputs unclocked as in the model. The path of worst slack need not
+# have the latest arrival, because its clock shares more of the tree with the
+# output's reference register and earns more pessimism removal, so the
+# arrivals of many paths are compared.
 clear_input_delays
 foreach port $outputs {
   foreach clock $clocks {
     foreach {kind delay} {late max early min} {
       foreach edge {rise fall} {
         set times {}
-        foreach end [find_timing_paths -from $clock -${edge}_to $port -path_delay $delay -group_path_count 1] {
+        foreach end [find_timing_paths -from $clock -${edge}_to $port -path_delay $delay -group_path_count 200 \
+            -endpoint_path_count 200 -unique_paths_to_endpoint] {
           lappend times [get_property $end arrival]
         }
         if {[llength $times] == 0} continue
