@@ -233,12 +233,22 @@ foreach inst [$block getInsts] {
     lappend sram_masters [$master getName]
   }
 }
+# The rows already stop a halo short of each macro, so the macro grids take no
+# halo of their own. With one, the grid builder left out every stack at a row
+# end beside a macro and those of level23_rows under the VDD strap along its
+# shared edge, as they touched the halo.
 define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells $sram_masters \
-  -halo [list $halo $halo $halo $halo]
+  -halo {0 0 0 0}
 # Wider arrays on the macros broke the deck's M5 and M7 width rules
 add_pdn_connect -grid sram_grid -layers {M4 M9} -max_columns 2 -max_rows 2 -cut_pitch $cut_pitch
 
-pdngen
+# A via that the grid builder leaves out is an error
+set failed_vias [file join [env_words REPORTS] 2_1_floorplan_failed_vias.rpt]
+file delete -force $failed_vias
+pdngen -failed_via_report $failed_vias
+if {[file exists $failed_vias]} {
+  error "the grid builder left out vias, listed in $failed_vias"
+}
 
 # M8 ties
 # M8 runs parallel to the rails, so it is drawn here as one tie over every
