@@ -394,11 +394,41 @@ for {set index 0} {[$core yMin] + $index * $row <= [$core yMax]} {incr index} {
       continue
     }
     odb::dbSBox_create $swire $m8 $x1 [expr {$y - $half}] $x2 [expr {$y + $half}] STRIPE
+    lappend tie_pieces($net,$y) [list $x1 $x2]
     incr piece_count
   }
   incr tie_count
 }
 puts "supply mesh: $tie_count M8 ties in $piece_count pieces, $dropped_count pieces left out, $joint_count joints to stacks"
+
+# Stack tops under the ties
+# A stack from the rails ends in two M8 to M9 cuts, and the grid builder adds
+# no array where a via already stands, so each tie met its straps through those
+# two cuts alone. The top via of every stack that lies wholly on a tie of its
+# own net is removed here, and the mesh vias below put a full array in its place.
+proc tie_covers {pieces x1 x2} {
+  foreach piece $pieces {
+    if {[lindex $piece 0] <= $x1 && [lindex $piece 1] >= $x2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set stack_tops {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getTechVia] ne "NULL"} continue
+      if {[[[$box getBlockVia] getBottomLayer] getName] ne "M8"} continue
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {([$box yMax] - [$box yMin]) > 2 * $half || ($y - [$core yMin]) % $row != 0} continue
+      if {![info exists tie_pieces($net,$y)] || ![tie_covers $tie_pieces($net,$y) [$box xMin] [$box xMax]]} continue
+      lappend stack_tops [list $net [expr {([$box xMin] + [$box xMax]) / 2}] $y]
+      odb::dbSBox_destroy $box
+    }
+  }
+}
 
 # Vias between the mesh layers
 pdngen -reset
@@ -406,5 +436,36 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name mesh_grid -existing
 add_pdn_connect -grid mesh_grid -layers {M8 M9} -cut_pitch 0.114
 pdngen
+
+foreach net {VDD VSS} {
+  set arrays($net) {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box getTechVia] eq "NULL" &&
+          [[[$box getBlockVia] getBottomLayer] getName] eq "M8"} {
+        lappend arrays($net) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set missing 0
+foreach top $stack_tops {
+  lassign $top net x y
+  set found 0
+  foreach array $arrays($net) {
+    lassign $array x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+      set found 1
+      break
+    }
+  }
+  if {!$found} {
+    incr missing
+  }
+}
+if {$missing} {
+  error "$missing of [llength $stack_tops] stack tops got no M8 to M9 array"
+}
+puts "supply mesh: [llength $stack_tops] stack tops replaced by M8 to M9 arrays"
 
 save_stage
