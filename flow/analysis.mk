@@ -133,7 +133,7 @@ define clock_branches
 	env BRANCH_CORNER=$(1) BRANCH_LIBS="$(2)" BRANCH_DB=$(ANALYSIS_FLOW)/6_final.odb \
 	  BRANCH_SPEF=$(ANALYSIS_FLOW)/reports/6_final_$(1).spef BRANCH_OUT=$(3) \
 	  BRANCH_CENTRE_RADIUS=$(BRANCH_CENTRE_RADIUS) FUNC_SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(PNR_CMD) scripts/clock_branches.tcl > $(3).log 2>&1 || { tail -n 5 $(3).log; exit 1; }
+	  ROOT_LEVELS=$(CTS_ROOT_LEVELS) $(PNR_CMD) scripts/clock_branches.tcl > $(3).log 2>&1 || { tail -n 5 $(3).log; exit 1; }
 endef
 
 clock-branches:

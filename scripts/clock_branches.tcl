@@ -123,6 +123,70 @@ proc branch_line {label selected} {
     [lindex $earliest 1] [lindex $latest 1]]
 }
 
+
+# ------------------------------------------------------------------------------
+# Stages of one sink's clock path
+# ------------------------------------------------------------------------------
+# Walks from a clock pin back to the clock port through the driving cells and
+# lists the late arrival at each cell output. The trunk is the first
+# ROOT_LEVELS stages, which carry the wide rule, the leaf the last two
+# (leaf buffer, and the clock gate where there is one), the branch the rest.
+proc stage_lines {label pin_name} {
+  set block [ord::get_db_block]
+  set stages {}
+  set pin [get_pins $pin_name]
+  set net [get_nets -of_objects $pin]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] == 0} {
+      break
+    }
+    set driver [lindex $drivers 0]
+    set cell [get_property $driver instance]
+    set name [get_full_name $cell]
+    set arrival [get_property $driver arrival_max_rise]
+    lassign [inst_location $name] x y
+    set stages [linsert $stages 0 [list $name [[[$block findInst $name] getMaster] getName] $x $y $arrival]]
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    set next ""
+    foreach input $inputs {
+      if {[get_property $input is_clock]} {
+        set next $input
+        break
+      }
+    }
+    if {$next eq ""} {
+      foreach input $inputs {
+        set port_name [get_full_name $input]
+        if {[regexp {/(A|CLK)$} $port_name]} {
+          set next $input
+          break
+        }
+      }
+    }
+    if {$next eq ""} {
+      error "stages of $pin_name: no clock input on $name"
+    }
+    set net [get_nets -of_objects $next]
+  }
+  set count [llength $stages]
+  set roots [setting ROOT_LEVELS]
+  if {$count < $roots + 2} {
+    error "stages of $pin_name: only $count stages"
+  }
+  set sink [get_property $pin arrival_max_rise]
+  set trunk [lindex $stages [expr {$roots - 1}] 4]
+  set branch_end [lindex $stages [expr {$count - 3}] 4]
+  lappend ::lines [format "%-7s %-30s trunk %6.1f  branch %6.1f  leaf %6.1f  total %6.1f ps, %d stages to %s" \
+    $::corner $label $trunk [expr {$branch_end - $trunk}] [expr {$sink - $branch_end}] $sink $count $pin_name]
+  set index 0
+  foreach stage $stages {
+    incr index
+    lassign $stage name master x y arrival
+    lappend ::lines [format "%-7s   stage %2d %7.1f ps  %6.1f,%-6.1f %-22s %s" $::corner $index $arrival $x $y $master $name]
+  }
+}
+
 # ------------------------------------------------------------------------------
 # Session
 # ------------------------------------------------------------------------------
@@ -181,6 +245,23 @@ if {[catch {
   branch_line "s_axis_* registers" $pixel_in
   branch_line "m_axis_* registers" $pixel_out
   branch_line "clk_core port registers" [dict merge $pixel_in $pixel_out]
+
+  # The latest sink's path, stage by stage
+  set latest ""
+  dict for {pin entry} $core {
+    if {$latest eq "" || [lindex $entry 0] > [lindex $latest 1]} {
+      set latest [list $pin [lindex $entry 0]]
+    }
+  }
+  stage_lines "clk_core latest sink" [lindex $latest 0]
+  set latest ""
+  dict for {pin entry} $core {
+    if {[string match */clk $pin]} continue
+    if {$latest eq "" || [lindex $entry 0] > [lindex $latest 1]} {
+      set latest [list $pin [lindex $entry 0]]
+    }
+  }
+  stage_lines "clk_core latest register" [lindex $latest 0]
 
   # clk_fab
   set fabric [clock_sinks clk_fab]
