@@ -102,16 +102,22 @@ foreach clock $clocks {
 # with the inputs unclocked as in the model. The path of worst slack need not
 # have the latest arrival, because its clock shares more of the tree with the
 # output's reference register and earns more pessimism removal, so the
-# arrivals of many paths are compared.
+# arrivals of many paths are compared. The early arc is the earliest arrival
+# for the same reason, since the top checks hold against it. A search that
+# fills its path count may have left out the extreme path, and stops the run.
+set path_count 200
 clear_input_delays
 foreach port $outputs {
   foreach clock $clocks {
     foreach {kind delay} {late max early min} {
       foreach edge {rise fall} {
         set times {}
-        foreach end [find_timing_paths -from $clock -${edge}_to $port -path_delay $delay -group_path_count 200 \
-            -endpoint_path_count 200 -unique_paths_to_endpoint] {
+        foreach end [find_timing_paths -from $clock -${edge}_to $port -path_delay $delay -group_path_count $path_count \
+            -endpoint_path_count $path_count -unique_paths_to_endpoint] {
           lappend times [get_property $end arrival]
+        }
+        if {[llength $times] >= $path_count} {
+          error "$path_count paths or more from [get_name $clock] to [get_name $port] ($kind $edge)"
         }
         if {[llength $times] == 0} continue
         set time [expr {$kind eq "late" ? [tcl::mathfunc::max {*}$times] : [tcl::mathfunc::min {*}$times]}]
