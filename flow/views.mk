@@ -77,9 +77,9 @@ check-views: $(HANDOFF_VIEWS) $(PORT_TIMINGS) $(CHECK_VIEWS)
 	@$(call check_views,$(VIEWS)/$(DESIGN)_slow.lib,$(VIEWS)/$(DESIGN)_fast.lib,$(VIEW_LEF)) > $(CHECK_VIEWS_RPT); \
 	  status=$$?; cat $(CHECK_VIEWS_RPT); exit $$status
 
-# The check must fail on a model with one arc changed, an abstract with one
-# pin moved, a model with a line that is no Liberty, and the slow model given
-# as the fast one, and name each fault
+# The check must fail on a model with one arc changed, a model with one hold
+# arc 2 ps short, an abstract with one pin moved, a model with a line that is
+# no Liberty, and the slow model given as the fast one, and name each fault
 BAD_VIEWS := $(BUILD)/tests/views
 
 test-check-views: $(HANDOFF_VIEWS) $(PORT_TIMINGS) $(CHECK_VIEWS) tests/cases/bad_views.py
@@ -89,6 +89,11 @@ test-check-views: $(HANDOFF_VIEWS) $(PORT_TIMINGS) $(CHECK_VIEWS) tests/cases/ba
 	  echo "check_views passed a model with one arc changed"; exit 1; \
 	fi; \
 	grep -F "FAIL fast: $$arc model" $(BAD_VIEWS)/arc.log || { echo "check_views missed the changed arc $$arc"; exit 1; }
+	@arc=$$(python3 tests/cases/bad_views.py hold $(VIEWS)/$(DESIGN)_slow.lib $(BAD_VIEWS)/hold_slow.lib) || exit 1; \
+	if $(call check_views,$(BAD_VIEWS)/hold_slow.lib,$(VIEWS)/$(DESIGN)_fast.lib,$(VIEW_LEF)) > $(BAD_VIEWS)/hold.log; then \
+	  echo "check_views passed a model with one hold arc 2 ps short"; exit 1; \
+	fi; \
+	grep -F "FAIL slow: $$arc model" $(BAD_VIEWS)/hold.log || { echo "check_views missed the short hold arc $$arc"; exit 1; }
 	@pin=$$(python3 tests/cases/bad_views.py pin $(VIEW_LEF) $(BAD_VIEWS)/pin.lef) || exit 1; \
 	if $(call check_views,$(VIEWS)/$(DESIGN)_slow.lib,$(VIEWS)/$(DESIGN)_fast.lib,$(BAD_VIEWS)/pin.lef) > $(BAD_VIEWS)/pin.log; then \
 	  echo "check_views passed an abstract with one pin moved"; exit 1; \

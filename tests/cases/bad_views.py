@@ -11,8 +11,12 @@ import sys
 SHIFT_PS = 20.0
 SHIFT_UM = 0.144
 
+# A hold arc short by twice the tolerance, about half of what the model writer
+# once lost on a path through an arc between two outputs of a cell
+HOLD_SHIFT_PS = -2.0
 
-def changed_arc(lines):
+
+def shifted_arc(lines, kind, shift):
     pin = clock = None
     for index, line in enumerate(lines):
         match = re.match(r'\s*pin\("([^"]+)"\)', line)
@@ -21,16 +25,24 @@ def changed_arc(lines):
         match = re.match(r'\s*related_pin : "([^"]+)"', line)
         if match:
             clock = match.group(1)
-        if re.match(r"\s*timing_type : setup_rising;", line):
+        if re.match(rf"\s*timing_type : {kind}_rising;", line):
             start = index
             break
     else:
-        sys.exit("bad_views.py: no setup arc in the model")
+        sys.exit(f"bad_views.py: no {kind} arc in the model")
     table = next(index for index in range(start, len(lines)) if "rise_constraint(" in lines[index])
     end = next(index for index in range(table, len(lines)) if lines[index].strip() == "}")
     for index in range(table + 1, end):
-        lines[index] = re.sub(r"-?\d+(?:\.\d+)?", lambda match: f"{float(match.group(0)) + SHIFT_PS:g}", lines[index])
-    return f"setup {pin} {clock} rise"
+        lines[index] = re.sub(r"-?\d+(?:\.\d+)?", lambda match: f"{float(match.group(0)) + shift:g}", lines[index])
+    return f"{kind} {pin} {clock} rise"
+
+
+def changed_arc(lines):
+    return shifted_arc(lines, "setup", SHIFT_PS)
+
+
+def short_hold(lines):
+    return shifted_arc(lines, "hold", HOLD_SHIFT_PS)
 
 
 def moved_pin(lines):
@@ -55,11 +67,11 @@ def stray_line(lines):
 
 
 def main():
-    if len(sys.argv) != 4 or sys.argv[1] not in ("arc", "pin", "line"):
-        sys.exit("usage: bad_views.py arc|pin|line SOURCE TARGET")
+    if len(sys.argv) != 4 or sys.argv[1] not in ("arc", "hold", "pin", "line"):
+        sys.exit("usage: bad_views.py arc|hold|pin|line SOURCE TARGET")
     form, source, target = sys.argv[1:]
     lines = open(source).readlines()
-    change = {"arc": changed_arc, "pin": moved_pin, "line": stray_line}[form](lines)
+    change = {"arc": changed_arc, "hold": short_hold, "pin": moved_pin, "line": stray_line}[form](lines)
     open(target, "w").writelines(lines)
     print(change)
 
