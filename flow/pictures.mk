@@ -46,10 +46,13 @@ unit-picture:
 # ------------------------------------------------------------------------------
 # Static IR drop
 # ------------------------------------------------------------------------------
+# IR_SUFFIX names a grade's maps, such as _1250
+IR_SUFFIX ?=
+
 ir-maps:
 	python3 scripts/ir_map.py --signoff $(PICTURE_SIGNOFF) --def $(PICTURE_FLOW)/6_final.def \
-	  --bumps $(BUMP_TOML) --units scripts/units.tsv --supply $(IR_SUPPLY_V) \
-	  --png-dir $(PICTURE_DIR) --txt $(PICTURE_DIR)/ir_drop.txt \
+	  --bumps $(BUMP_TOML) --units scripts/units.tsv --supply $(IR_SUPPLY_V) --suffix "$(IR_SUFFIX)" \
+	  --png-dir $(PICTURE_DIR) --txt $(PICTURE_DIR)/ir_drop$(IR_SUFFIX).txt \
 	  --work $(PICTURE_WORK) --width $(PICTURE_WIDTH) --source "$(PICTURE_SOURCE), $(PICTURE_SIGNOFF)"
 
 pictures: congestion-map unit-picture ir-maps

@@ -104,6 +104,7 @@ def main():
     parser.add_argument("--units", required=True)
     parser.add_argument("--supply", type=float, required=True)
     parser.add_argument("--png-dir", required=True)
+    parser.add_argument("--suffix", default="", help="added to the picture names, such as _1250 for a grade")
     parser.add_argument("--txt", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--source", required=True)
@@ -172,7 +173,7 @@ def main():
         for index, words in enumerate(notes):
             picture.text(lx, bottom + 20 + 14 * index, words, size=10)
         picture.caption(f"static IR drop of {net}, {args.source}")
-        png = os.path.join(args.png_dir, f"ir_{net.lower()}.png")
+        png = os.path.join(args.png_dir, f"ir_{net.lower()}{args.suffix}.png")
         picture.save(png, args.work)
 
         # Worst spots
