@@ -100,3 +100,14 @@ and estimated wires.
      - 87,054 placed
      - 15,151 placed
      - `r07_release.rst`
+   * - r08
+     - 9cb3e5a
+     - GDS, whole sign-off run of each grade on one GDS (1.125 GHz: PASS, 28 checks; 1.25 GHz: PASS, 28 checks)
+     - 0 (worst +100.8 ps at 888.8 ps, +12.0 ps at 800 ps)
+     - 0
+     - +9.8 ps
+     - 1 track on 1 M4 edge (first global route)
+     - 0 router violations, deck clean on 107 of 532 windows
+     - 90,332 placed
+     - 15,416 placed
+     - `r08_grades.rst`
