@@ -277,3 +277,91 @@ following table. Run r06 is the whole sign-off run that closes them
        +10.3 ps.
      - ``make test-eco``, ECO excerpts of r06 (``eco.txt``,
        ``eco_test.txt``)
+
+3. Speed-grade findings
+=======================
+
+The plan for the 1.25 GHz grade (release 1.1) was reviewed against the
+requirements, both sets of limits and the records of release 1.0. The
+findings below estimated their slacks as the 1.0 figures less 88.8 ps on the
+1.0 layout. Each finding's fix and the run or test that covers it follow.
+Run r08 is the recorded run of both grades on one layout, and run r09 the
+release run from a clean checkout (see the run records).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - At 800 ps the tensor products from the gradients, the gradients
+       from the window and the scheduler's ``mirrored_row`` decode were
+       estimated 66 to 72 ps short, and the existing registers do not sit
+       where cuts would shorten them.
+     - serious
+     - The placed timing at 800 ps was read first. Before the placement's
+       timing repair 117 endpoints fail, worst -132.6 ps at the level-1
+       reader's window FIFO count, then the output FIFO count from
+       ``m_axis_tready`` (-99.8 ps) and the tensor products (-77.7 ps). No
+       scheduler endpoint and no SRAM pin fails. After the repair the
+       placed design meets 800 ps with +11.6 ps, within the 5% aim before
+       routing. The repair sized and swapped threshold voltages (RVT and
+       LVT) without SLVT, and the routed layout met at sign-off, so the
+       named register stages were not needed and the RTL stays as at
+       release 1.0, with its latency tables.
+     - ``runs/placed_paths.txt``, sign-off slack of both grades in r08
+   * - SG-2
+     - The shift constraints set their own 888.8 ps period and crossing
+       bounds, the scan ports' budgets were a quarter of 888.8 ps, a
+       configuration without the bump feed points passes the drop
+       falsely, two sets of limits cannot be included in one file, and one
+       output folder loses the first grade's reports.
+     - serious
+     - Both grades include ``signoff/ndola_dnr.common.toml`` (modes, the
+       project's port entries, crossings, macros) and the bump feed
+       points, each with its own limits and design description. The
+       grade's ``[vars] grade`` names its clock file, read ahead of
+       ``func.sdc`` and ``shift.sdc``, so both modes take the period of
+       the grade. The scan ports' budgets are 25% of the period. Each
+       grade's run has its own output folder, and ``make signoff`` signs
+       the one GDS off under both.
+     - sdc, constrained and ir items of each grade in r08
+   * - SG-3
+     - In a fallback, a release run that applies the release bars to both
+       grades fails on the pending rows of the 1.25 GHz grade.
+     - moderate
+     - Not needed: both grades pass at sign-off, so the release bars apply
+       to both and ``signoff/pending`` holds no row.
+     - r09 with both verdicts
+   * - SG-4
+     - With 11% more power, VSS was estimated at 2.07% at bank 1's pins
+       and VDD at 1.94% beside a halo. Measured on the 800 ps layout
+       before the fix, VSS reached 2.072% at bank 1.
+     - serious
+     - The grid builder had left out 1,185 stacks as obstructed by the
+       macro grids' halos, 1,072 of them at the row ends beside the
+       macros, and every rail stack reached the M9 straps through two M8
+       to M9 cuts. The macro grids now take no halo, and each stack ends
+       in a full M8 to M9 array (specification, section 10.4). More cuts
+       into the banks' M4 stripes were tried but the grid builder kept a
+       single V5 cut on the 0.168 um M5 pad, so that lever was not used.
+     - ir item of the 1.25 GHz grade with the assumed bump grid, drop
+       maps (``runs/ir_vdd_1250.png``, ``runs/ir_vss_1250.png``)
+   * - SG-5
+     - The reset synchronizer's fan-out to the north stores' SRAM pins had
+       +81.8 ps at 1.0, about -7 ps at 800 ps, with 14 to 26 ps of hold at
+       the fast corner.
+     - moderate
+     - Every SRAM pin class is read at 800 ps. No SRAM pin fails before
+       timing repair. On the routed layout the reset fan-out keeps +16.5 ps
+       of setup at the level-2/3 store's data pins and +48.3 ps at its
+       address pins at the slow corner, after the repair buffered it, and
+       the SRAM inputs keep 12.8 to 47.8 ps of hold at the fast corner, so
+       no local copy of the reset was added. The setup margin at those
+       pins is the thinnest of any SRAM class.
+     - SRAM path excerpt (``runs/read_cycle_paths.txt``), ``test=core_reset``
+       and the four-state reset check in r08

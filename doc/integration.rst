@@ -13,14 +13,16 @@ block interface, section 1, and the function is defined in the Ndola-DNR
 block specification, sections 3 to 5.
 
 The die is 185.598 um by 276.480 um, with the core 2.16 um inside it on
-every side. It holds eight SRAM macros and, in run r06, 87,054 placed
-cells.
+every side. It holds eight SRAM macros and, in run r08, 90,332 placed
+cells. One layout serves two speed grades, 1.125 GHz and 1.25 GHz on
+``clk_core``, which differ only in the period of that clock.
 Signals use M1 to M7 and the supply mesh M8 and M9. The pins lie on the
 west, south and east edges, and the supply pins are the M9 straps.
 
-The figures of this document come from run r06, the whole sign-off run of
-commit ``2e9c896``, which printed SIGNOFF PASS, and from the make targets
-named with them, run on the same layout.
+The figures of this document come from run r08, the whole sign-off runs of
+both grades on the layout of commit ``9cb3e5a``, which printed SIGNOFF PASS for
+each, and from the make targets named with them, run on the same layout.
+Release 1.0 (run r06) had the 1.125 GHz grade only.
 
 2. Clocks
 =========
@@ -32,13 +34,14 @@ listed in the following table.
 Clock       Frequency    Period       Edge    Clocks
 =========== ============ ============ ======= =============================================
 clk_core    1.125 GHz    888.8 ps     west    pixel path, engine and SRAMs, enters at the
-                                              south end of the west edge
+            or 1.25 GHz  or 800 ps            south end of the west edge
 clk_fab     400 MHz      2.5 ns       south   AHB-Lite slave and register file
 =========== ============ ============ ======= =============================================
 
 ``clk_core`` is the pixel clock of the dual-sensor pipeline, and
 ``clk_fab`` is the clock of the AHB fabric that the slave sits on. Both
-periods apply at the slow corner (SS, 0.63 V, 100 C). In the scan shift
+periods apply at the slow corner (SS, 0.63 V, 100 C). The grade sets the
+period of ``clk_core`` only. In the scan shift
 mode each clock runs at 10 ns from its own port. The block has no clock
 output, no divider and no generated clock.
 
@@ -59,24 +62,27 @@ top sees the insertion delay only as part of the timing models.
 The insertion at the registers that face the ports is given in the
 following table. The figures are late rising arrivals with the 5% late
 derate on extracted parasitics, from the clock branch table of the runs
-(``runs/clock_branches.txt``, ``make clock-branches``) of run r06.
+(``runs/clock_branches.txt``, ``make clock-branches``) on the layout of
+run r08. They are the same in both grades.
 
 ========================== ======= ============================ ============================
 Registers                  Sinks   Slow, min / mean / max (ps)  Fast, min / mean / max (ps)
 ========================== ======= ============================ ============================
-``s_axis_*`` registers     146     308.2 / 328.0 / 337.7        192.4 / 203.8 / 209.6
-``m_axis_*`` registers     27      325.6 / 329.3 / 334.3        203.1 / 205.1 / 206.0
-``ahb_*`` registers        233     114.5 / 116.2 / 119.7        66.0 / 67.4 / 69.6
-all ``clk_core`` sinks     21,334  304.6 / 322.6 / 341.4        185.1 / 199.1 / 216.4
-all ``clk_fab`` sinks      449     114.4 / 116.2 / 119.7        65.7 / 67.6 / 70.3
+``s_axis_*`` registers     146     287.4 / 297.2 / 303.4        188.9 / 196.0 / 200.4
+``m_axis_*`` registers     27      292.9 / 293.7 / 294.5        192.5 / 193.6 / 198.7
+``ahb_*`` registers        233     101.8 / 104.8 / 107.8        62.4 / 64.0 / 65.9
+all ``clk_core`` sinks     21,334  278.7 / 295.3 / 310.2        177.7 / 193.3 / 212.3
+all ``clk_fab`` sinks      449     101.8 / 104.8 / 108.0        61.8 / 64.2 / 66.1
 ========================== ======= ============================ ============================
 
-The clock check of run r06 measured a latest ``clk_core`` sink of
-341.4 ps and a skew of 36.8 ps against the specification's 350 ps and
-80 ps. On the netlist before the last RTL change the same flow gave
-363.5 ps, so the margin of 8.6 ps depends on the netlist. The macro clock
-pins load the tree with the capacitance of the typical-only SRAM views, so
-these figures are estimates (section 12).
+The clock check of run r08 measured a latest ``clk_core`` sink of
+310.2 ps, with the macro clock pins, and a skew of 31.5 ps against the
+specification's 350 ps and 80 ps. The tree is built of SLVT buffers. Its
+trunk takes 132.2 ps at the slow corner, the branches 78.5 ps and the leaf
+with the macro's own buffer 99.5 ps. Release 1.0 had a latest sink of
+341.4 ps with an LVT tree. The macro clock pins load the tree with the
+capacitance of the typical-only SRAM views, so these figures are estimates
+(section 12).
 
 3. Resets
 =========
@@ -152,7 +158,8 @@ rst_fab_n       south   clk_fab   1.1 ns         fabric reset
 =============== ======= ========= ============== ==================================
 
 The budgets hold for inputs and outputs alike, with a BUFx2 driver on
-every input. The loads are 3 fF on ``s_axis_tready``, 10 fF on the
+every input, and keep their values in picoseconds in both grades, since the
+neighbours' delays do not scale with the clock. The loads are 3 fF on ``s_axis_tready``, 10 fF on the
 ``m_axis_*`` outputs and 5 fF on the AHB outputs and ``scan_out``.
 ``s_axis_tready`` and ``m_axis_tvalid`` are ANDed with ``rst_core_n`` at
 the port. These two are the only outputs with a combinational path from
@@ -164,11 +171,12 @@ in section 8.
 --------------------------------
 
 With the input always valid and the sink always ready, the block accepts
-64 pixels in 85 ``clk_core`` cycles on average (847 Mpixel/s). The rate
+64 pixels in 85 ``clk_core`` cycles on average (847 Mpixel/s at 1.125 GHz,
+941 Mpixel/s at 1.25 GHz). The rate
 varies with the input row. Odd rows are accepted at one pixel a cycle, and
 the busiest even rows at 8 pixels in 15 cycles. A source must therefore
 hold pixels in a FIFO of its own or accept the stalls of
-``s_axis_tready``. A 512 x 2160 stripe takes 1,474,338 cycles (1.31 ms)
+``s_axis_tready``. A 512 x 2160 stripe takes 1,474,338 cycles (1.31 ms at 1.125 GHz, 1.18 ms at 1.25 GHz)
 from its first pixel to the end of its drain.
 
 The output follows the input about 12 rows behind. The sink
@@ -225,26 +233,29 @@ frame                                                     3840
 =========== ======================= ===================== ===============
 
 A frame height of 2160 rows is a multiple of 16, so each stripe holds the
-whole height and the rows need no overlap. The budget of three 4K25 heads
-(3840 x 2160 at 25 frames/s each) is given in the following table. The
-stripe time is the 512 x 2160 figure of the specification, section 6.2,
-which includes the drain.
+whole height and the rows need no overlap. The budgets of three 4K25 heads
+(3840 x 2160 at 25 frames/s each) at 1.125 GHz and of three 4K30 heads at
+1.25 GHz are given in the following table. The stripe time is the
+512 x 2160 figure of the specification, section 6.2, which includes the
+drain.
 
-=================================================== ========================
-Figure                                              Value
-=================================================== ========================
-frame pixels of the three heads                     622.08 Mpixel/s
-stripes                                             9 a frame, 675 a second
-processed pixels, 675 x 512 x 2160                  746.50 Mpixel/s
-block throughput, 1.125 GHz x 64 / 85               847.06 Mpixel/s
-margin on the throughput                            100.56 Mpixel/s (11.9%)
-stripe time with the drain, 1,474,338 cycles        1.3105 ms
-busy time, 675 stripes                              884.6 ms a second
-margin on the time                                  115.4 ms a second (11.5%)
-=================================================== ========================
+=============================================== ======================== ========================
+Figure                                          Three 4K25, 1.125 GHz    Three 4K30, 1.25 GHz
+=============================================== ======================== ========================
+frame pixels of the three heads                 622.08 Mpixel/s          746.50 Mpixel/s
+stripes                                         9 a frame, 675 a second  9 a frame, 810 a second
+processed pixels, stripes x 512 x 2160          746.50 Mpixel/s          895.80 Mpixel/s
+block throughput, clock x 64 / 85               847.06 Mpixel/s          941.18 Mpixel/s
+margin on the throughput                        100.56 Mpixel/s (11.9%)  45.38 Mpixel/s (4.8%)
+stripe time with the drain, 1,474,338 cycles    1.3105 ms                1.1795 ms
+busy time                                       884.6 ms a second        955.4 ms a second
+margin on the time                              115.4 ms a second        44.6 ms a second
+                                                (11.5%)                  (4.5%)
+=============================================== ======================== ========================
 
-A configuration copy before the stripe of another head adds about 23 ns,
-or 16 us a second, which the margin covers.
+A configuration copy before the stripe of another head adds about 23 ns at
+1.125 GHz and 21 ns at 1.25 GHz, or 16 and 17 us a second, which the
+margins cover.
 
 5. Registers and software sequence
 ==================================
@@ -338,7 +349,7 @@ ports with ``clk_fab`` and ``rst_fab_n`` east of them.
 
 The pin positions depend on the placement and can move when the layout is
 rebuilt, so the tables are generated from the routed DEF by
-``make pin-map``. Those below are from the layout of run r06.
+``make pin-map``. Those below are from the layout of run r08.
 
 .. include:: pin_map.rst
    :end-before: .. supply-pins
@@ -347,30 +358,33 @@ rebuilt, so the tables are generated from the routed DEF by
 ==============
 
 The worst slack at each port budget of the functional mode is given in
-the following table (``make port-slack`` on the layout of run r06,
-recorded in ``runs/port_slack.txt``). Setup is timed
+the following table for both grades (``make port-slack SLACK_GRADE=1125``
+and ``SLACK_GRADE=1250`` on the layout of run r08, recorded in
+``runs/port_slack.txt`` and ``runs/port_slack_1250.txt``). Setup is timed
 at the slow corner and hold at the fast corner, each on its own extracted
-parasitics with the block's functional constraints. Inputs are timed from
-the port and outputs to it.
+parasitics with the grade's functional constraints. Inputs are timed from
+the port and outputs to it. Hold does not depend on the grade.
 
-================ ========= ==================== ============== ============
-Group            Clock     Budget               Setup, slow    Hold, fast
-================ ========= ==================== ============== ============
-s_axis_* in      clk_core  310 ps               +46.0 ps       +20.9 ps
-s_axis_* out     clk_core  310 ps               +81.0 ps       +92.5 ps
-m_axis_* in      clk_core  445 ps               +15.8 ps       +23.4 ps
-m_axis_* out     clk_core  445 ps               +48.3 ps       +52.7 ps
-ahb_* in         clk_fab   1.1 ns               +837.3 ps      +11.9 ps
-ahb_* out        clk_fab   1.1 ns               +1162.5 ps     +48.7 ps
-scan_in          both      a quarter period     +395.8 ps      +11.1 ps
-scan_out         both      a quarter period     +343.5 ps      +34.7 ps
-rst_fab_n        clk_fab   1.1 ns               +911.0 ps      +30.0 ps
-rst_core_n       none      888.8 ps bound       +482.8 ps      no check
-================ ========= ==================== ============== ============
+================ ========= ==================== ============ ============ ============
+Group            Clock     Budget               Setup,       Setup,       Hold, fast
+                                                1.125 GHz    1.25 GHz
+================ ========= ==================== ============ ============ ============
+s_axis_* in      clk_core  310 ps               +134.1 ps    +45.3 ps     +18.3 ps
+s_axis_* out     clk_core  310 ps               +167.8 ps    +79.0 ps     +82.7 ps
+m_axis_* in      clk_core  445 ps               +101.2 ps    +12.4 ps     +17.7 ps
+m_axis_* out     clk_core  445 ps               +126.4 ps    +37.6 ps     +41.6 ps
+ahb_* in         clk_fab   1.1 ns               +802.0 ps    +802.0 ps    +15.9 ps
+ahb_* out        clk_fab   1.1 ns               +1151.1 ps   +1151.1 ps   +46.6 ps
+scan_in          both      a quarter period     +368.0 ps    +301.4 ps    +12.8 ps
+scan_out         both      a quarter period     +331.0 ps    +264.4 ps    +44.4 ps
+rst_fab_n        clk_fab   1.1 ns               +856.8 ps    +856.8 ps    +19.8 ps
+rst_core_n       none      one core period      +597.6 ps    +508.8 ps    no check
+================ ========= ==================== ============ ============ ============
 
 No path of these groups starts or ends at an SRAM pin. The scan ports carry
 nothing in the functional mode and get a quarter of their clock's period
-there (222.2 ps on ``clk_core``, 625 ps on ``clk_fab`` for chain 7).
+there (222.2 ps on ``clk_core`` at 1.125 GHz and 200 ps at 1.25 GHz, 625 ps
+on ``clk_fab`` for chain 7).
 ``rst_core_n`` is bounded to one ``clk_core`` period without clock latency
 and has no hold check, since its release passes the synchronizer. Its
 worst bounded path ends at the test-mode reset select, where
@@ -385,9 +399,11 @@ timing models (``make views``) hold no arc from ``rst_core_n`` to
 either output. The top must not count on a bound for this assertion. The
 outputs' paths from the flop's clock are timed and are in the table.
 
-The whole block has +11.9 ps of setup slack at the slow corner and
-+7.3 ps of hold slack at the fast corner in run r06. The worst setup path is
-the ``m_axis_tready`` input above. These block figures include the SRAM
+In run r08 the whole block has +100.8 ps of setup slack at the slow corner
+in the 1.125 GHz grade and +12.0 ps in the 1.25 GHz grade, and +9.8 ps of
+hold slack at the fast corner in both. The worst setup path of the faster
+grade is the ``m_axis_tready`` input above, which has 355 ps inside the
+block at 800 ps. These block figures include the SRAM
 paths and are estimates (section 12). The port slacks above meet no SRAM
 pin.
 
@@ -411,8 +427,9 @@ M9      straps       4.0 um      10.8 um     vertical, the first 2.7 um east of 
 ======= ============ =========== =========== ===============================================
 
 Every crossing of an M9 strap with a rail of its own net has a via stack
-two cuts wide, and the M8 ties reach the straps through rows of M8 to M9
-cuts. The M9 straps are the block's only supply pins.
+two cuts wide, including the row ends beside the macros, and the M8 ties
+reach the straps through full arrays of M8 to M9 cuts. The M9 straps are
+the block's only supply pins.
 
 .. include:: pin_map.rst
    :start-after: .. supply-pins
@@ -439,8 +456,9 @@ VDD     x, y = 25 + 50 i         16 um    24           294
 VSS     x, y = 50 + 50 i         16 um    15           180
 ======= ======================== ======== ============ ===========================
 
-With this grid run r06 gave a static drop of 1.75% on VDD and 1.87% on
-VSS against the specification's limit of 2% per rail. The drop rests on
+With this grid run r08 gave a static drop of 1.27% on VDD and 1.55% on VSS
+at 1.125 GHz, and 1.41% and 1.72% at 1.25 GHz, against the specification's
+limit of 2% per rail. Release 1.0 had 1.75% and 1.87% at 1.125 GHz. The drop rests on
 the SRAM power of the typical views and the specification's fixed macro
 power, so it is an estimate. The nearest VSS bumps stand about 30 um east
 of the west bank column, which sets the VSS figure.
@@ -485,23 +503,29 @@ hold the hold buffers of the SRAM inputs.
 ``build/flow/views``, from the committed files and the final layout. None
 of them is committed. They are listed in the following table.
 
-========================= ====================================================
-File                      Content
-========================= ====================================================
-``ndola_dnr.gds``         layout of the routed block
-``ndola_dnr.def``         routed layout
-``ndola_dnr.v``           final netlist with the scan chains, fill and taps
-``ndola_dnr.lef``         abstract: the pins, and each layer in use blocked
-                          over the whole die
-``ndola_dnr_slow.lib``    timing model at the slow corner (SS, 0.63 V, 100 C)
-``ndola_dnr_fast.lib``    timing model at the fast corner (FF, 0.77 V, 0 C)
-``ndola_dnr_slow.spef``   parasitics of the slow corner's final report
-``ndola_dnr_fast.spef``   parasitics of the fast corner's final report
-``ndola_dnr_func.sdc``    functional constraints as read on the layout
-``ndola_dnr_shift.sdc``   shift constraints as read on the layout
-``ndola_dnr_views.sdc``   functional constraints without a driving cell, from
-                          which the models are written
-========================= ====================================================
+============================== ===============================================
+File                           Content
+============================== ===============================================
+``ndola_dnr.gds``              layout of the routed block
+``ndola_dnr.def``              routed layout
+``ndola_dnr.v``                final netlist with the scan chains, fill and taps
+``ndola_dnr.lef``              abstract: the pins, and each layer in use
+                               blocked over the whole die
+``ndola_dnr_slow.lib``         timing model at the slow corner (SS, 0.63 V,
+                               100 C)
+``ndola_dnr_fast.lib``         timing model at the fast corner (FF, 0.77 V,
+                               0 C)
+``ndola_dnr_slow.spef``        parasitics of the slow corner's final report
+``ndola_dnr_fast.spef``        parasitics of the fast corner's final report
+``ndola_dnr_func_1125.sdc``    functional constraints of the 1.125 GHz grade
+                               as read on the layout
+``ndola_dnr_shift_1125.sdc``   shift constraints of the 1.125 GHz grade
+``ndola_dnr_func_1250.sdc``    functional constraints of the 1.25 GHz grade
+``ndola_dnr_shift_1250.sdc``   shift constraints of the 1.25 GHz grade
+``ndola_dnr_views_1250.sdc``   functional constraints of the 1.25 GHz grade
+                               without a driving cell, from which the models
+                               are written
+============================== ===============================================
 
 Each model is written in a session that has loaded its own corner's
 libraries only, from the SPEF of that corner's final report. The written
@@ -547,13 +571,24 @@ within 1.0 ps. ``make test-check-views`` shows that the check fails on a
 model with one arc changed, an abstract with one pin moved, a model with a
 line that is no Liberty and the slow model given as the fast one.
 
-On the layout of run r06 every compared arc agrees within 1.0 ps and the
-abstract equals the DEF (``make check-views``, the last step of ``make
-signoff``). On an earlier netlist, of commit ``33ae93b``, the check failed
-on four arcs of ``m_axis_tready`` whose paths passed the ``CON`` to ``SN``
-arc of full adders. The models timed them up to 8.2 ps faster than flat
-timing, which would be optimistic for the top, so the check stays in the
-sign-off steps.
+The model writer follows no path through a cell's arc from one output to
+another, such as ``CON`` to ``SN`` of the full and half adders, which flat
+timing follows. On an earlier netlist, of commit ``33ae93b``, the check
+failed on four arcs of ``m_axis_tready`` for that reason (up to 8.2 ps),
+and on the layout of release 1.1 on the hold of ``s_axis_tvalid`` (3.6 ps
+short at both corners). The step that writes the models therefore times
+each input's setup and hold through those arcs in the model's own frame
+and raises the model's table where such a path binds harder. Only the hold
+of ``s_axis_tvalid`` was raised. The raised arc is timed by the same timer
+as the check, so on that arc the check is not independent of the repair,
+and clock-to-output arcs are not repaired. None of them passes such an arc
+on this layout, and the check compares every one.
+
+On the layout of run r08 every compared arc agrees within 1.0 ps under the
+constraints of both grades (601 arcs a corner, largest difference 0.63 ps),
+and the abstract equals the DEF (``make check-views``, a step of ``make
+signoff`` for each grade). The models hold no period, so the same two
+serve both grades.
 
 12. Typical-only SRAM views
 ===========================
@@ -568,17 +603,28 @@ fast views of the macros exist.
 =============================== ======================================== =====================================
 Figure                          Value                                    Source
 =============================== ======================================== =====================================
-read-cycle window paths, slow   +310.6 ps setup, +105.7 ps hold          run r06, ``runs/read_cycle_paths.txt``
-read-cycle window paths, fast   +394.2 ps setup, +102.0 ps hold          run r06, ``runs/read_cycle_paths.txt``
-other SRAM pin paths, worst     +81.8 ps setup (slow), +10.3 ps hold     run r06, ``runs/read_cycle_paths.txt``
-                                (fast)
-workload power                  90.7 mW at the typical corner, of which  run r06
+read-cycle window paths, slow   +229.2 ps setup at 800 ps, +101.5 ps     run r08, ``runs/read_cycle_paths.txt``
+                                hold
+read-cycle window paths, fast   +309.8 ps setup, +104.6 ps hold          run r08, ``runs/read_cycle_paths.txt``
+other SRAM pin paths, worst     +16.5 ps setup at 800 ps (slow), +12.8   run r08, ``runs/read_cycle_paths.txt``
+                                ps hold (fast)
+workload power, 1.125 GHz       91.5 mW at the typical corner, of which  run r08
                                 28.0 mW is the specification's fixed
                                 macro power
-static drop                     1.75% VDD, 1.87% VSS                     run r06
-block slack                     +11.9 ps setup (slow), +7.3 ps hold      run r06
+workload power, 1.25 GHz        101.4 mW at the typical corner, of which run r08
+                                31.1 mW is the specification's fixed
+                                macro power
+static drop, 1.125 GHz          1.27% VDD, 1.55% VSS                     run r08
+static drop, 1.25 GHz           1.41% VDD, 1.72% VSS                     run r08
+block slack, 1.125 GHz          +100.8 ps setup (slow), +9.8 ps hold     run r08
+                                (fast)
+block slack, 1.25 GHz           +12.0 ps setup (slow), +9.8 ps hold      run r08
                                 (fast)
 =============================== ======================================== =====================================
+
+The SRAM paths of the excerpt are timed at 800 ps only. The paths and
+clock arrivals are the same at 888.8 ps, so each of their setup slacks is
+larger there by the 88.8 ps of period.
 
 No port path starts or ends at an SRAM pin (section 8), so the block's
 timing models do not depend on the SRAM views.
@@ -596,16 +642,19 @@ The items in the following list are open.
 - The DRC deck of the sign-off command runs on a sample of windows. Ten
   draws on the GDS of run r06 (the whole run's and seeds 1 to 9) reached
   328 of the die's 532 windows with no judged marker
-  (``runs/drc_draws.txt``).
-  The kit has no device-level LVS deck, so LVS traces metal to the cells'
+  (``runs/drc_draws.txt``). The GDS of run r08 was checked only by the
+  sample of its own sign-off runs. The kit has no device-level LVS deck, so LVS traces metal to the cells'
   pins only.
 - The IR analysis is fed at an assumed bump grid (each rail every 50 um,
   16 um pads) until the SoC gives its bump map.
-- The cell count is 1.5 times the first estimate of 50,000, and the
+- The cell count is 1.6 times the first estimate of 50,000 (79,076 after
+  synthesis at 800 ps), and the
   workload power is above the plan's first 58 to 78 mW. The specification's
   planned size and power are corrected to the measured figures.
-- The hold margin at the fast corner is 7.3 ps, and the clock insertion
-  margin is 8.6 ps and depends on the netlist.
+- The 1.25 GHz grade has +12.0 ps of setup slack at the slow corner, on the
+  ``m_axis_tready`` input, and the reset fan-out to the level-2/3 store's
+  data pins keeps +16.5 ps. Hold at the fast corner is +9.8 ps in both
+  grades.
 - Rows 1 and 2 of every level (rows 3 and 4 of level 3) pass fusion
   unchanged, so their bands are not denoised, and each stripe keeps output
   columns 47 to 465 only (section 4.4).

@@ -2,8 +2,117 @@
 Ndola-DNR release notes
 ==============================
 
-1. Release 1.0
+1. Release 1.1
 ==============
+
+1.1 Build
+---------
+
+Release 1.1 of ``ndola_dnr`` is the commit that run r09 names. It adds the 1.25 GHz
+speed grade to the block of release 1.0: one layout is signed off at
+1.125 GHz and at 1.25 GHz on ``clk_core``, with 400 MHz on ``clk_fab``,
+on the die of release 1.0 (185.598 x 276.480 um). ``make signoff
+SIGNOFF_RELEASE=1`` was run from a clean checkout of that commit with an
+empty build folder. It rebuilt the layout from the committed files and
+signed the one GDS off under both configurations, each printing SIGNOFF
+PASS with the release bars, and the project's own checks passed for each
+grade. The run is recorded in the run records as run r09. The figures of
+both grades were recorded by run r08 on the same layout.
+
+1.2 Changes from release 1.0
+----------------------------
+
+The RTL is unchanged, so the function, the latency and the throughput of
+64 pixels per 85 cycles are those of release 1.0. The following changes
+are in the configuration, the constraints and the flow.
+
+- Each grade has its own configuration, ``signoff/ndola_dnr.toml`` and
+  ``signoff/ndola_dnr_1250.toml``, with its limits and design
+  description, and both include ``signoff/ndola_dnr.common.toml``. The
+  constraints of both modes read the grade's clock file first. The scan
+  ports' functional budgets are a quarter of the period.
+- The layout is closed at 800 ps. The clock tree is built of SLVT
+  buffers, and each SRAM clock pin is hung with the wire to it counted,
+  which took the latest clock sink from 351.6 ps (LVT tree at 800 ps) to
+  310.2 ps.
+- The ECO stage pads every hold end under 12 ps, then recovers setup by
+  sizing, which took the hold slack at the fast corner from 5.3 ps to
+  +9.8 ps.
+- The supply mesh has via stacks at the row ends beside the macros and
+  full M8 to M9 arrays over every rail stack, which took the static drop
+  of the 1.25 GHz grade from 2.07% on VSS to 1.72% (1.41% on VDD).
+- The hand-off timing models are repaired where the model writer skips
+  paths through the output-to-output arcs of full and half adders, and
+  hand-off constraints are written for each grade and mode.
+
+1.3 Figures
+-----------
+
+The figures of both grades are given in the following table, beside those
+of release 1.0. Timing, power and static drop rest on the typical-only
+SRAM views and are estimates.
+
+================================ =============== =============== =============== =============================
+Figure                           1.0 (r07)       1.125 GHz       1.25 GHz        Limit or target
+================================ =============== =============== =============== =============================
+verdict, release bars            SIGNOFF PASS    PASS, 28 checks PASS, 28 checks SIGNOFF PASS
+setup slack, slow corner         +11.9 ps        +100.8 ps       +12.0 ps        >= 0, 1.125 GHz >= +11.9 ps
+hold slack, fast corner          +7.3 ps         +9.8 ps         +9.8 ps         >= 0, 1.125 GHz >= +7.3 ps
+clock insertion, skew            341.4, 36.8 ps  310.2, 31.5 ps  310.2, 31.5 ps  <= 350 ps, <= 80 ps
+static drop VDD / VSS            1.75 / 1.87%    1.27%, 1.55%    1.41%, 1.72%    <= 2% per rail
+power, workload, typical         90.7 mW         91.5 mW         101.4 mW        estimate
+leakage, slow corner             1.41 mW         1.52 mW         1.52 mW         estimate
+cells after synthesis / placed   76,900 / 87,054 79,076 / 90,332 same layout     100,000 ceiling
+die area                         51,314.1 um2    51,314.1 um2    51,314.1 um2    <= 51,314.2 um2
+utilization, SLVT share          52.1%, 0%       52.7%, 0.4%     same layout     SLVT <= 25%
+throughput, cycles / 64 pixels   85.00           85.00           85.00           <= 85
+pixel rate                       847.1 Mpixel/s  847.1 Mpixel/s  941.2 Mpixel/s  4K25 x 3, 4K30 x 3
+scan, reset                      8 of 8, 30      8 of 8, 30      same netlist    all pass
+hand-off views                   601 arcs        601 arcs        601 arcs        within 1.0 ps
+================================ =============== =============== =============== =============================
+
+1.4 Open items
+--------------
+
+The open items of release 1.0 (section 2.5) stay open, except the thin
+clock insertion and hold margins, which the 1.125 GHz grade now exceeds.
+The following items are added by the faster grade.
+
+- The 1.25 GHz grade has +12.0 ps of setup slack at the slow corner, on
+  the ``m_axis_tready`` input, whose 445 ps budget leaves 355 ps inside
+  the block at 800 ps. The reset fan-out to the level-2/3 store's data
+  pins keeps +16.5 ps there.
+- The clock trunk from the SW corner takes 132 ps of the four root levels
+  at the slow corner, over its 85 ps share of the insertion budget.
+- The SRAM path excerpt, the worst-path excerpt and the port slacks in
+  ``runs/`` are timed at 800 ps, and the port slacks also at 888.8 ps.
+  The 1.125 GHz grade's other figures come from its sign-off run.
+- The hand-off timing models repair only the input checks that the model
+  writer skips through output-to-output arcs. No clock-to-output arc
+  passes such an arc on this layout, and the check of the views covers
+  them, but the repair does not.
+- The GDS of release 1.1 was checked by the DRC sample of its own sign-off
+  runs only, not by ten draws as the GDS of release 1.0.
+
+1.5 Building release 1.0 again
+------------------------------
+
+Release 1.0 is commit ``fcca79e``. A checkout of that commit builds it
+with ``make signoff SIGNOFF_RELEASE=1`` from an empty build folder, as in
+run r07. It has one configuration, ``signoff/ndola_dnr.toml``, with the
+period in the constraints. The sign-off command's lock check compares a
+checkout with the specification's present limits, which add the 1.25 GHz
+grade's file, so on that checkout ``signoff lock`` now reports
+``signoff/ndola_dnr_1250.limits.toml`` as missing (seen on a checkout of
+``fcca79e``). With that one file copied into the checkout, ``signoff
+lock`` printed LOCK PASS, and the 1.125 GHz configuration of that commit
+does not read the file.
+
+2. Release 1.0
+==============
+
+2.1 Build
+---------
 
 Release 1.0 of ``ndola_dnr`` is commit ``fcca79e``. It is the flat ASAP7
 block of the Ndola-DNR block specification, at 1.125 GHz on ``clk_core``
@@ -14,8 +123,8 @@ layout from the committed files and printed SIGNOFF PASS with the release
 bars of the sign-off command, and the project's own checks passed. The run
 is recorded in the run records as run r07.
 
-2. Views
-========
+2.2 Views
+---------
 
 The views that the block hands to the chip are built by the make targets in
 the following table. None of them is committed. The integration notes,
@@ -40,8 +149,8 @@ Target              Files in ``build/flow/views``              Built from
 ``make check-views`` compares each timing model with the flat timing of
 the layout at its corner, within 1.0 ps, and the abstract with the DEF.
 
-3. Figures
-==========
+2.3 Figures
+-----------
 
 The figures of the release run are given in the following table. Timing,
 power and static drop rest on the typical-only SRAM views and are
@@ -66,8 +175,8 @@ scan, reset                    8 of 8 chains, 30 checks      all pass
 hand-off views                 601 arcs a corner within 1 ps all pass
 ============================== ============================= ==========================
 
-4. Closed
-=========
+2.4 Closed
+----------
 
 The release closes the specification, the RTL at full size with its
 reference model, testbench, coverage and mutants, both modes' constraints,
@@ -78,8 +187,8 @@ design review findings DR-1 to DR-9, R-1 to R-7 and RV-1 to RV-7 are closed
 as the design review states, with the exception of the open part of RV-3
 below.
 
-5. Open items and known limits
-==============================
+2.5 Open items and known limits
+-------------------------------
 
 The following items are open at release 1.0.
 

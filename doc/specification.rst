@@ -13,16 +13,18 @@ result and collapses the pyramid back into 12-bit fused luma. The residual
 below level 3 keeps the color low band.
 
 The block is one flat ASAP7 hard macro, ``ndola_dnr``, clocked at
-1.125 GHz (888.8 ps) on ``clk_core``. A 32-bit AHB-Lite slave on the
-400 MHz ``clk_fab`` holds the configuration and status. The three sensor
-heads of the chip share the one instance stripe by stripe. A stripe is 512
-columns wide and its height is configured.
+1.125 GHz (888.8 ps) on ``clk_core``, or at 1.25 GHz (800 ps) in the faster
+speed grade. One layout serves both grades (section 12). A 32-bit
+AHB-Lite slave on the 400 MHz ``clk_fab`` holds the configuration and
+status. The three sensor heads of the chip share the one instance stripe by
+stripe. A stripe is 512 columns wide and its height is configured.
 
 One shared engine computes one 5x5 window a cycle of whichever level the
 scheduler names. A group of 64 level-0 pixels needs 64 + 16 + 4 + 1 = 85
-windows, so the throughput is 64 pixels per 85 cycles (847 Mpixel/s). This
-covers three 4K25 heads (622 Mpixel/s) with the stripe overlap and the
-drain at the end of each stripe.
+windows, so the throughput is 64 pixels per 85 cycles (847 Mpixel/s at
+1.125 GHz, 941 Mpixel/s at 1.25 GHz). This covers three 4K25 heads, or
+three 4K30 heads in the faster grade, with the stripe overlap and the drain
+at the end of each stripe.
 
 The RTL is frozen at commit 64edb67. A later change to the RTL needs a
 reason from a report, a review or a failing test, which its commit gives.
@@ -37,7 +39,8 @@ The clocks and modes are listed in the following table.
 =========== ============ =============== =========================================
 Clock       Functional   Scan shift      Notes
 =========== ============ =============== =========================================
-clk_core    888.8 ps     10 ns           pixel path, engine, SRAMs; enters at SW
+clk_core    888.8 ps     10 ns           pixel path, engine, SRAMs; enters at SW;
+                                         800 ps in the 1.25 GHz grade
 clk_fab     2.5 ns       10 ns           AHB-Lite slave and register file
 =========== ============ =============== =========================================
 
@@ -758,7 +761,8 @@ clock arrival difference, macro to register         40 ps
 Total                                               580 ps
 =================================================== ==========
 
-The path takes about 580 ps of the 888.8 ps period. The macro's Liberty
+The path takes about 580 ps of the 888.8 ps period, and of the 800 ps
+period of the faster grade. The macro's Liberty
 view is typical only and gives 218 ps from clock to output. The kit's own
 flip-flops are 1.41 to 1.58 times slower at the slow corner than at the
 typical one, so the macros take a late derate of 1.50 and an early derate
@@ -1419,7 +1423,8 @@ The modes are set by the test ports as given in the following table.
 =========== =========== ========= ============= ======================================
 Mode        test_mode   scan_en   Clocks        Resets
 =========== =========== ========= ============= ======================================
-functional  0           0         888.8 ps and  as in section 2
+functional  0           0         888.8 ps (or  as in section 2
+                                  800 ps) and
                                   2.5 ns
 shift       1           1         10 ns each    held inactive by the tester
 =========== =========== ========= ============= ======================================
@@ -1471,7 +1476,11 @@ register arrays that each level keeps, so the planned size is corrected to
 the closing synthesis (commit 2e9c896, run r06): 76,900 cells, of which
 21,775 are registers and 2,563 clock gates, with 12,533 um2 of cells and
 10,409 um2 in the eight macros. Placement adds repair, hold and clock-tree
-buffers, and run r06 placed 87,054 cells.
+buffers, and run r06 placed 87,054 cells. Release 1.1 synthesizes the same RTL
+against the 800 ps period of the faster grade into 79,076 cells with
+12,704 um2 of cells (commit 9cb3e5a), 1,262 of the 2,176 more cells in the
+tensor and agreement unit, with the same 21,775 registers
+(``runs/size_breakdown.txt``). The table below is that of release 1.0.
 
 The following table gives the size of each unit in that netlist, as
 counted by ``make size-breakdown``. Registers and macros are counted by
@@ -1609,6 +1618,16 @@ a row of M8 to M9 cuts. The stacks use a cut pitch of 0.144 um, which keeps
 the kit's V6 and V8 cut spacing and makes the two-cut M5 pad 0.168 um wide, an
 odd number of M5 minimum widths as the kit's rules require.
 
+The macro grids take no halo of their own, since the rows already stop a
+halo short of each macro. With a halo, the grid builder left out 1,185
+stacks as obstructed, 1,072 of them at the row ends beside the macros,
+which were then fed along their rails from a stack 9.4 to 12.4 um away.
+Each rail stack ends in a full M8 to M9 array where a tie of its own net
+covers it (2 by 35 cuts, as over the macros), rather than the stack's own
+two cuts, because the grid builder adds no array where a via already
+stands. The floorplan stops if the builder leaves out a via or a stack site
+gets no array.
+
 The bank column draws the densest current (four banks, 16.72 um wide), and
 the nearest VSS bumps of the assumed grid lie 30 um east of it, so its VSS
 current crosses the core laterally on the M8 ties. The first layout, with
@@ -1625,45 +1644,51 @@ the pad at points 2 um apart, never along a whole strap.
 ---------------
 
 ``clk_core`` enters at the SW corner and is built as one tree from its root,
-so gated and ungated branches are balanced together. The root nets carry a
-non-default rule of double width and spacing on M6 and M7, the tree is
-estimated with the M5 resistance, and its buffers and gates are LVT. The tree
-is built from BUFx8 to BUFx24 at a slew aim of 45 ps, and repair may not size
-a clock gate back to RVT. With BUFx4 and up and a 55 ps aim, the leaf stages
-ran at 50 to 63 ps of slew and the latest sink arrived at 352 to 356 ps. The SRAM
-clock pins are taken off the net before the tree is built, and each macro
-then gets a BUFx12f of its own beside its clock pin. It is fed from the net
-on the path from the root to the nearest ungated leaf buffer whose
-estimated arrival, plus 35 ps for the macro buffer and its wire, comes
-closest to the mean arrival at the registers. A fixed choice of two levels
-above that leaf buffer gave the banks 261 to 311 ps against a mean of
-323 ps, and 85 ps of skew, once the netlist changed, because the levels of
-the tree differ in delay from branch to branch. A pin hung directly on a
-register leaf net arrived at 367 ps with 97 ps of slew at the far store.
+so gated and ungated branches are balanced together. The root nets and the
+first branch net carry a non-default rule of double width and spacing on M6
+and M7, and the tree is estimated with the M5 resistance. Its buffers are
+SLVT, BUFx8 to BUFx24 at a slew aim of 45 ps, while the clock gates stay
+LVT, and repair may not size a gate back to RVT or any other cell to SLVT.
+The SLVT buffers took the estimated latency of the placed design from 307
+to 329 ps in LVT to 263 to 285 ps, most of it in the branches. SLVT clock
+gates gained nothing, because the tree builder sizes the gates itself.
+
+The SRAM clock pins are taken off the net before the tree is built, and each
+macro then gets a BUFx12f of its own beside its clock pin. It is fed from
+the net on the path from the root to the nearest ungated leaf buffer whose
+estimated arrival, plus the wire to the macro at 0.2 ps/um and 35 ps for the
+macro buffer, comes closest to the mean arrival at the registers. Without
+the wire term the routed macro pins came 2 to 21 ps later than predicted,
+and bank 0 set the latest arrival of the LVT tree at 800 ps (351.6 ps). A
+fixed choice of two levels above the leaf buffer had given 85 ps of skew
+once the netlist changed, and a pin hung directly on a register leaf net
+reached 97 ps of slew at the far store.
 
 The insertion budget is 85 ps for the trunk to the centre, 180 ps for the
-tree and 85 ps for gate and leaf, 350 ps in all. In the layout the trunk
-from the SW corner to the centre takes about 120 ps, 35 ps over its share,
-and the tree, gate and leaf about 220 ps. The following table gives the
-figures of run r06 at the slow corner on extracted parasitics, with the 5%
-late derate. They rest on the typical-only SRAM views and are estimates.
-The margin depends on the netlist. The tree builder gave the netlist of
-commit 33ae93b, before the last RTL change, a latest sink of 363.5 ps, and
-changes to its clustering, slew aim, buffer distance and layers moved that
-figure by no more than 8 ps.
+tree and 85 ps for gate and leaf, 350 ps in all. The trunk from the SW
+corner still takes about 114 ps to the level-2 buffers at the slow corner,
+29 ps over its share, the branches take about 108 ps and gate and leaf
+about 90 ps (``runs/clock_branches.txt`` gives both corners). The following
+table gives the project's clock check on the layout of commit b030021 at
+the slow corner on extracted parasitics, with the 5% late derate. The
+figures rest on the typical-only SRAM views and are estimates, and they are
+the same under the constraints of either grade.
 
 ================================================ ========= ===========
 Figure                                           Measured  Limit
 ================================================ ========= ===========
-latest sink arrival (a configuration register)   341.4 ps  350 ps
-mean arrival                                     322.6 ps
-earliest sink arrival (a scheduler register)     304.6 ps
-skew, registers and macro clock pins             36.8 ps   80 ps
-macro clock pins                                 320.8 to
-                                                 339.8 ps
-far store (u_fused0) arrival                     337.4 ps  350 ps
-top bank (u_bank3) arrival                       325.7 ps  350 ps
+latest sink arrival (level-2/3 store clock pin)  310.2 ps  350 ps
+mean arrival                                     295.3 ps
+earliest sink arrival (a level-1 collapse reg.)  278.7 ps
+skew, registers and macro clock pins             31.5 ps   80 ps
+macro clock pins                                 290.0 to
+                                                 310.2 ps
+far store (u_fused0) arrival                     300.0 ps  350 ps
+top bank (u_bank3) arrival                       301.1 ps  350 ps
 ================================================ ========= ===========
+
+Release 1.0 (run r06, LVT tree) had a latest sink of 341.4 ps and a skew
+of 36.8 ps.
 
 ``clk_fab`` has a tree of its own, with a latency of about 116 ps at the
 slow corner.
@@ -1695,6 +1720,9 @@ the row banks take 25.3 mW, the coarse stores 18.8 mW, the tensor and
 agreement 11.7 mW, the level-1 store and collapse 9.3 mW, the window network
 8.1 mW and the level-0 ring 7.7 mW. Of the registers, 92.5% are behind a
 clock gate, and the gates' mean enable over the workload is 29.9%.
+
+Release 1.1 takes 91.5 mW at 1.125 GHz and 101.4 mW at 1.25 GHz on its one
+layout (run r08), as section 12.4 gives by group.
 
 11. Verification
 ================
@@ -1947,3 +1975,105 @@ backpressure run with eleven more seeds, with the sink held for 300 to
 3% to 95% of the time. A held sink stops level 0 through the F0 credit
 before the F1 credit falls. That the credit never binds is not proved, so
 the mutant remains a survivor.
+
+12. Speed grades
+================
+
+12.1 Grades
+-----------
+
+One layout is signed off for two grades, so that one die serves both. The
+1.25 GHz grade serves three 4K30 heads, which need 895.8 Mpixel/s with the
+stripe overlap of section 5 (746.5 Mpixel/s for three 4K25 heads, times
+30/25). At 64 pixels per 85 cycles, 1.25 GHz gives 941.2 Mpixel/s, and
+counted by stripe time with the drain (85.32 cycles per 64 pixels) the
+margin is about 4.5%. The grades differ only in the period of ``clk_core``
+and in what follows from it, as the following table gives.
+
+============================== ================================ ================================
+Item                           1.125 GHz grade                  1.25 GHz grade
+============================== ================================ ================================
+``clk_core`` period            888.8 ps                         800.0 ps
+configuration                  ``signoff/ndola_dnr.toml``       ``signoff/ndola_dnr_1250.toml``
+design description             ``design.json``                  ``design_1250.json``
+clock file of the constraints  ``constraints/clock_1125.sdc``   ``constraints/clock_1250.sdc``
+crossing bound                 888.8 ps                         800.0 ps
+scan ports, functional mode    25% of the period                25% of the period
+fixed macro power              3.0 and 4.0 mW                   3.333 and 4.444 mW
+============================== ================================ ================================
+
+The port budgets of the pixel and AHB interfaces keep their values in
+picoseconds in both grades, since the neighbours' delays do not scale with
+the clock. Both configurations include ``signoff/ndola_dnr.common.toml``,
+which holds the modes, the project's port entries, the crossings and the
+macros, and the assumed bump feed points. Each grade names its clock file
+through ``[vars] grade``, and both modes read it ahead of ``func.sdc`` or
+``shift.sdc``. The layout is closed at 800 ps.
+
+12.2 Closure at 800 ps
+----------------------
+
+The RTL, its latency tables (section 6.3) and the throughput are those of
+release 1.0. Before the placement's timing repair, 117 setup endpoints fail
+at 800 ps, the worst by 132.6 ps at the level-1 reader's window FIFO count,
+followed by the output FIFO count from ``m_axis_tready`` (99.8 ps) and the
+tensor products from the gradients (77.7 ps). No scheduler endpoint and no
+SRAM pin fails (``runs/placed_paths.txt``). The repair sizes cells and
+swaps RVT for LVT, and the placed design meets 800 ps with 11.6 ps to
+spare, so the register stages that the plan named were not added. The
+worst routed setup path is the output FIFO count from ``m_axis_tready``,
+whose 445 ps input budget leaves 355 ps inside the block. The clock tree is
+SLVT (section 10.5), and the ECO stage pads every hold end under 12 ps.
+
+12.3 Margins
+------------
+
+The following table gives the sign-off figures of both grades on the one
+layout, beside those of release 1.0. Timing, drop and power rest on the
+typical-only SRAM views and are estimates.
+
+===================================== ============ ============ ============
+Figure                                1.0 (r06)    1.125 GHz    1.25 GHz
+===================================== ============ ============ ============
+setup slack, slow corner              +11.9 ps     +100.8 ps    +12.0 ps
+hold slack, fast corner               +7.3 ps      +9.8 ps      +9.8 ps
+clock insertion with macro pins       341.4 ps     310.2 ps     310.2 ps
+skew with macro pins                  36.8 ps      31.5 ps      31.5 ps
+static drop VDD, VSS                  1.75, 1.87%  1.27%, 1.55% 1.41%, 1.72%
+workload power, typical corner        90.7 mW      91.5 mW      101.4 mW
+===================================== ============ ============ ============
+
+12.4 Cost
+---------
+
+The following table gives what the faster grade costs, from the sign-off
+power of run r08 and ``make power-breakdown`` for each grade
+(``runs/power_breakdown.txt``, ``runs/power_breakdown_1250.txt``). Power is
+the workload figure at the typical corner and rests on the typical-only
+SRAM views and the specification's fixed macro power (28.0 mW at
+1.125 GHz, 31.1 mW at 1.25 GHz), so it is an estimate. Leakage at the slow
+corner is that of the one layout, the same in both grades.
+
+==================================== ============ ============ ============
+Figure                               1.0 (r06)    1.125 GHz    1.25 GHz
+==================================== ============ ============ ============
+clock network                        12.56 mW     12.88 mW     14.28 mW
+registers                            14.78 mW     14.81 mW     16.43 mW
+combinational logic                  9.35 mW      9.82 mW      10.90 mW
+macros                               53.97 mW     53.95 mW     59.80 mW
+total power                          90.66 mW     91.46 mW     101.41 mW
+leakage, slow corner                 1.409 mW     1.515 mW     1.515 mW
+cells after synthesis                76,900       79,076       79,076
+cells placed                         87,054       90,332       90,332
+cell area, placed                    15,151 um2   15,416 um2   15,416 um2
+SLVT share                           0%           0.4%         0.4%
+die area                             51,314 um2   51,314 um2   51,314 um2
+==================================== ============ ============ ============
+
+By unit, the 1.25 GHz grade takes 28.0 mW in the row banks, 20.9 mW in the
+coarse stores, 13.8 mW in the tensor and agreement, 10.3 mW in the level-1
+store and collapse, 8.9 mW in the window network and 8.6 mW in the level-0
+ring, each about 11% above its 1.125 GHz figure. The clock tree's SLVT
+buffers (318 cells) account for most of the 0.07 mW of added clock-network
+leakage at the slow corner, and the hold buffers of the 800 ps layout for
+the rest of the added cells.
