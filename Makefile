@@ -77,7 +77,9 @@ endef
 # ------------------------------------------------------------------------------
 # Constraints of each grade and mode
 # ------------------------------------------------------------------------------
-# Rewritten only where the content changes
+# Rewritten only where the content changes, and kept after the make that
+# wrote them
+.PRECIOUS: $(BUILD)/sdc/%.sdc
 $(BUILD)/sdc/%.sdc: FORCE
 	@mkdir -p $(@D)
 	@mode=$(firstword $(subst _, ,$*)); grade=$(lastword $(subst _, ,$*)); \
