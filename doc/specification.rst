@@ -2021,8 +2021,9 @@ tensor products from the gradients (77.7 ps). No scheduler endpoint and no
 SRAM pin fails (``runs/placed_paths.txt``). The repair sizes cells and
 swaps RVT for LVT, and the placed design meets 800 ps with 11.6 ps to
 spare, so the register stages that the plan named were not added. The
-worst routed setup path is the output FIFO count from ``m_axis_tready``,
-whose 445 ps input budget leaves 355 ps inside the block. The clock tree is
+worst routed setup path at sign-off is the output FIFO's read pointer from
+``m_axis_tready``, whose 445 ps input budget leaves 355 ps inside the
+block. The clock tree is
 SLVT (section 10.5), and the ECO stage pads every hold end under 12 ps.
 
 12.3 Margins
@@ -2073,7 +2074,7 @@ die area                             51,314 um2   51,314 um2   51,314 um2
 By unit, the 1.25 GHz grade takes 28.0 mW in the row banks, 20.9 mW in the
 coarse stores, 13.8 mW in the tensor and agreement, 10.3 mW in the level-1
 store and collapse, 8.9 mW in the window network and 8.6 mW in the level-0
-ring, each about 11% above its 1.125 GHz figure. The clock tree's SLVT
-buffers (318 cells) account for most of the 0.07 mW of added clock-network
-leakage at the slow corner, and the hold buffers of the 800 ps layout for
-the rest of the added cells.
+ring, each about 11% above its 1.125 GHz figure. The clock network's
+leakage at the slow corner rose from 0.105 to 0.174 mW with the SLVT tree
+(318 cells). The layout places 3,278 more cells than release 1.0, of which
+2,176 come from synthesis at 800 ps.
