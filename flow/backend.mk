@@ -127,12 +127,21 @@ KLAYOUT_LYT     := $(BUILD)/objects/klayout.lyt
 CELL_GDS        := $(foreach vt,$(LAYOUT_VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_ALLOW_EMPTY := fakeram.*
 
-$(KLAYOUT_LYT): $(PLATFORM_DIR)/KLayout/asap7.lyt
+# The technology file and the GDS follow the lists of LEFs and cell layouts
+# by content. A technology file written before the SLVT LEF joined the list
+# left the SLVT fillers of a later GDS one row off their DEF places.
+$(SUMS)/klayout_lyt.sum: FORCE
+	$(call sum,$(PLATFORM_DIR)/KLayout/asap7.lyt,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(dir $(FINAL_DEF)))
+
+$(SUMS)/gds.sum: FORCE
+	$(call sum,$(CELL_GDS),$(CELL_GDS) $(GDS_ALLOW_EMPTY))
+
+$(KLAYOUT_LYT): $(PLATFORM_DIR)/KLayout/asap7.lyt $(SUMS)/klayout_lyt.sum
 	@mkdir -p $(@D)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) --reference-dir $(dir $(FINAL_DEF))
 
-$(FINAL_GDS): $(FINAL_DB) $(KLAYOUT_LYT)
+$(FINAL_GDS): $(FINAL_DB) $(KLAYOUT_LYT) $(SUMS)/gds.sum
 	$(call run,$(LOGS)/6_gds.log,env GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' nice klayout -zz \
 	  -rd design_name=$(DESIGN) -rd in_def=$(FINAL_DEF) -rd in_files="$(CELL_GDS)" \
 	  -rd seal_file= -rd layer_map= -rd tech_file=$(KLAYOUT_LYT) -rd out_file=$(@:.gds=.tmp.gds) \
