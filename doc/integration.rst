@@ -22,7 +22,10 @@ west, south and east edges, and the supply pins are the M9 straps.
 The figures of this document come from run r08, the whole sign-off runs of
 both grades on the layout of commit ``9cb3e5a``, which printed SIGNOFF PASS for
 each, and from the make targets named with them, run on the same layout.
-Release 1.0 (run r06) had the 1.125 GHz grade only.
+Release 1.1 is commit ``a7f6496``: its release run r09 rebuilt that layout
+from a clean checkout and printed SIGNOFF PASS with the release bars under
+both grades, with every figure equal to r08's. Release 1.0 (run r06) had
+the 1.125 GHz grade only.
 
 2. Clocks
 =========

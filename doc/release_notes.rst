@@ -8,7 +8,7 @@ Ndola-DNR release notes
 1.1 Build
 ---------
 
-Release 1.1 of ``ndola_dnr`` is the commit that run r09 names. It adds the 1.25 GHz
+Release 1.1 of ``ndola_dnr`` is commit ``a7f6496``. It adds the 1.25 GHz
 speed grade to the block of release 1.0: one layout is signed off at
 1.125 GHz and at 1.25 GHz on ``clk_core``, with 400 MHz on ``clk_fab``,
 on the die of release 1.0 (185.598 x 276.480 um). ``make signoff
@@ -16,8 +16,14 @@ SIGNOFF_RELEASE=1`` was run from a clean checkout of that commit with an
 empty build folder. It rebuilt the layout from the committed files and
 signed the one GDS off under both configurations, each printing SIGNOFF
 PASS with the release bars, and the project's own checks passed for each
-grade. The run is recorded in the run records as run r09. The figures of
-both grades were recorded by run r08 on the same layout.
+grade. The run is recorded in the run records as run r09: each
+configuration printed SIGNOFF PASS with 29 checks passed, the record
+check among them, and five with nothing to judge, and every figure equals
+that of run r08, which recorded the figures of both grades on the same
+layout (layout of commit ``9cb3e5a``). Between the two, the GDS merge
+gained a fix that only incremental builds need: it follows its technology
+file's LEF list by content, since a stale file had put the SLVT fillers
+one row off in an incremental build. Both runs built from empty folders.
 
 1.2 Changes from release 1.0
 ----------------------------
@@ -55,7 +61,7 @@ SRAM views and are estimates.
 ================================ =============== =============== =============== =============================
 Figure                           1.0 (r07)       1.125 GHz       1.25 GHz        Limit or target
 ================================ =============== =============== =============== =============================
-verdict, release bars            SIGNOFF PASS    PASS, 28 checks PASS, 28 checks SIGNOFF PASS
+verdict, release bars            SIGNOFF PASS    PASS, 29 checks PASS, 29 checks SIGNOFF PASS
 setup slack, slow corner         +11.9 ps        +100.8 ps       +12.0 ps        >= 0, 1.125 GHz >= +11.9 ps
 hold slack, fast corner          +7.3 ps         +9.8 ps         +9.8 ps         >= 0, 1.125 GHz >= +7.3 ps
 clock insertion, skew            341.4, 36.8 ps  310.2, 31.5 ps  310.2, 31.5 ps  <= 350 ps, <= 80 ps

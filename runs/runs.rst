@@ -111,3 +111,14 @@ and estimated wires.
      - 90,332 placed
      - 15,416 placed
      - `r08_grades.rst`
+   * - r09
+     - a7f6496
+     - GDS from a clean checkout, whole sign-off run of each grade with the release bars (1.125 GHz: PASS, 29 checks; 1.25 GHz: PASS, 29 checks), release 1.1
+     - 0 (worst +100.8 ps at 888.8 ps, +12.0 ps at 800 ps)
+     - 0
+     - +9.8 ps
+     - as r08 (same layout)
+     - 0 router violations, deck clean on 107 of 532 windows
+     - 90,332 placed
+     - 15,416 placed
+     - `r09_release.rst`

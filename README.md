@@ -11,12 +11,16 @@ control port on the 400 MHz `clk_fab`. One layout serves two speed grades,
 
 ![Routed layout of run r08](runs/layout.png)
 
-Release 1.1 adds the 1.25 GHz grade. Run r08 signed the one GDS of commit
-`9cb3e5a` off under the configurations of both grades, and each printed
-SIGNOFF PASS. The release run of release 1.1, `make signoff
-SIGNOFF_RELEASE=1` from a clean checkout with an empty build folder, is
-recorded as run r09 ([release notes](doc/release_notes.rst)). Release 1.0
-is commit `fcca79e` (run r07), with the 1.125 GHz grade only.
+Release 1.1 adds the 1.25 GHz grade and is commit `a7f6496`. Run r08
+signed the one GDS of commit `9cb3e5a` off under the configurations of
+both grades, and each printed SIGNOFF PASS. The release run r09, `make
+signoff SIGNOFF_RELEASE=1` from a clean checkout of `a7f6496` with an
+empty build folder, rebuilt that layout, printed SIGNOFF PASS with the
+release bars under both configurations (29 checks each) and passed the
+project's own checks for each grade, with every figure equal to r08's
+([runs/r09_release.rst](runs/r09_release.rst),
+[release notes](doc/release_notes.rst)). Release 1.0 is commit `fcca79e`
+(run r07), with the 1.125 GHz grade only.
 
 The RTL is frozen at commit `64edb67`. A later change to the RTL needs a
 reason from a report, a review or a failing test, written in its commit.
@@ -66,7 +70,9 @@ Both grades are signed off on one layout. In run r08 the whole sign-off
 runs of `signoff/ndola_dnr.toml` (1.125 GHz) and `signoff/ndola_dnr_1250.toml`
 (1.25 GHz) on the GDS of commit `9cb3e5a` each printed SIGNOFF PASS with 28
 checks passed and six with nothing to judge, and the project's own checks
-passed for each grade. No sign-off item is open, so `signoff/pending` holds
+passed for each grade. The release run r09 of commit `a7f6496` repeated
+both from a clean checkout with the release bars, each SIGNOFF PASS with
+29 checks (the record check compares its figures with r08's). No sign-off item is open, so `signoff/pending` holds
 no row and is not kept. The 1.125 GHz grade keeps the margins of release
 1.0. The placed design met 800 ps before routing with the RTL of release
 1.0, so the register stages that the speed-grade plan named were not added
