@@ -645,8 +645,9 @@ The items in the following list are open.
 - The DRC deck of the sign-off command runs on a sample of windows. Ten
   draws on the GDS of run r06 (the whole run's and seeds 1 to 9) reached
   328 of the die's 532 windows with no judged marker
-  (``runs/drc_draws.txt``). The GDS of run r08 was checked only by the
-  sample of its own sign-off runs. The kit has no device-level LVS deck, so LVS traces metal to the cells'
+  (``runs/drc_draws.txt``). Ten draws on the GDS of release 1.1 (run
+  r09's and seeds 1 to 9) reached 333 of the 532 windows with no judged
+  marker (``runs/drc_draws_r09.txt``). The kit has no device-level LVS deck, so LVS traces metal to the cells'
   pins only.
 - The IR analysis is fed at an assumed bump grid (each rail every 50 um,
   16 um pads) until the SoC gives its bump map.

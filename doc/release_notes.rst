@@ -97,8 +97,10 @@ The following items are added by the faster grade.
   writer skips through output-to-output arcs. No clock-to-output arc
   passes such an arc on this layout, and the check of the views covers
   them, but the repair does not.
-- The GDS of release 1.1 was checked by the DRC sample of its own sign-off
-  runs only, not by ten draws as the GDS of release 1.0.
+- The DRC deck runs on a sample of windows. Ten draws on the GDS of
+  release 1.1, the release run's and seeds 1 to 9, reached 333 of the
+  die's 532 windows with no judged marker (``runs/drc_draws_r09.txt``);
+  the other windows stay unchecked.
 
 1.5 Building release 1.0 again
 ------------------------------

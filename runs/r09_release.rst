@@ -61,6 +61,10 @@ incremental build, a technology file written before the SLVT LEF joined
 the list had put the SLVT fillers of a later GDS one row off their DEF
 places. Runs r08 and r09 built that file from empty folders.
 
-Not checked here: DRC outside the windows that the two runs sampled, LVS of devices, for which the kit has no
+The DRC deck was also run on this GDS with seeds 1 to 9, each in its own
+folder. With the release run's own sample, the ten draws reached 333
+of the die's 532 windows with no judged marker (``drc_draws_r09.txt``).
+
+Not checked here: DRC outside those 333 windows, LVS of devices, for which the kit has no
 deck, and capture mode, which no constraint times. The open items of the
 release notes, section 1.4, apply.

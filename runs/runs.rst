@@ -118,7 +118,8 @@ and estimated wires.
      - 0
      - +9.8 ps
      - as r08 (same layout)
-     - 0 router violations, deck clean on 107 of 532 windows
+     - 0 router violations, deck clean on 107 of 532 windows, and on 333
+       in ten draws (`drc_draws_r09.txt`)
      - 90,332 placed
      - 15,416 placed
      - `r09_release.rst`

@@ -55,7 +55,7 @@ and are estimates.
 | Power, workload, typical corner | estimate | 90.7 mW | 91.5 mW | 101.4 mW | sign-off power |
 | Leakage, slow corner | | 1.41 mW | 1.52 mW | same layout | `make power-slow` |
 | Signal and supply layers | M1 to M7, M8 and M9 | as specified | as specified | as specified | sign-off routing |
-| DRC | no violation | no judged marker, 10 draws | no judged marker, 107 of 532 windows | no judged marker, 107 of 532 windows | sign-off drc |
+| DRC | no violation | no judged marker, 10 draws | no judged marker, 107 of 532 windows; 333 in 10 draws on the same layout (r09) | same layout | sign-off drc, `make drc-draws` |
 | Coverage, mutants | 90%, 26 of 30, 14 of 20 | 99.4%, 99.3%; 28/30, 18/20 | same RTL | same RTL | sign-off coverage, mutants |
 | Scan, reset | every chain shifts, no unknown after reset | 8 of 8, 30 checks | 8 of 8, 30 checks | same netlist | scan and reset checks |
 | Hand-off views | models and abstract equal the layout | 601 arcs within 1.0 ps | 601 arcs within 1.0 ps | 601 arcs within 1.0 ps | `make check-views` |
@@ -97,8 +97,9 @@ Open:
   at their pins is an estimate.
 - The DRC deck of the sign-off command runs on a sample of windows. Ten
   draws on the GDS of run r06 reached 328 of the die's 532 windows with no
-  judged marker ([runs/drc_draws.txt](runs/drc_draws.txt)); the GDS of run
-  r08 was checked by the sample of its own runs only. The kit has no
+  judged marker ([runs/drc_draws.txt](runs/drc_draws.txt)), and ten draws on
+  the GDS of release 1.1 (run r09's and seeds 1 to 9) reached 333 of them
+  with none ([runs/drc_draws_r09.txt](runs/drc_draws_r09.txt)). The kit has no
   device-level LVS deck, so LVS traces metal to the cells' pins only.
 - The IR analysis is fed at an assumed bump grid (each rail every 50 um,
   16 um pads) until the SoC gives its bump map.
