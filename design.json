@@ -26,6 +26,7 @@
     "rtl/dnr_reconstruct.sv",
     "rtl/dnr_reduce.sv",
     "rtl/dnr_reset_select.sv",
+    "rtl/dnr_revision.sv",
     "rtl/dnr_row_banks.sv",
     "rtl/dnr_row_reader.sv",
     "rtl/dnr_scheduler.sv",

@@ -274,7 +274,7 @@ ERROR cases, and section 4 gives the rules of the commit and the copy.
 ======= ================ ====== =====================================================
 Offset  Name             Access Use
 ======= ================ ====== =====================================================
-0x000   ID               RO     block identifier and version (0x4E440100)
+0x000   ID               RO     block identifier and version (0x4E440102)
 0x004   CONTROL          WO     COMMIT of the shadow set
 0x008   STATUS           RO/W1C PENDING, LOADED, ACTIVE and the sticky LINE_ERROR,
                                 STRIPE_DONE and COMMIT_ERROR

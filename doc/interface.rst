@@ -77,7 +77,8 @@ nothing. The registers are listed in the following table.
 ======= ================ ====== ============ ================================================
 Offset  Name             Access Reset        Fields
 ======= ================ ====== ============ ================================================
-0x000   ID               RO     0x4E440100   block identifier and version
+0x000   ID               RO     0x4E440102   [31:16] block code 0x4E44, [15:8] major
+                                             and [7:0] minor revision
 0x004   CONTROL          WO     0            [0] COMMIT: load the shadow set into the
                                              committed set
 0x008   STATUS           RO/W1C 0            [0] PENDING, [1] LOADED, [2] ACTIVE,
@@ -98,6 +99,11 @@ Offset  Name             Access Reset        Fields
 
 A transfer to any other offset, or with another HSIZE, gets the ERROR
 response. Writes to ID and STRIPE_COUNT are ignored with an OKAY response.
+
+The revision field of ID reads 0x0102 in release 1.2. Each of its bits is
+driven by one of a pair of tie cells, so a metal-only revision of the block
+changes it without a change of the base layers (integration notes, metal-only
+ECO).
 Unused bits read as 0.
 
 The registers from GEOMETRY to ENERGY_TABLE3 form the shadow set. They can

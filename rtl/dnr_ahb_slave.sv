@@ -48,7 +48,8 @@ module dnr_ahb_slave (
   localparam logic [3:0]  INDEX_THRESHOLD     = 4'd8;
   localparam logic [3:0]  INDEX_ENERGY_TABLE  = 4'd12;
 
-  localparam logic [31:0] ID_VALUE            = 32'h4E44_0100;
+  localparam logic [15:0] ID_DESIGN           = 16'h4E44;
+  localparam logic [15:0] ID_REVISION         = 16'h0102;
   localparam logic [2:0]  SIZE_WORD           = 3'd2;
 
   // ==========================================================================
@@ -188,12 +189,21 @@ module dnr_ahb_slave (
   // A read right behind a write to the same shadow register returns the new
   // value. STATUS returns its value from before a clear in the same edge.
   logic [31:0] read_value;
+  logic [15:0] revision;
+
+  // Kept apart from the read multiplexer, so that metal alone changes it
+  (* keep_hierarchy = "true", dont_touch = "true" *)
+  dnr_revision #(
+    .VALUE (ID_REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
 
   always_comb begin
     read_value = '0;
     if (mapped) begin
       case (index)
-        INDEX_ID:            read_value = ID_VALUE;
+        INDEX_ID:            read_value = {ID_DESIGN, revision};
         INDEX_STATUS:        read_value = {21'd0, commit_error, stripe_done, line_error, 5'd0,
                                            status_active, status_loaded, config_pending};
         INDEX_STRIPE_COUNT:  read_value = {16'd0, stripe_count};

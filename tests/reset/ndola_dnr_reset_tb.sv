@@ -24,7 +24,7 @@ module ndola_dnr_reset_tb;
   localparam logic [11:0] ADDR_THRESHOLD0   = 12'h020;
   localparam logic [11:0] ADDR_HOLE         = 12'h018;
 
-  localparam logic [31:0] ID_VALUE     = 32'h4E44_0100;
+  localparam logic [31:0] ID_VALUE     = 32'h4E44_0102;
   localparam int          WIDTH        = 512;
   localparam int          HEIGHT       = 32;
 

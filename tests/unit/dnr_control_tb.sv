@@ -43,7 +43,7 @@ module dnr_control_tb;
   localparam logic [11:0] ADDR_THRESHOLD    = 12'h020;
   localparam logic [11:0] ADDR_ENERGY       = 12'h030;
 
-  localparam logic [31:0] ID_VALUE = 32'h4E44_0100;
+  localparam logic [31:0] ID_VALUE = 32'h4E44_0102;
 
   localparam config_t SET_DEFAULT = '{
     height:        12'd2160,
