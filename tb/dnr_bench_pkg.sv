@@ -20,7 +20,7 @@ package dnr_bench_pkg;
   localparam logic [11:0] REG_THRESHOLD0    = 12'h020;
   localparam logic [11:0] REG_ENERGY_TABLE0 = 12'h030;
 
-  localparam logic [31:0] ID_VALUE          = 32'h4E44_0100;
+  localparam logic [31:0] ID_VALUE          = 32'h4E44_0102;
 
   localparam int unsigned STATUS_PENDING      = 0;
   localparam int unsigned STATUS_LOADED       = 1;
