@@ -344,8 +344,12 @@ build/signoff/drc_%/report.json: $(FINAL_GDS)
 	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --only drc --seed $* --out $(@D) -j $(DRC_THREADS) > $(@D).log 2>&1 || \
 	  { tail -n 5 $(@D).log; exit 1; }
 
+# The content section reads the DEF that was streamed to the drawn GDS
+DRC_LEF_ARGS   := $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEFS))
+
 drc-draws: $(addsuffix /report.json,$(DRC_DRAW_DIRS))
 	$(PYTHON_EXE) scripts/drc_draws.py --commit $$(git rev-parse --short HEAD) --out $(DRC_DRAWS_TXT) \
+	  --def $(FINAL_DEF) $(DRC_LEF_ARGS) --jobs $(DRC_THREADS) \
 	  $(foreach seed,$(DRC_SEEDS),$(seed)=build/signoff/drc_$(seed))
 
 .PHONY: drc-draws
@@ -380,10 +384,38 @@ test-drc-draws: build/signoff/drc_$(firstword $(DRC_SEEDS))/report.json
 	@cp -r build/signoff/drc_$(firstword $(DRC_SEEDS)) $(EXCERPT_TESTS)/drc_draw
 	@rm -f $(EXCERPT_TESTS)/drc_draw/drc/window0.gds
 	@if $(PYTHON_EXE) scripts/drc_draws.py --commit test --out $(EXCERPT_TESTS)/drc.txt \
-	    1=$(EXCERPT_TESTS)/drc_draw > $(EXCERPT_TESTS)/drc.log 2>&1; then \
+	    --def $(FINAL_DEF) $(DRC_LEF_ARGS) 1=$(EXCERPT_TESTS)/drc_draw > $(EXCERPT_TESTS)/drc.log 2>&1; then \
 	  echo "drc_draws passed a draw with a window missing"; exit 1; \
 	fi
 	@cat $(EXCERPT_TESTS)/drc.log
+	@grep -q "window files, the report says" $(EXCERPT_TESTS)/drc.log || \
+	  { echo "drc_draws failed for another reason than the missing window"; exit 1; }
 	@echo "drc_draws fails the draw with a window missing, as it must"
 
-.PHONY: test-drc-draws
+# The content section must fail on a DEF with an unread line, and on a missing
+# one. The layout is read before the draws, so the draw folder is not opened.
+DRC_LAYOUT_TESTS := $(EXCERPT_TESTS)/drc_layout
+
+test-drc-layout: $(FINAL_DEF)
+	@rm -rf $(DRC_LAYOUT_TESTS) && mkdir -p $(DRC_LAYOUT_TESTS)
+	@awk '/^COMPONENTS/ {inside = 1} inside && /^ *- / {sub(/\+ (PLACED|FIXED)/, "+ PLASED"); inside = 0} 1' \
+	  $(FINAL_DEF) > $(DRC_LAYOUT_TESTS)/broken.def
+	@if $(PYTHON_EXE) scripts/drc_draws.py --commit test --out $(DRC_LAYOUT_TESTS)/broken.txt \
+	    --def $(DRC_LAYOUT_TESTS)/broken.def $(DRC_LEF_ARGS) 1=build/signoff/drc_$(firstword $(DRC_SEEDS)) \
+	    > $(DRC_LAYOUT_TESTS)/broken.log 2>&1; then \
+	  echo "drc_draws passed a DEF with an unread component line"; exit 1; \
+	fi
+	@cat $(DRC_LAYOUT_TESTS)/broken.log
+	@grep -q "unread line .* PLASED" $(DRC_LAYOUT_TESTS)/broken.log || \
+	  { echo "drc_draws failed for another reason than the broken DEF line"; exit 1; }
+	@if $(PYTHON_EXE) scripts/drc_draws.py --commit test --out $(DRC_LAYOUT_TESTS)/missing.txt \
+	    --def $(DRC_LAYOUT_TESTS)/missing.def $(DRC_LEF_ARGS) 1=build/signoff/drc_$(firstword $(DRC_SEEDS)) \
+	    > $(DRC_LAYOUT_TESTS)/missing.log 2>&1; then \
+	  echo "drc_draws passed a missing DEF"; exit 1; \
+	fi
+	@cat $(DRC_LAYOUT_TESTS)/missing.log
+	@grep -q "cannot read .*missing.def" $(DRC_LAYOUT_TESTS)/missing.log || \
+	  { echo "drc_draws failed for another reason than the missing DEF"; exit 1; }
+	@echo "drc_draws fails the broken and the missing DEF, as it must"
+
+.PHONY: test-drc-draws test-drc-layout
