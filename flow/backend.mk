@@ -233,7 +233,7 @@ clock-report: $(FINAL_DB) $(REPORTS)/6_final_slow.rpt scripts/clock_report.tcl $
 	env REPORT_DB=$(FINAL_DB) REPORT_SPEF=$(REPORTS)/6_final_slow.spef FUNC_SDC=$(BUILD)/sdc/func_$(CLOCK_GRADE).sdc \
 	  $(PNR_CMD) scripts/clock_report.tcl \
 	  > $(LOGS)/clock_report.log 2>&1; status=$$?; \
-	  grep -E '^(pass|FAIL|clk_core|sinks|latest|earliest|mean|skew|macro|clock_report)' $(LOGS)/clock_report.log > $(CLOCK_REPORT); \
+	  grep -E '^(pass|FAIL|clk_core|sinks|spare|latest|earliest|mean|skew|macro|clock_report)' $(LOGS)/clock_report.log > $(CLOCK_REPORT); \
 	  cat $(CLOCK_REPORT); exit $$status
 
 cell-report: $(FINAL_DB) scripts/cell_report.tcl

@@ -49,10 +49,49 @@ with_output_to_variable setup_text {
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock \
     -no_output_delay -loops -generated_clocks
 }
-if {[string trim $setup_text] ne ""} {
-  fail "$sdc: check_setup reports gaps"
-  puts $setup_text
+# Spare flops stop in the functional mode, so their pins and the scan input
+# behind each of them go untimed there. They are timed in shift, where this
+# check allows no gap, so only those pins are let through, and only in func.
+proc spare_gap {pin} {
+  if {[regexp {^spare_[0-9]+_dff_[0-9]+/} $pin]} {
+    return 1
+  }
+  if {![regexp {^(.*)/SI$} $pin -> name]} {
+    return 0
+  }
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set net [[$inst findITerm SI] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^spare_[0-9]+_dff_[0-9]+$} [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
+
+set gaps {}
+set spare_gaps 0
+set functional [string match *func_* [file tail $sdc]]
+foreach line [split $setup_text "\n"] {
+  if {[string trim $line] eq ""} continue
+  if {[regexp {^Warning: There are [0-9]+ (unclocked register/latch pins|unconstrained endpoints)\.$} $line]} continue
+  if {$functional && [regexp {^  (\S+)$} $line -> pin] && [spare_gap $pin]} {
+    incr spare_gaps
+    continue
+  }
+  lappend gaps $line
+}
+if {[llength $gaps] > 0} {
+  fail "$sdc: check_setup reports gaps"
+  puts [join $gaps "\n"]
+}
+puts "$sdc: $spare_gaps pins of spare flops and their scan successors untimed in this mode"
 set report_lines [list "$sdc: read, [llength $::empty_queries] empty queries"]
 
 # ------------------------------------------------------------------------------

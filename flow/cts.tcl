@@ -41,11 +41,25 @@ foreach macro [sram_instances] {
 set clock_cells [lsort -unique [concat [env_words CTS_BUFFERS] [env_words CTS_ROOT_BUFFER] [env_words CTS_MACRO_BUFFER]]]
 unset_dont_use $clock_cells
 
+# The spare clock gates are held under dont_touch, which would keep the tree
+# builder from rewiring their clock pins, so the hold is lifted for the tree
+set spare_gates {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_[0-9]+_icg_[0-9]+$} [$inst getName]] && [$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend spare_gates $inst
+  }
+}
+
 clock_tree_synthesis \
   -buf_list  [env_words CTS_BUFFERS] \
   -root_buf  [env_words CTS_ROOT_BUFFER] \
   -apply_ndr none \
   {*}[env_words CTS_TOOL_OPTIONS]
+
+foreach inst $spare_gates {
+  $inst setDoNotTouch 1
+}
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins on the register tree
@@ -71,7 +85,8 @@ foreach clock_pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
   set master [[[$block findInst [get_full_name [get_property $clock_pin instance]]] getMaster] getName]
   if {[string match ICG* $master]} continue
   set arrival [get_property $clock_pin arrival_max_rise]
-  if {$arrival eq "" || $arrival eq "INF"} continue
+  # Spare flops stop in the functional mode and have no arrival
+  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} continue
   set register_total [expr {$register_total + $arrival}]
   incr register_count
 }

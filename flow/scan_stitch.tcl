@@ -151,6 +151,11 @@ proc remove_dead_ties {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} return
   }
+  # Spare and revision ties are under dont_touch and stay
+  if {[$net isDoNotTouch]} return
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] isDoNotTouch]} return
+  }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[string match TIE* [[$inst getMaster] getName]]} {
@@ -280,6 +285,21 @@ foreach inst $gates {
     error "clock gate [$inst getName] does not take scan_en"
   }
 }
+
+# A spare clock gate's functional enable shares SE's scan_en net, so its
+# flops stop in the functional mode and shift in scan. A tie cell would hold
+# it low too, but the timer then stops the clock at the gate with SE high as
+# well, and the flops' shift paths go untimed. The gates are held from here
+# on; the clock tree stage lifts this while it rewires their clock pins.
+set held 0
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_[0-9]+_icg_[0-9]+$} [$inst getName]]} {
+    [$inst findITerm ENA] connect [[$inst findITerm SE] getNet]
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+puts "spare clock gates held: $held"
 
 global_connect
 detailed_placement

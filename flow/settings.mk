@@ -70,6 +70,32 @@ TAP_CELL           ?= TAPCELL_ASAP7_75t_R
 # Placement
 # ------------------------------------------------------------------------------
 PLACE_DENSITY      ?= 0.62
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# Each island holds these, as kind:cell:count. The kinds name the instances
+# (spare_07_nand2_3), and the ECO stage reads the same list.
+SPARE_CELLS        ?= inv:INVx1_ASAP7_75t_L:2 buf:BUFx2_ASAP7_75t_L:2 \
+                      nand2:NAND2x1_ASAP7_75t_L:5 nor2:NOR2x1_ASAP7_75t_L:5 \
+                      aoi22:AOI22x1_ASAP7_75t_L:2 oai22:OAI22x1_ASAP7_75t_L:2 \
+                      xor2:XOR2x1_ASAP7_75t_L:1 xnor2:XNOR2x1_ASAP7_75t_L:1 \
+                      dff:SDFHx1_ASAP7_75t_R:4 icg:ICGx1_ASAP7_75t_L:1 \
+                      tielo:TIELOx1_ASAP7_75t_L:2 tiehi:TIEHIx1_ASAP7_75t_L:1
+# Grid pitch
+SPARE_PITCH        ?= 27
+# Largest distance from a cell to an island
+SPARE_REACH        ?= 28
+# Island centre to macro keep-out
+SPARE_CLEARANCE    ?= 2.0
+# Row span of an island
+SPARE_WINDOW       ?= 4.32
+# Registers that vote on an island's clock
+SPARE_NEIGHBOURS   ?= 20
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
 SCAN_CHAINS        ?= 8
 SCAN_FAB_CHAIN     ?= 7
 SCAN_EN_FANOUT     ?= 24

@@ -49,11 +49,20 @@ if {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""} {
 # ------------------------------------------------------------------------------
 set block [ord::get_db_block]
 set sinks {}
+set spare_flops 0
 foreach pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
-  set master [[[$block findInst [get_full_name [get_property $pin instance]]] getMaster] getName]
-  if {[string match ICG* $master]} continue
+  set name [get_full_name [get_property $pin instance]]
+  set master [[$block findInst $name] getMaster]
+  if {[string match ICG* [$master getName]]} continue
+
+  # Spare flops, whose clock gates stop them in the functional mode
+  if {[regexp {^spare_[0-9]+_dff_[0-9]+$} $name]} {
+    incr spare_flops
+    continue
+  }
   lappend sinks [get_full_name $pin]
 }
+puts "spare flops left out: $spare_flops"
 set macro_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
