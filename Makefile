@@ -33,6 +33,7 @@ export DESIGN SLOW_LIBS LEFS FUNC_SDC SHIFT_SDC BUILD REPORTS THREADS
 export FLOOR_UTILIZATION FLOOR_ASPECT FLOOR_CORE_SIZE FLOOR_CORE_MARGIN MACRO_HALO MACRO_PIN_CHANNEL
 export TAP_DISTANCE TAP_CELL PLACE_DENSITY PLATFORM_DIR PNR_DONT_USE
 export SCAN_CHAINS SCAN_FAB_CHAIN SCAN_EN_FANOUT
+export SPARE_CELLS SPARE_PITCH SPARE_REACH SPARE_CLEARANCE SPARE_WINDOW SPARE_NEIGHBOURS
 
 # ------------------------------------------------------------------------------
 # Stage results
@@ -41,6 +42,7 @@ SYNTH_NETLIST := $(BUILD)/1_synth.v
 FLOORPLAN_DB  := $(BUILD)/2_1_floorplan.odb
 SCAN_SWAP_DB  := $(BUILD)/2_2_scan_swap.odb
 GLOBAL_DB     := $(BUILD)/3_1_global_place.odb
+SPARES_DB     := $(BUILD)/3_1_spares.odb
 STITCH_DB     := $(BUILD)/3_2_scan_stitch.odb
 PLACE_DB      := $(BUILD)/3_3_place.odb
 PLACE_TIMING  := $(REPORTS)/3_place_timing.rpt
@@ -49,7 +51,7 @@ CI_DB         := $(STITCH_DB)
 CI_DEF        := $(CI_DB:.odb=.def)
 CI_NETLIST    := $(CI_DB:.odb=.v)
 
-.PHONY: all synth floorplan scan-swap global-place scan-stitch place report-place \
+.PHONY: all synth floorplan scan-swap global-place spares scan-stitch place report-place \
         ci-flow ci-checks early equivalence check-floorplan test-check-floorplan test-ci-checks \
         test-equivalence ci-tests bumps check-bumps test-check-bumps ci clean-flow FORCE
 
@@ -139,13 +141,15 @@ endef
 $(eval $(call stage,floorplan,$(SYNTH_NETLIST),flow/floorplan.tcl,$(FLOORPLAN_DB)))
 $(eval $(call stage,scan_swap,$(FLOORPLAN_DB),flow/scan_swap.tcl,$(SCAN_SWAP_DB)))
 $(eval $(call stage,global_place,$(SCAN_SWAP_DB),flow/global_place.tcl,$(GLOBAL_DB)))
-$(eval $(call stage,scan_stitch,$(GLOBAL_DB),flow/scan_stitch.tcl,$(STITCH_DB)))
+$(eval $(call stage,spares,$(GLOBAL_DB),flow/spares.tcl,$(SPARES_DB)))
+$(eval $(call stage,scan_stitch,$(SPARES_DB),flow/scan_stitch.tcl,$(STITCH_DB)))
 $(eval $(call stage,place,$(STITCH_DB),flow/place.tcl,$(PLACE_DB)))
 $(eval $(call stage,report_place,$(PLACE_DB),flow/report_timing.tcl,$(PLACE_TIMING)))
 
 floorplan:    $(FLOORPLAN_DB)
 scan-swap:    $(SCAN_SWAP_DB)
 global-place: $(GLOBAL_DB)
+spares:       $(SPARES_DB)
 scan-stitch:  $(STITCH_DB)
 place:        $(PLACE_DB)
 report-place: $(PLACE_TIMING)
@@ -200,6 +204,60 @@ test-ci-checks: $(CI_DB) $(BAD_DB)
 	fi
 	@grep '^FAIL clock gate .*SE is not driven by scan_en' $(BUILD)/tests/untied_gate.log
 	@echo "ci_checks fails the clock gate without scan_en, as it must"
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# Islands, reach and revision ties of a layout, and a picture with the spares
+# lit. The report fails on an island that lacks a kind or on a spare that is
+# loose, unfixed, untied or off the scan chains.
+SPARE_DB          ?= $(PLACE_DB)
+SPARE_DEF         ?= $(SPARE_DB:.odb=.def)
+SPARE_TXT         ?= runs/spares.txt
+SPARE_PNG         ?= runs/spares.png
+SPARE_IMAGE_WIDTH ?= 480
+SPARE_IMAGE_FONT  ?= DejaVu-Sans
+SPARE_ENV          = SPARE_CELLS="$(SPARE_CELLS)" SPARE_PITCH=$(SPARE_PITCH) SPARE_COMMIT=$$(git describe --always --dirty)
+
+spare-report: $(SPARE_DB)
+	@mkdir -p $(dir $(SPARE_TXT)) $(LOGS)
+	@env $(SPARE_ENV) SPARE_DB=$(SPARE_DB) SPARE_TXT=$(SPARE_TXT) $(PNR_CMD) scripts/spare_report.tcl \
+	  > $(LOGS)/spare_report.log 2>&1 || { grep '^FAIL' $(LOGS)/spare_report.log; tail -n 5 $(LOGS)/spare_report.log; exit 1; }
+	@tail -n 1 $(SPARE_TXT)
+
+# One island loses its XOR, a NAND is unfixed, an inverter loses dont_touch
+# and a tie, a flop leaves its chain, a clock gate leaves scan_en and a
+# revision pair is parted
+SPARE_BAD_DB := $(BUILD)/tests/bad_spares.odb
+
+$(SPARE_BAD_DB): $(SPARE_DB) tests/cases/bad_spares.tcl
+	@mkdir -p $(@D)
+	env STAGE_IN=$(SPARE_DB) STAGE_OUT=$@ $(PNR_CMD) tests/cases/bad_spares.tcl > $(BUILD)/tests/bad_spares_make.log 2>&1
+
+test-spare-report: $(SPARE_BAD_DB)
+	@if env $(SPARE_ENV) SPARE_DB=$(SPARE_BAD_DB) SPARE_TXT=$(BUILD)/tests/bad_spares.txt $(PNR_CMD) scripts/spare_report.tcl \
+	    > $(BUILD)/tests/bad_spares.log 2>&1; then \
+	  echo "spare_report passed a layout with broken spares"; exit 1; \
+	fi
+	@grep '^FAIL' $(BUILD)/tests/bad_spares.log
+	@for pattern in 'island 03 holds 0 xor2' 'spare_10_nand2_1 is .*, not fixed' 'spare_12_inv_0 lacks dont_touch' \
+	    'spare_12_inv_1/A is not tied low' 'spare_20_buf_0/Y drives' 'spare_07_dff_2 is on no scan chain' \
+	    'spare_30_icg_0/SE is not on scan_en' 'revision bit 5: the ties do not abut'; do \
+	  grep -q "^FAIL .*$$pattern" $(BUILD)/tests/bad_spares.log || { echo "spare_report missed: $$pattern"; exit 1; }; \
+	done
+	@echo "spare_report fails the broken spares, as it must"
+
+$(SPARE_PNG): $(SPARE_DEF) scripts/spare_image.tcl
+	@mkdir -p $(@D) $(LOGS)
+	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(SPARE_DEF) IMAGE_PNG=$(BUILD)/spares_full.png IMAGE_WIDTH=$(SPARE_IMAGE_WIDTH) \
+	  IMAGE_MARKS=$(BUILD)/spares_marks.mvg \
+	  nice openroad -no_init -no_splash -threads $(THREADS) -exit scripts/spare_image.tcl > $(LOGS)/spare_image.log 2>&1
+	convert $(BUILD)/spares_full.png -font $(SPARE_IMAGE_FONT) -draw "$$(cat $(BUILD)/spares_marks.mvg)" -colors 64 png:$@.tmp
+	@mv -f $@.tmp $@
+
+spare-picture: $(SPARE_PNG)
+
+.PHONY: spare-report test-spare-report spare-picture
 
 # Feed points for the IR analysis, from the floorplan's M9 straps. The
 # committed file is written only by make bumps, and check-bumps fails when the
@@ -270,7 +328,7 @@ ci-tests: test-ci-checks test-check-floorplan test-equivalence test-check-bumps
 # one line. make ci fails if any step failed.
 CI_LOGS         := build/ci
 CI_FUNCTION_OUT := build/signoff/ci_function
-CI_STEPS        := function function-1250 flow equivalence floorplan bumps tests reset scan unit unit-core unit-reconstruct proofs
+CI_STEPS        := function function-1250 flow equivalence floorplan bumps tests spares reset scan unit unit-core unit-reconstruct proofs
 
 ci-step-function:
 	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_FUNCTION_OUT) -j $(THREADS)
@@ -286,6 +344,8 @@ ci-step-bumps:
 	$(MAKE) --no-print-directory check-bumps
 ci-step-tests:
 	$(MAKE) --no-print-directory ci-tests check-grade-designs test-grade-designs
+ci-step-spares:
+	$(MAKE) --no-print-directory spare-report test-spare-report SPARE_DB=$(CI_DB) SPARE_TXT=$(CI_LOGS)/spares.txt
 ci-step-reset:
 	$(MAKE) --no-print-directory reset-check reset-check-fault
 ci-step-scan:
@@ -297,9 +357,9 @@ ci-step-unit-core:
 ci-step-unit-reconstruct:
 	BUILD_DIR=$(abspath $(CI_LOGS))/reconstruct tests/unit/run_reconstruct.sh
 ci-step-proofs:
-	$(MAKE) --no-print-directory mutant-proofs mutant-proofs-fault MUTANT_BUILD=$(CI_LOGS)/mutants
+	$(MAKE) --no-print-directory mutant-proofs mutant-proofs-fault live-credit live-credit-fault MUTANT_BUILD=$(CI_LOGS)/mutants
 
-.PHONY: ci-step-function ci-step-function-1250 ci-step-flow ci-step-equivalence ci-step-floorplan ci-step-bumps ci-step-tests \
+.PHONY: ci-step-function ci-step-function-1250 ci-step-flow ci-step-equivalence ci-step-floorplan ci-step-bumps ci-step-tests ci-step-spares \
         ci-step-reset ci-step-scan ci-step-unit ci-step-unit-core ci-step-unit-reconstruct ci-step-proofs
 
 ci:
@@ -325,6 +385,7 @@ FORCE:
 
 include flow/backend.mk
 include flow/eco.mk
+include flow/eco_trial.mk
 include flow/pictures.mk
 include flow/analysis.mk
 include flow/views.mk

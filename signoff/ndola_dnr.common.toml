@@ -2,11 +2,9 @@
 # ndola_dnr.common.toml : sign-off entries that both speed grades share
 # ==============================================================================
 # Each grade's configuration includes this file with its own limits, design
-# description and [vars] grade, which picks the constraints' clock file.
-
-# A trial layout elsewhere is judged with -D flow=FOLDER
-[vars]
-flow = "build/flow"
+# description and [vars]: grade picks the constraints' clock file, and flow
+# the folder of the layout. An included file cannot set a var that the
+# including file sets again, so flow stays out of this file.
 
 [files]
 synth = "$flow/1_synth.v"

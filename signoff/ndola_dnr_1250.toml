@@ -5,5 +5,19 @@
 include = ["signoff/ndola_dnr_1250.limits.toml", "signoff/ndola_dnr.common.toml", "signoff/ndola_dnr.bumps.toml"]
 design = "design_1250.json"
 
+# A trial layout elsewhere is judged with -D flow=FOLDER
 [vars]
 grade = "1250"
+flow  = "build/flow"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# The release's abstract and timing models, against the ones just built
+[[rebuilt]]
+committed = "views/ndola_dnr.lef"
+built     = "$flow/views/ndola_dnr.lef"
+
+[[rebuilt]]
+committed = "views/ndola_dnr_*.lib"
+built     = "$flow/views/ndola_dnr_*.lib"

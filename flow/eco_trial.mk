@@ -1,0 +1,214 @@
+# ==============================================================================
+# eco_trial.mk : metal-only ECO trial on the final layout
+# ==============================================================================
+
+ECO_BUILD ?= build/eco_trial
+
+# ------------------------------------------------------------------------------
+# Patched sources
+# ------------------------------------------------------------------------------
+ECO_SRC          := $(ECO_BUILD)/src
+ECO_DESIGN       := $(ECO_BUILD)/design.json
+ECO_NETLIST      := $(ECO_BUILD)/1_synth.v
+ECO_LOGS         := $(ECO_BUILD)/logs
+ECO_PATCHES      := eco/trial_rtl.patch $(wildcard eco/trial_tb.patch)
+
+.PHONY: eco-source eco-synth eco-check-registers eco-patch eco-check eco-equivalence test-eco-patch
+
+# The rules of the logic side stay out of the second make as well, whose
+# BUILD names the trial's folder
+ifneq ($(abspath $(ECO_BUILD)),$(abspath $(BUILD)))
+
+# The copy is made afresh, so that a patch never meets a half-patched file
+$(ECO_DESIGN): $(ECO_PATCHES) design.json $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv tests/cases/*)
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)/tests
+	@cp -r rtl tb design.json $(ECO_SRC)/
+	@cp -r tests/cases $(ECO_SRC)/tests/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	@python3 -c 'import json, sys; \
+	  src = sys.argv[1]; design = json.load(open("design.json")); bench = design["bench"]; \
+	  moved = lambda paths: [src + "/" + path for path in paths]; \
+	  design["files"] = moved(design["files"]); design["inc"] = moved(design["inc"]); \
+	  bench["files"] = moved(bench["files"]); bench["inc"] = moved(bench["inc"]); \
+	  bench["data"] = moved(bench["data"]); design["model"] = src + "/" + design["model"]; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $@
+	@echo "wrote $@"
+
+eco-source: $(ECO_DESIGN)
+
+# ------------------------------------------------------------------------------
+# Synthesis onto the spare kinds
+# ------------------------------------------------------------------------------
+# Every cell but the islands' kinds is barred. The base's flop kinds stay,
+# because each has an SDFH twin in the islands, and so do the asynchronous
+# flop of the reset synchronizer and the SRAM macros. ICGx1 stays in RVT as
+# well, because synthesis refuses a barred clock gating cell. It has the
+# function of the islands' LVT gate.
+ECO_SPARE_CELLS  := INVx1_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L \
+                    AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L XNOR2x1_ASAP7_75t_L \
+                    ICGx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L
+ECO_KEPT_CELLS   := $(ECO_SPARE_CELLS) \
+                    DFFHQNx1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_R DFFHQNx2_ASAP7_75t_L \
+                    DFFASRHQNx1_ASAP7_75t_R DFFASRHQNx1_ASAP7_75t_L ICGx1_ASAP7_75t_R
+ECO_DONT_USE     := $(ECO_BUILD)/dont_use.txt
+
+$(ECO_DONT_USE): flow/eco_trial.mk flow/settings.mk
+	@mkdir -p $(@D)
+	@printf '%s\n' $(ECO_KEPT_CELLS) > $@.kept
+	@zcat -f $(filter-out $(SRAM_LIBS),$(SYNTH_SLOW_LIBS)) \
+	  | sed -n 's/^ *cell *( *"\{0,1\}\([A-Za-z0-9_]*\)"\{0,1\} *).*/\1/p' \
+	  | grep -vxF -f $@.kept | sort -u > $@
+	@rm -f $@.kept
+	@echo "$$(wc -l < $@) cells barred in $@"
+
+ECO_SYNTH_ENV = $(SYNTH_ENV) SYNTH_NETLIST=$@.tmp \
+                SYNTH_STAGES=$(ECO_BUILD)/1_synth_stages SYNTH_REPORTS=$(ECO_BUILD)/reports/1_synth
+
+$(ECO_NETLIST): $(ECO_DESIGN) $(ECO_DONT_USE) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk
+	@mkdir -p $(ECO_LOGS)
+	@echo "running eco synthesis"
+	@rtl="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))"; \
+	  env $(ECO_SYNTH_ENV) SYNTH_RTL="$$rtl" SYNTH_DONT_USE="$$(tr '\n' ' ' < $(ECO_DONT_USE))" $(SYNTH_CMD) \
+	  > $(ECO_LOGS)/1_synth.log 2>&1 || { tail -n 40 $(ECO_LOGS)/1_synth.log; echo "eco synthesis failed, log in $(ECO_LOGS)/1_synth.log"; exit 1; }
+	@mv -f $@.tmp $@
+	@echo "wrote $@"
+
+eco-synth: $(ECO_NETLIST)
+
+# ------------------------------------------------------------------------------
+# Edit list
+# ------------------------------------------------------------------------------
+# Base layout with spare islands, and its synthesis netlist
+ECO_BASE_DIR     ?= build/flow
+ECO_BASE_SYNTH   ?= $(ECO_BASE_DIR)/1_synth.v
+ECO_BASE_NETLIST ?= $(ECO_BASE_DIR)/6_final.v
+ECO_BASE_DEF     ?= $(ECO_BASE_DIR)/6_final.def
+ECO_EDITS        ?= $(ECO_BUILD)/eco_edits.tsv
+ECO_PATCH_REPORT := $(ECO_BUILD)/eco_patch.rpt
+ECO_REGISTERS    := $(ECO_BUILD)/eco_registers.tsv
+ECO_EDITED       := $(ECO_BUILD)/eco_netlist.v
+ECO_REACH        ?= 35
+ECO_SCRIPT       := scripts/eco_patch.py
+ECO_PATCH         = python3 $(ECO_SCRIPT) patch --lib $(SLOW_LIBS) --def $(ECO_BASE_DEF) --reach $(ECO_REACH)
+ECO_PATCH_CHECK   = python3 $(ECO_SCRIPT) check --lib $(SLOW_LIBS) --base $(ECO_BASE_NETLIST) --edits $(ECO_EDITS) \
+                    --registers $(ECO_REGISTERS)
+
+# Registers of the patched netlist against the base's synthesis and layout
+eco-check-registers: $(ECO_NETLIST)
+	python3 $(ECO_SCRIPT) registers --lib $(SLOW_LIBS) --patched $(ECO_NETLIST) --base $(ECO_BASE_SYNTH) $(ECO_BASE_NETLIST)
+
+$(ECO_EDITS): $(ECO_NETLIST) $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) $(ECO_SCRIPT)
+	$(ECO_PATCH) --base $(ECO_BASE_NETLIST) --patched $(ECO_NETLIST) --edits $@.tmp --report $(ECO_PATCH_REPORT) \
+	  --registers $(ECO_REGISTERS) --netlist $(ECO_EDITED)
+	@mv -f $@.tmp $@
+
+eco-patch: $(ECO_EDITS)
+
+# The edit list on the base against the patched netlist, on its own
+eco-check: $(ECO_EDITS)
+	$(ECO_PATCH_CHECK) --patched $(ECO_NETLIST)
+
+# The base netlist with the edits against the patched RTL, proved by the
+# equivalence step with the patched synthesis' stages as hints
+eco-equivalence: $(ECO_EDITS)
+	$(EQUIV_CMD) $(DESIGN) $(ECO_EDITED) $(ECO_BUILD)/equivalence \
+	  "$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))" \
+	  "$(SLOW_LIBS)" $(EQUIV_WALL_S)
+
+# The edit list must not pass against a patched netlist with one gate
+# changed, and the mapping must stop when the NAND2 spares are taken away.
+# Each run's log must hold the reason.
+ECO_PATCH_TEST   := $(ECO_BUILD)/tests
+
+test-eco-patch: $(ECO_EDITS)
+	@mkdir -p $(ECO_PATCH_TEST)
+	@sed '0,/\bNAND2x1_ASAP7_75t_L\b/s//NOR2x1_ASAP7_75t_L/' $(ECO_NETLIST) > $(ECO_PATCH_TEST)/one_gate_changed.v
+	@if cmp -s $(ECO_NETLIST) $(ECO_PATCH_TEST)/one_gate_changed.v; then echo "no NAND2 to change in $(ECO_NETLIST)"; exit 1; fi
+	@if $(ECO_PATCH_CHECK) --patched $(ECO_PATCH_TEST)/one_gate_changed.v > $(ECO_PATCH_TEST)/one_gate_changed.log 2>&1; then \
+	  echo "the edit list passed against a patched netlist with one gate changed"; exit 1; \
+	fi
+	@grep '^FAIL' $(ECO_PATCH_TEST)/one_gate_changed.log | head -n 5
+	@echo "the check fails the netlist with one gate changed, as it must"
+	@sed 's/\bspare_\([0-9][0-9]\)_nand2_/taken_\1_nand2_/g' $(ECO_BASE_NETLIST) > $(ECO_PATCH_TEST)/no_nand2.v
+	@if $(ECO_PATCH) --base $(ECO_PATCH_TEST)/no_nand2.v --patched $(ECO_NETLIST) --edits $(ECO_PATCH_TEST)/no_nand2.tsv \
+	    --report $(ECO_PATCH_TEST)/no_nand2.rpt > $(ECO_PATCH_TEST)/no_nand2.log 2>&1; then \
+	  echo "the mapping passed with no NAND2 spare"; exit 1; \
+	fi
+	@grep -q '^FAIL .*NAND2x1' $(ECO_PATCH_TEST)/no_nand2.log || { tail -n 5 $(ECO_PATCH_TEST)/no_nand2.log; echo "the mapping failed for another reason"; exit 1; }
+	@grep '^FAIL' $(ECO_PATCH_TEST)/no_nand2.log | head -n 3
+	@echo "the mapping fails without NAND2 spares in reach, as it must"
+
+endif
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+# The edit list is applied to the base's final database. Cells, fill and
+# their places stay as they are, and only the nets of the edits and the
+# wires that block their pins are routed again.
+ECO_BASE         ?= $(FINAL_DB)
+ECO_EDITS        ?= $(ECO_BUILD)/eco_edits.tsv
+ECO_TRIAL_DB     := $(ECO_BUILD)/6_final.odb
+ECO_TRIAL_GDS    := $(ECO_BUILD)/6_final.gds
+ECO_TRIAL_REPORT := $(ECO_BUILD)/reports/eco_trial.rpt
+
+.PHONY: eco-trial eco-trial-gds eco-trial-designs
+
+# The GDS is made by a second make with BUILD set to the trial's folder, where
+# the base's finish stage names the same database. The rules below stay out
+# of that make.
+ifneq ($(abspath $(ECO_BUILD)),$(abspath $(BUILD)))
+
+$(ECO_BUILD)/sums/eco_trial.sum: $(ECO_BASE) $(ECO_EDITS) $(FUNC_SDC) FORCE
+	$(call sum,$(ECO_BASE) $(ECO_EDITS) flow/eco_trial.tcl $(FLOW_LIB) $(BACKEND_LIB) $(FUNC_SDC) flow/settings.mk,$(SLOW_LIBS) \
+	  $(LEFS) $(PNR_DONT_USE) $(SIGNAL_LAYERS) $(CLOCK_TRUNK_LAYERS) $(GRT_ADJUSTMENT))
+
+$(ECO_TRIAL_DB): $(ECO_BUILD)/sums/eco_trial.sum
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	$(call run,$(ECO_BUILD)/logs/eco_trial.log,env STAGE_IN=$(ECO_BASE) STAGE_OUT=$@ ECO_EDITS=$(ECO_EDITS) \
+	  REPORTS=$(ECO_BUILD)/reports $(PNR_CMD) flow/eco_trial.tcl)
+
+eco-trial: $(ECO_TRIAL_DB)
+	@sed -n '/^Nets routed again/,/^ *total/p' $(ECO_TRIAL_REPORT)
+
+# The shared GDS rule runs with the trial's database taken as made, and a GDS
+# older than that database is removed first so that it is streamed again
+eco-trial-gds: $(ECO_TRIAL_DB)
+	@if [ $(ECO_TRIAL_GDS) -ot $(ECO_TRIAL_DB) ]; then rm -f $(ECO_TRIAL_GDS); fi
+	$(MAKE) --no-print-directory gds BUILD=$(ECO_BUILD) -o $(ECO_TRIAL_DB)
+
+# Design description of the 1.25 GHz grade, from the trial's own
+$(ECO_BUILD)/design_1250.json: $(ECO_DESIGN) scripts/grade_design.py
+	python3 scripts/grade_design.py --base $< --period-ns 0.8 --out $@
+
+eco-trial-designs: $(ECO_DESIGN) $(ECO_BUILD)/design_1250.json
+
+# The stage must stop on edit lists that it cannot apply, each with its
+# reason. A case is name:line:reason, with commas for the line's tabs and
+# percent signs for the reason's spaces.
+ECO_TRIAL_TEST := $(ECO_BUILD)/tests/eco_trial
+ECO_BAD_EDITS  := unknown_edit:swap,u_a,u_b:unknown%edit \
+                  existing_net:net_create,VDD:exists%already \
+                  missing_instance:connect,no_such_instance,A,VDD:no%instance
+
+test-eco-trial: $(ECO_BASE)
+	@mkdir -p $(ECO_TRIAL_TEST)
+	@for case in $(ECO_BAD_EDITS); do \
+	  name=$${case%%:*}; rest=$${case#*:}; reason=$$(echo "$${rest##*:}" | tr % ' '); \
+	  echo "$${rest%:*}" | tr , '\t' > $(ECO_TRIAL_TEST)/$$name.tsv; \
+	  if env STAGE_IN=$(ECO_BASE) STAGE_OUT=$(ECO_TRIAL_TEST)/$$name.odb ECO_EDITS=$(ECO_TRIAL_TEST)/$$name.tsv \
+	      REPORTS=$(ECO_TRIAL_TEST) $(PNR_CMD) flow/eco_trial.tcl > $(ECO_TRIAL_TEST)/$$name.log 2>&1; then \
+	    echo "the ECO stage applied the bad edit list $$name"; exit 1; \
+	  fi; \
+	  grep -m 1 "edit list line 1: .*$$reason" $(ECO_TRIAL_TEST)/$$name.log || \
+	    { tail -n 5 $(ECO_TRIAL_TEST)/$$name.log; echo "the ECO stage stopped on $$name for another reason"; exit 1; }; \
+	done
+	@echo "the ECO stage stops on every bad edit list, as it must"
+
+.PHONY: test-eco-trial
+
+endif

@@ -1,0 +1,31 @@
+# ==============================================================================
+# ndola_dnr_1250_eco_trial.toml : ECO trial judged at the 1.25 GHz grade
+# ==============================================================================
+
+include = ["signoff/ndola_dnr_1250.limits.toml", "signoff/ndola_dnr.common.toml", "signoff/ndola_dnr.bumps.toml"]
+design = "$flow/design_1250.json"
+
+# The trial's folder holds its patched synthesis netlist, its design
+# description with the patched RTL and testbench, and its layout
+[vars]
+grade = "1250"
+flow  = "build/eco_trial"
+base  = "build/flow"
+
+# ------------------------------------------------------------------------------
+# Metal-only change
+# ------------------------------------------------------------------------------
+[frozen]
+start = "$base/6_final.def"
+keep  = ["base_layers", "pins", "outline"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+# The trial's rerouted nets as sign-off counted them. The stage destroyed the
+# wires of 77: 65 that its edits change and 12 that covered a spare pin that
+# it joins (design review EB-5).
+[[goal]]
+figure = "nets_rerouted"
+max = 76
