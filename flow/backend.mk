@@ -273,38 +273,72 @@ backend-tests: test-clock-report test-cell-report
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-# make signoff builds the layout and its views, signs the one GDS off under
-# each grade's configuration, each run in its own folder, and then runs the
-# project's own checks of what sign-off does not measure, for each grade.
-# Every step runs, even after a failure, and prints one line. Set
-# SIGNOFF_RECORD=1 to write the runs' figures to runs/signoff.csv and copy the
-# layout's excerpts to runs/, and SIGNOFF_RELEASE=1 to apply the release bars.
-SIGNOFF_NAMES   := $(DESIGN) $(DESIGN)_1250
+# make signoff builds the layout, its views and the ECO trial on it, signs the
+# base's GDS off under each grade's configuration and the trial's GDS under
+# each grade's ECO configuration, runs side by side at SIGNOFF_JOBS threads
+# each, and then runs the project's own checks of what sign-off does not
+# measure. Every step runs, even after a failure, and
+# prints one line. Set SIGNOFF_RECORD=1 to write the runs' figures to
+# runs/signoff.csv and copy the layout's excerpts to runs/, and
+# SIGNOFF_RELEASE=1 to apply the release bars.
+SIGNOFF_NAMES   := $(DESIGN) $(DESIGN)_1250 $(DESIGN)_eco_trial $(DESIGN)_1250_eco_trial
 SIGNOFF_OUT     := build/signoff/$(DESIGN)
 SIGNOFF_LOGS    := build/signoff/logs
-SIGNOFF_STEPS   := layout run-1125 run-1250 clock-1125 clock-1250 cells scan reset views-1125 views-1250 records
+SIGNOFF_RUNS    := 1125 1250 eco-1125 eco-1250
+SIGNOFF_JOBS    ?= 3
+SIGNOFF_STEPS   := layout eco-trial runs clock-1125 clock-1250 cells spares scan scan-eco reset views-1125 views-1250 records
 SIGNOFF_RECORD  ?=
 SIGNOFF_RELEASE ?=
-grade_config     = signoff/$(DESIGN)$(if $(filter 1125,$(1)),,_$(1)).toml
-grade_out        = build/signoff/$(DESIGN)$(if $(filter 1125,$(1)),,_$(1))
+run_name         = $(DESIGN)$(if $(findstring 1250,$(1)),_1250)$(if $(findstring eco,$(1)),_eco_trial)
+grade_config     = signoff/$(call run_name,$(1)).toml
+grade_out        = build/signoff/$(call run_name,$(1))
 
 # The layout's excerpts go under the build, and into runs/ only for a record
 RECORDS         := build/records
-RECORD_FILES    := layout.png read_cycle_paths.txt worst_paths.txt eco.txt
+RECORD_FILES    := layout.png read_cycle_paths.txt worst_paths.txt eco.txt spares.txt spares.png eco_trial.txt
 
 signoff-step-layout:
 	$(MAKE) --no-print-directory gds views layout-picture read-cycle-excerpt worst-paths-excerpt eco-excerpt \
 	  LAYOUT_PNG=$(RECORDS)/layout.png READ_CYCLE_TXT=$(RECORDS)/read_cycle_paths.txt \
 	  WORST_PATHS_TXT=$(RECORDS)/worst_paths.txt ECO_TXT=$(RECORDS)/eco.txt
+signoff-step-eco-trial:
+	$(MAKE) --no-print-directory eco-trial-designs eco-trial eco-trial-gds eco-trial-excerpt \
+	  ECO_TRIAL_TXT=$(RECORDS)/eco_trial.txt
 signoff-step-run-%:
-	$(SIGNOFF_EXE) run $(call grade_config,$*) --out $(call grade_out,$*) -j $(THREADS) \
+	$(SIGNOFF_EXE) run $(call grade_config,$*) --out $(call grade_out,$*) -j $(SIGNOFF_JOBS) \
 	  $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--release)
+
+# The runs go SIGNOFF_PARALLEL at a time. Each whole run holds up to about
+# 20 GB, so four side by side ran out of memory in 47 GB, and two did not.
+SIGNOFF_PARALLEL ?= 2
+
+signoff-step-runs:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@failed=0; set -- $(SIGNOFF_RUNS); \
+	while [ $$# -gt 0 ]; do \
+	  group=""; pids=""; count=0; \
+	  while [ $$# -gt 0 ] && [ $$count -lt $(SIGNOFF_PARALLEL) ]; do \
+	    $(MAKE) --no-print-directory signoff-step-run-$$1 > $(SIGNOFF_LOGS)/run-$$1.log 2>&1 & \
+	    group="$$group $$1"; pids="$$pids $$!"; count=$$((count + 1)); shift; \
+	  done; \
+	  for run in $$group; do \
+	    pids=$${pids# }; pid=$${pids%% *}; pids=$${pids#$$pid}; \
+	    if wait $$pid; then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
+	    echo "run-$$run: $$result ($$(grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/run-$$run.log | tail -n 1 | cut -c1-80))"; \
+	  done; \
+	done; \
+	test $$failed -eq 0
 signoff-step-clock-%:
 	$(MAKE) --no-print-directory clock-report CLOCK_GRADE=$*
 signoff-step-cells:
 	$(MAKE) --no-print-directory cell-report
+signoff-step-spares:
+	$(MAKE) --no-print-directory spare-report spare-picture SPARE_DB=$(FINAL_DB) \
+	  SPARE_TXT=$(RECORDS)/spares.txt SPARE_PNG=$(RECORDS)/spares.png
 signoff-step-scan:
 	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(BUILD)/6_final.v SCAN_BUILD=build/scan_final
+signoff-step-scan-eco:
+	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(ECO_BUILD)/6_final.v SCAN_BUILD=build/scan_eco_trial
 signoff-step-reset:
 	$(MAKE) --no-print-directory reset-check
 signoff-step-views-%:
@@ -317,7 +351,8 @@ signoff-step-records:
 	  echo "not a recorded run: the excerpts stay in $(RECORDS)"; \
 	fi
 
-.PHONY: signoff signoff-step-layout signoff-step-cells signoff-step-scan signoff-step-reset signoff-step-records
+.PHONY: signoff signoff-step-layout signoff-step-eco-trial signoff-step-runs signoff-step-cells signoff-step-spares \
+        signoff-step-scan signoff-step-scan-eco signoff-step-reset signoff-step-records
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
