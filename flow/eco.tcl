@@ -148,6 +148,22 @@ if {$worst_hold < $hold_margin} {
   lappend repairs [format "repair_timing -hold: not run, worst %.2f ps" $worst_hold]
 }
 
+# Spare flops stop in the functional mode, so the scan links out of them are
+# timed in shift alone, where their clock gates pass the clock. Sign-off found
+# 34 such links up to 19.8 ps short of hold at the fast corner. They are
+# repaired here with scan_en left free, which opens those gates.
+set scan_enable [get_ports scan_en]
+unset_case_analysis $scan_enable
+set worst_spare_hold [worst_of [timing_summary] hold]
+if {$worst_spare_hold < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations {*}[env_words ECO_HOLD_TOOL_OPTIONS]
+  lappend repairs [format "repair_timing -hold, scan_en free: worst %.2f ps, repaired to a margin of %s ps" \
+    $worst_spare_hold $hold_margin]
+} else {
+  lappend repairs [format "repair_timing -hold, scan_en free: not run, worst %.2f ps" $worst_spare_hold]
+}
+set_case_analysis 0 $scan_enable
+
 # Logic and the clock tree stay as routed, and so do the hold buffers: setup
 # is repaired by sizing and buffering alone
 set worst_setup [worst_of [timing_summary] setup]
