@@ -151,10 +151,14 @@ if {$worst_hold < $hold_margin} {
 # Spare flops stop in the functional mode, so the scan links out of them are
 # timed in shift alone, where their clock gates pass the clock. Sign-off found
 # 34 such links up to 19.8 ps short of hold at the fast corner. They are
-# repaired here with scan_en left free, which opens those gates.
+# repaired here with scan_en left free, which opens those gates. The summary
+# procedure holds scan_en again, so the worst slack is read directly.
 set scan_enable [get_ports scan_en]
 unset_case_analysis $scan_enable
-set worst_spare_hold [worst_of [timing_summary] hold]
+set worst_spare_hold 1e30
+foreach corner $corners {
+  set worst_spare_hold [expr {min($worst_spare_hold, [worst_slack -min -scene $corner])}]
+}
 if {$worst_spare_hold < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations {*}[env_words ECO_HOLD_TOOL_OPTIONS]
   lappend repairs [format "repair_timing -hold, scan_en free: worst %.2f ps, repaired to a margin of %s ps" \
