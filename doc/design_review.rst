@@ -234,9 +234,16 @@ following table. Run r06 is the whole sign-off run that closes them
        Mutant 94, the level-1 live FIFO credit, is neither killed nor
        proved. No run found the credit binding, the FIFO peaked at 5 of 8
        entries, and a proof needs the pacing of the whole core. It stays
-       open.
+       open. Since commit 2c33b5f it is killed at module level by
+       ``tests/unit/dnr_scheduler_credit_tb.sv``, which runs the real
+       scheduler with live FIFOs and holds the credits until each FIFO
+       fills. It still survives the sign-off mutants check, whose top-level
+       testbenches never make the credit bind, and no proof shows that it
+       cannot bind from the ports.
      - ``make mutant-proofs``, ``make mutant-proofs-fault``, sign-off
-       mutants (28 of 30, 18 of 20)
+       mutants (28 of 30, 18 of 20), ``make live-credit`` (passes) and
+       ``make live-credit-fault`` (fails the stuck credit with a level-1
+       overrun, 9 of 8 entries)
    * - RV-4
      - The DRC deck checked 107 of the die's 532 windows in r05.
      - moderate
@@ -365,3 +372,98 @@ release run from a clean checkout (see the run records).
        pins is the thinnest of any SRAM class.
      - SRAM path excerpt (``runs/read_cycle_paths.txt``), ``test=core_reset``
        and the four-state reset check in r08
+
+4. Spare and ECO findings
+=========================
+
+The plan for the spare cells and the metal-only ECO of release 1.2 was
+reviewed with concrete changes worked through it. The findings, what was
+built for each and what covers it are listed in the following table. The
+spares and the flow are described in the Ndola-DNR block specification,
+section 13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - EB-1
+     - The changed logic maps onto cells that no island holds. A one-bit
+       register at a new AHB-Lite address maps its write decode onto AND4,
+       AND5, NOR3, AO21 and AO22 cells. Built from 2-input gates, a
+       13-input decode takes a dozen NAND2 and NOR2 cells, three or four
+       islands' worth.
+     - serious
+     - The patched RTL is synthesized with every cell barred but the
+       island kinds. Each changed cone is walked back to nets equal to base
+       nets, which are reused, and only the gates passed are mapped. The
+       islands hold five NAND2 and five NOR2 each, and AOI22 and OAI22
+       take a two-term select in one cell. The mapping counts each kind
+       within 35 um of the change before routing and stops when one is
+       short. The trial took 23 gates on 25 spares of three islands.
+     - ``make eco-synth``, ``make eco-patch`` (trial report), ``make
+       test-eco-patch`` (mapping with the NAND2 spares taken away)
+   * - EB-2
+     - Minimum-size RVT spare gates take 89 to 100 ps at the slow corner
+       into 20 um, with about 180 ps of slew. A one-gate fix on a path
+       with 120 ps of slack ends near -40 ps. Past 39 um an x1 output
+       exceeds the 320 ps input limit.
+     - moderate
+     - The spare gates are x1 LVT. The islands stand on a 27 um grid with
+       further islands beside the macros and ports, so every placed cell
+       is within 27.8 to 28.8 um of a spare of each kind. A spare net must
+       stay under about 35 um or take a spare buffer, two of which every
+       island holds. The mapping flags nets over 35 um, and the layout
+       stage reports the routed length and slack of every changed net. The
+       trial's seven long nets are on ``clk_fab`` and were not buffered.
+     - spare report (largest distance by kind), ``make
+       test-spare-report``, trial's ECO report (routed lengths, +834.1 ps
+       worst setup on the changed nets)
+   * - EB-3
+     - A tied test enable stops the spare flops in scan shift. Kept off the
+       chains, the trial's register breaks full scan.
+     - moderate
+     - The spare flops are stitched into the chains, 220 on chains 0 to 6
+       and 4 on chain 7. Each spare clock gate has SE and its functional
+       enable ENA on the same ``scan_en`` net, so the spare flops stop in
+       the functional mode and shift in scan. ENA is not on a TIELO cell,
+       because the timer then stops the clock at the gate even with SE
+       high, and the constrained check of the sign-off command found 120
+       scan inputs behind spare flops timed in no mode. With ENA on
+       ``scan_en`` they are timed in shift. An ECO that uses a spare flop
+       moves ENA to the new enable and D to the new data, and the flop
+       stays on its chain.
+     - ``make test-spare-report`` (a spare flop on no chain, a gate's SE
+       off ``scan_en``), the project's constraint check, scan check of the
+       trial's netlist in sign-off, pending (run r10)
+   * - EB-4
+     - Copying the fan-in cones of registers misses the unregistered read
+       path, or copies the whole read multiplexer of a bit, about 15
+       spares.
+     - moderate
+     - The base and patched netlists are compared by functional signatures
+       of the data and clock enable of every register and of every output,
+       so register and output cones alike are compared. Each changed point
+       is mapped only back to the nets that equal base nets, which are
+       reused. Dead base gates have their inputs tied to an island TIELO
+       net and are never removed. A self-check applies the edits to the
+       base netlist model and requires every register and output to match
+       the patched netlist.
+     - self-check of ``make eco-patch`` (trial: 2 changed points, 25 base
+       nets reused, pass), ``make eco-check``, ``make test-eco-patch``
+       (one gate changed)
+   * - EB-5
+     - A spare output pin under a held M2 wire cannot be reached.
+     - minor
+     - The layout stage destroys the wires of the changed nets and of every
+       net with a wire or via within a spacing of a joined pin's shapes on
+       M1 or M2, and routes them again. A net whose pin the router still
+       cannot reach loses its wire as well, up to ten nets. The trial
+       routed 12 such nets again, and none after an access failure.
+     - trial's ECO report (77 nets routed again, 0 router markers on
+       signal nets), routing item of the trial's sign-off (76 nets
+       rerouted)

@@ -503,8 +503,10 @@ hold the hold buffers of the SRAM inputs.
 ==================
 
 ``make views`` writes the views that the block hands to the chip into
-``build/flow/views``, from the committed files and the final layout. None
-of them is committed. They are listed in the following table.
+``build/flow/views``, from the committed files and the final layout. The
+abstract and the two timing models of the release are also committed under
+``views/``, and each grade's sign-off configuration compares them with the
+ones just built. The views are listed in the following table.
 
 ============================== ===============================================
 File                           Content
@@ -632,23 +634,136 @@ larger there by the 88.8 ps of period.
 No port path starts or ends at an SRAM pin (section 8), so the block's
 timing models do not depend on the SRAM views.
 
-13. Open items
+13. Metal-only ECO
+==================
+
+13.1 Layers
+-----------
+
+The block carries spare-cell islands and a revision field, so that a later
+change of its logic can be made in the metal and via layers alone (Ndola-DNR
+block specification, section 13). A metal-only ECO rewires the signal routes
+on M1 to M7 and the vias between them. Every cell, fill and tap cell stays
+in its place and keeps its own layers, and the supply mesh on M8 and M9 and
+every pin stay as they are. No cell is added, moved, resized or removed. The
+abstract (``ndola_dnr.lef``) and its pins are therefore unchanged, and the
+top needs no new floorplan, no new keep-out and no new supply connection.
+
+The sign-off configuration of an ECO layout compares the base layers, the
+pins and the outline with the DEF of the released layout and allows no added
+cell.
+
+13.2 Procedure
+--------------
+
+A metal-only ECO of the block runs by the following steps.
+
+1. The change is written as a patch of the RTL and one of the testbench
+   against the released sources, with a new value of the revision field.
+2. The patched RTL is synthesized onto the kinds of cell that the islands
+   hold, and its netlist is compared with the released layout netlist by
+   the functional signatures of every register and output.
+3. The changed gates are mapped onto the nearest free spares, base nets
+   that are unchanged are reused, and dead gates are tied off. A self-check
+   applies the edit list to the released netlist and requires every
+   register and output to match the patched netlist.
+4. The edit list is applied to the released final database. Only the
+   changed nets and the nets whose wires cover a joined spare pin are
+   routed again.
+5. The GDS, DEF, netlist, parasitics and timing models are written from the
+   edited layout, and the layout is signed off under both grades.
+
+On the side of the top, the new views replace the old ones, and the chip is
+timed again with the new models and checked again with the new GDS and
+netlist. The floorplan, the routing over the block and the bump map of the
+top do not change.
+
+The flow was run on a trial change that is never part of a release (STATUS
+bit 11, COMMIT_DONE). It used 25 spares of three islands with 215 edits,
+and its layout stage routed 77 nets again in 17 s, as given in the Ndola-DNR
+block specification, section 13.5. The whole sign-off runs of the trial are
+part of run r10, pending.
+
+13.3 Returned views
+-------------------
+
+An ECO release returns the views in the following table.
+
+============================== ===============================================
+File                           After a metal-only ECO
+============================== ===============================================
+``ndola_dnr.gds``              new, metal and via layers changed
+``ndola_dnr.def``              new, routes of the changed nets
+``ndola_dnr.v``                new, spare cells connected, dead gates tied
+``ndola_dnr_slow.lib``,        rebuilt from the new routing
+``ndola_dnr_fast.lib``
+``ndola_dnr_slow.spef``,       rebuilt from the new routing
+``ndola_dnr_fast.spef``
+``ndola_dnr.lef``              unchanged, pins and outline compared with
+                               the released DEF at sign-off
+============================== ===============================================
+
+13.4 Revision field
+-------------------
+
+ID[15:0] holds the revision of the block and reads 0x0102 in release 1.2.
+Each bit is driven by one cell of a pair of tie cells, a TIEHI and a TIELO,
+that stand side by side near the AHB-Lite slave. A metal-only revision moves
+the net of a bit from one cell of its pair to the other, so the field
+changes with the metal alone. Software can read ID to tell the metal
+revisions of the block apart.
+
+13.5 Spare map
+--------------
+
+The block holds 56 islands of 28 spare cells, 1,568 cells in all, on a grid
+of 27 um pitch with further islands beside the macros and the port groups.
+The islands by row of the grid are given in the following table, from the
+spare report of the base layout built ahead of run r10. The spare report and
+picture of the release layout are ``runs/spares.txt`` and
+``runs/spares.png``.
+
+=============== ============== ===================================================
+Row (y, um)     Islands        Clock
+=============== ============== ===================================================
+14.6            00 to 05       ``clk_core``, but 03 at x = 92.8 um on ``clk_fab``
+39.1 to 48.6    06 to 13       ``clk_core``
+64.0 to 73.4    14 to 19       ``clk_core``
+88.8            20 to 24       ``clk_core``
+113.4           25 to 29       ``clk_core``
+138.2           30 to 34       ``clk_core``
+163.1           35 to 39       ``clk_core``
+187.7 to 202.5  40 to 43       ``clk_core``
+212.5 to 232.2  44 to 47       ``clk_core``
+237.3           48 to 51       ``clk_core``
+261.9           52 to 55       ``clk_core``
+=============== ============== ===================================================
+
+Island 03 stands beside the AHB-Lite slave and is the only island on
+``clk_fab``. The islands cover every placed cell within 27.8 to 28.8 um,
+depending on the kind.
+
+14. Open items
 ==============
 
 The items in the following list are open.
 
 - A mutant that holds the credit of the level-1 live FIFO at 1
-  (``dnr_scheduler``) survives. No run makes the credit bind, and that it
-  never binds is not proved.
+  (``dnr_scheduler``) is killed at module level by ``make live-credit``,
+  but survives the sign-off mutants check, whose top-level testbench never
+  makes the credit bind. That it cannot bind from the ports is not proved.
 - The SRAMs have typical views only, so every timing, power and drop figure
   at their pins is an estimate.
 - The DRC deck of the sign-off command runs on a sample of windows. Ten
   draws on the GDS of run r06 (the whole run's and seeds 1 to 9) reached
-  328 of the die's 532 windows with no judged marker
-  (``runs/drc_draws.txt``). Ten draws on the GDS of release 1.1 (run
-  r09's and seeds 1 to 9) reached 333 of the 532 windows with no judged
-  marker (``runs/drc_draws_r09.txt``). The kit has no device-level LVS deck, so LVS traces metal to the cells'
-  pins only.
+  328 of the die's 532 windows with no judged marker, counted by the 10 um
+  tile of each window (``runs/drc_draws.txt``). Ten draws on the GDS of
+  release 1.1 (run r09's and seeds 1 to 9) reached 354 of the deck's 532
+  windows with no judged marker and left 178 never drawn
+  (``runs/drc_draws_r09.txt``). Of those 178, 59 hold standard cells, 34
+  lie inside an SRAM macro, 29 hold only fill, decap and tap cells, and 56
+  hold only SRAM edges, SRAM pins and the die edge. The kit has no
+  device-level LVS deck, so LVS traces metal to the cells' pins only.
 - The IR analysis is fed at an assumed bump grid (each rail every 50 um,
   16 um pads) until the SoC gives its bump map.
 - The cell count is 1.6 times the first estimate of 50,000 (79,076 after

@@ -98,9 +98,9 @@ The following items are added by the faster grade.
   passes such an arc on this layout, and the check of the views covers
   them, but the repair does not.
 - The DRC deck runs on a sample of windows. Ten draws on the GDS of
-  release 1.1, the release run's and seeds 1 to 9, reached 333 of the
-  die's 532 windows with no judged marker (``runs/drc_draws_r09.txt``);
-  the other windows stay unchecked.
+  release 1.1, the release run's and seeds 1 to 9, reached 354 of the
+  die's 532 windows with no judged marker (``runs/drc_draws_r09.txt``;
+  333 as first counted by 10 um tiles), and the other 178 stay unchecked.
 
 1.5 Building release 1.0 again
 ------------------------------

@@ -1865,8 +1865,16 @@ The unit testbenches in ``tests/unit`` are listed in the following table.
        configurations (identity, ramp, random F, 60% and 30% ready with
        bubbles, long holds, stripes of different heights), every pixel,
        TUSER, TLAST and the timing of ``stripe_output_done``
+   * - dnr_scheduler_credit_tb
+     - ``make live-credit``
+     - ``dnr_scheduler`` with its three live FIFOs, a reduce four cycles
+       after the issue and readers that are always ahead. It holds the F1
+       credit twice (once so that the level-1 FIFO fills as level 0 reaches
+       its tail window), the C2 credit and the level-3 window reader, so
+       that each live FIFO fills. Every sample must be taken once and in
+       order, no FIFO may hold more than 8, and each hold must fill its FIFO
    * - dnr_control_tb
-     - 
+     - none (not run by a script)
      - AHB slave, configuration copy and status. Reset values, a first
        transfer after ``rst_fab_n``, every ERROR case, every row of the
        outcome table of the interface, COMMIT swept across the grant,
@@ -1918,7 +1926,8 @@ Mutant Module            Change                                         Answer
                          (``sum < 1``)
 12     dnr_gradient      bit 7 of the difference (bit 2 of ``rounded``) proved equivalent
                          inverted at the low clamp, in one use
-94     dnr_scheduler     ``space_next[0]`` stuck at 1                   none, survives
+94     dnr_scheduler     ``space_next[0]`` stuck at 1                   killed at module level,
+                                                                        survives the check
 109    dnr_row_reader    reset value 4 of ``column`` in                 proved equivalent
                          ``u_collapsed_reader``
 ====== ================= ============================================== ==================
@@ -1973,8 +1982,15 @@ level 0 decided a producing step. This held in all twelve runs, in the
 backpressure run with eleven more seeds, with the sink held for 300 to
 8000 cycles at points across an eight-row period, and with the sink ready
 3% to 95% of the time. A held sink stops level 0 through the F0 credit
-before the F1 credit falls. That the credit never binds is not proved, so
-the mutant remains a survivor.
+before the F1 credit falls.
+
+The scheduler credit testbench (section 11.3) holds the F1 credit itself
+until the level-1 live FIFO fills, which it does (8 of 8 entries, full for
+994 cycles), and the mutant then overruns the FIFO (9 of 8 entries) and
+takes samples out of order. ``make live-credit-fault`` runs that testbench
+on a copy with the mutant and must see it fail. The mutants check runs only
+the top-level testbench, so the mutant still survives there, and that the
+credit cannot bind from the block's ports is not proved.
 
 12. Speed grades
 ================
@@ -2078,3 +2094,291 @@ ring, each about 11% above its 1.125 GHz figure. The clock network's
 leakage at the slow corner rose from 0.105 to 0.174 mW with the SLVT tree
 (318 cells). The layout places 3,278 more cells than release 1.0, of which
 2,176 come from synthesis at 800 ps.
+
+13. Spares and metal-only revision
+==================================
+
+Release 1.2 places spare cells in islands over the standard-cell region and
+a revision field of tie pairs, so that a later change of the logic can be made
+in the metal and via layers alone. The islands and the revision pairs are
+placed by a layout stage right after global placement. A change is applied to
+the final database as an edit list (section 13.4). The release itself carries
+no such change.
+
+13.1 Islands
+------------
+
+A metal-only change is expected to be small, such as a register bit, an
+address decode or an enable. The 2-input NAND and NOR gates are complete and
+carry most decode and enable fixes. AOI22 and OAI22 take a two-term select or
+a multiplexer bit in one cell, XOR2 and XNOR2 a compare or parity bit, and the
+inverter and buffer a polarity change or a repeater. Four flops behind one
+clock gate make one small register. Each island holds the cells in the
+following table, which also gives the totals over the block and the largest
+distance from any placed cell to the nearest spare of each kind, from the
+spare report of the base layout built ahead of run r10 (``make
+spare-report``).
+
+======= ======================= ======== ======== ==============
+Kind    Cell                    Island   Block    Farthest cell
+======= ======================= ======== ======== ==============
+inv     ``INVx1_ASAP7_75t_L``   2        112      28.1 um
+buf     ``BUFx2_ASAP7_75t_L``   2        112      28.5 um
+nand2   ``NAND2x1_ASAP7_75t_L`` 5        280      28.7 um
+nor2    ``NOR2x1_ASAP7_75t_L``  5        280      27.8 um
+aoi22   ``AOI22x1_ASAP7_75t_L`` 2        112      28.0 um
+oai22   ``OAI22x1_ASAP7_75t_L`` 2        112      28.8 um
+xor2    ``XOR2x1_ASAP7_75t_L``  1        56       28.5 um
+xnor2   ``XNOR2x1_ASAP7_75t_L`` 1        56       28.7 um
+dff     ``SDFHx1_ASAP7_75t_R``  4        224      28.2 um
+icg     ``ICGx1_ASAP7_75t_L``   1        56       28.7 um
+tielo   ``TIELOx1_ASAP7_75t_L`` 2        112      28.3 um
+tiehi   ``TIEHIx1_ASAP7_75t_L`` 1        56       28.4 um
+total                           28       1,568
+======= ======================= ======== ======== ==============
+
+The gates are x1 LVT cells. A minimum-size RVT gate at the slow corner takes
+90 to 100 ps into 20 um of wire, with an output slew of about 180 ps, which
+is too slow for most fixes on ``clk_core`` paths. The flop is the design's own scan
+flop, so a spare flop stands on a chain like any other (section 13.2).
+
+The standard-cell region is the core of 49,337 um2 less the macros and their
+halos, about 37,000 um2. About 50 islands of 28 cells (about 1,400 cells)
+give each island about 740 um2, a square of 27 um, which is the pitch of the
+island grid. Over the 181.3 um by 272.2 um core the grid has 7 columns and 11
+rows of points. A point inside the keep-out of a macro, its halo or its pin
+channel is dropped or moved to the nearest free place. An island is added
+beside the pin edge of each macro and near each port group (``s_axis_*``,
+``m_axis_*``, ``ahb_*``) where no island stands within half a pitch, and
+further islands are added until every point of the region lies within 28 um
+of one. On this floorplan that gives 56 islands and 1,568 cells. The
+channels beside the macros set the largest distance to a spare, 27.8 to
+28.8 um by kind. A fill to 20 um would take 61 to 70 islands.
+
+Every net of a spare must stay under about 35 um or take a spare buffer,
+because the output slew of an x1 gate reaches the kit's input limit of 320 ps
+near 39 um. The reach of 28 um leaves about 7 um of that length for the
+detour of the route.
+
+The cells of an island are placed into free sites of the 12 rows nearest its
+centre, within a span of 4.32 um that is widened when the rows are full, and
+are fixed. The inputs of the gates are split over the island's two TIELO
+cells, and every output is open. The gates, the ties and the tie nets are under dont_touch.
+The flops and the clock gate are left for the scan stitch and the clock tree
+builder. Spare cells are named by island, kind and index
+(``spare_07_nand2_3``), and the islands are numbered from south to north and
+west to east.
+
+The following table gives the base layout of release 1.2 beside release 1.1.
+The 1.2 figures are those of the layout's own last reports (the routed-database
+repair stage for slack, the project's clock and cell checks), not of a
+sign-off run. The sign-off figures of both grades will come from run r10.
+Slack and insertion rest on the typical-only SRAM views and are estimates.
+
+================================== ==================== ======================
+Figure                             1.1 (run r08)        1.2
+================================== ==================== ======================
+setup slack, slow corner, 800 ps,                       +6.5 ps
+layout's own report
+hold slack, fast corner, layout's                       +11.7 ps
+own report
+setup slack at sign-off, 1.125 GHz +100.8 ps            pending (run r10)
+setup slack at sign-off, 1.25 GHz  +12.0 ps             pending (run r10)
+hold slack at sign-off, fast       +9.8 ps              pending (run r10)
+clock insertion with macro pins    310.2 ps             317.6 ps
+skew with macro pins               31.5 ps              32.2 ps
+utilization                        52.7%                53.3%
+cells placed                       90,332               90,058
+cell area, placed                  15,416 um2           15,739 um2
+SLVT share                         0.4%                 0.3%
+================================== ==================== ======================
+
+13.2 Spare flops and scan
+-------------------------
+
+The four flops of an island are clocked through the island's clock gate,
+whose CLK takes the clock of most of the 20 registers nearest the island.
+Island 03, at (92.8, 14.6) um beside the AHB-Lite slave, serves ``clk_fab``,
+and the other 55 islands serve ``clk_core``. A change on ``clk_fab`` therefore
+has the four spare flops of island 03 only.
+
+The spare flops are stitched into the chains by location like every other
+scan flop, as the following table gives.
+
+========= ========== ============
+Chains    Clock      Spare flops
+========= ========== ============
+0 to 6    clk_core   220
+7         clk_fab    4
+========= ========== ============
+
+Each spare clock gate has its test enable SE and its functional enable ENA
+on the same ``scan_en`` net, and the D input of each spare flop is tied low.
+The spare flops therefore stop in the functional mode and shift in scan. ENA
+is not tied by a TIELO cell, because the timer then stops the clock at the
+gate even with SE high. In that form the constrained check of the sign-off
+command found 120 scan inputs behind spare flops that were timed in no mode.
+With ENA on ``scan_en`` they are timed in shift. In the functional mode the
+pins of the spare flops and the scan input behind each of them are untimed,
+and the project's constraint check lets these pins through in that mode
+alone. The clock check leaves the spare flops out of its insertion and skew
+figures, since they have no arrival in the functional mode.
+
+The spare clock gates are held under dont_touch from the scan stitch on. The
+clock tree stage lifts the hold while it rewires their clock pins.
+
+An ECO that uses a spare flop moves the gate's ENA from ``scan_en`` to the
+new enable and the flop's D to the new data. SE, SI and the chain are left
+as they are, so the new register shifts on its chain.
+
+13.3 Revision field
+-------------------
+
+ID[15:0] is the revision field of the ID register (Ndola-DNR block
+interface, section 3). Each of its bits is driven by one of a pair of RVT
+tie cells, ``TIEHIx1_ASAP7_75t_R`` and ``TIELOx1_ASAP7_75t_R``, which
+``dnr_revision`` instantiates behind a kept wrapper with the revision value
+as its parameter. Both cells of every pair stay in the netlist, and only the
+one that gives the bit's value is connected. The spare stage places the 16
+pairs abutting, the TIEHI cell to the west, near the read multiplexer of the
+AHB-Lite slave (around x 83 to 87 um and y 9 to 22 um), and fixes them under
+dont_touch. Release 1.2 reads 0x4E440102, so bits 1 and 8 are on their TIEHI
+cells and the other fourteen on their TIELO cells.
+
+A revision changes the field in metal alone. The bit's net moves from one
+cell of its pair to the other, and the cell left without a connection stays
+in place. The spare report lists the place of each pair and the cell that is
+connected.
+
+13.4 Metal-only ECO
+-------------------
+
+A change is written as a patch of the RTL and one of the testbench against
+the released sources. It is carried into the released layout by the steps in
+the following table, which the make targets run in order into
+``build/eco_trial``. The targets carry the name of the trial of section 13.5,
+whose figures are given in the last column. No cell is created, moved,
+resized or removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 58 26
+
+   * - Step
+     - Action
+     - Result of the trial
+   * - ``eco-source``
+     - copies the RTL and testbench and applies ``eco/trial_rtl.patch`` and
+       ``eco/trial_tb.patch``
+     - patched sources and their design description
+   * - ``eco-synth``
+     - synthesizes the patched RTL with every cell barred but the island
+       kinds, the base's flop kinds, the flop of the reset synchronizer and
+       the macros
+     - 107,288 cells
+   * - ``eco-patch``, compare
+     - compares the base layout netlist with the patched netlist by
+       functional signatures of the data and clock enable of every register
+       and of every output, so register and output cones alike are compared.
+       The revision pairs are compared and rewired first
+     - 2 changed points, revision bit 0 moved
+   * - ``eco-patch``, map
+     - walks the cone of each changed point back to nets equal to base nets,
+       which are reused, and maps the gates passed onto the nearest free
+       spare of each kind. The count of each kind within 35 um of the change
+       is checked before routing, and the mapping stops when it is short
+     - 23 gates on 25 spares, 25 base nets reused, 215 edits
+   * - ``eco-patch``, dead gates
+     - ties the inputs of every base gate that no longer drives a used net
+       to an island TIELO net. The gate is never removed
+     - 5 gates tied
+   * - ``eco-patch``, self-check
+     - applies the edits to the base netlist model and requires every
+       register and output to match the patched netlist
+     - pass
+   * - ``eco-trial``
+     - reads the final database of the base, starts incremental global
+       routing, applies the edits, destroys the wires of the changed nets and
+       of the nets whose wires cover a joined spare pin on M1 or M2 (design
+       review, finding EB-5), ends incremental routing, routes in detail and
+       writes the DEF, the netlist and the database
+     - 77 nets routed again, 0 router markers on signal nets, 17 s
+   * - ``eco-trial-gds``
+     - streams the GDS of the edited layout
+     - ``build/eco_trial/6_final.gds``
+
+The signatures of the comparison and of the self-check are simulated, with
+``scan_en`` held at 0 and ``scan_out`` left out, so they are no proof. The
+formal comparison of the edited base netlist with the patched RTL (``make
+eco-equivalence``) has no decided result recorded for the trial. ``make
+test-eco-patch`` requires the self-check to fail on a patched netlist with
+one gate changed and the mapping to stop when the NAND2 spares are taken
+away, and ``make test-eco-trial`` requires the layout stage to stop on three
+edit lists that it cannot apply.
+
+The sign-off configuration of an ECO layout compares the base layers, the
+pins and the outline with the DEF of the base and allows no added cell, in
+both grades (``signoff/ndola_dnr_eco_trial.toml`` and
+``signoff/ndola_dnr_1250_eco_trial.toml``).
+
+13.5 Trial change and its figures
+---------------------------------
+
+The trial adds STATUS bit 11, COMMIT_DONE, on ``clk_fab``. It is set by a
+COMMIT that gets the OKAY response and cleared by writing 1 to it, and the
+trial's ID reads 0x4E440103. The trial is never part of a release. Its
+figures are given in the following table, from the trial's ECO report at
+commit aed6905 (``make eco-trial-excerpt``).
+
+============================================ ===============================================
+Figure                                       Trial
+============================================ ===============================================
+changed points                               2, the new register
+                                             ``u_ahb_slave.commit_done`` and
+                                             ``ahb_hrdata[11]``
+islands within 35 um of the change           4, around the change at (87.5, 14.6) um
+gates mapped                                 23
+spares used                                  25: 9 NAND2x1, 5 NOR2x1, 5 AOI22x1, 4 INVx1,
+                                             1 SDFHx1, 1 ICGx1
+islands used                                 02 (3 spares), 03 (15), 09 (7)
+base nets reused                             25
+edits                                        215: 23 nets created, 85 pins disconnected,
+                                             107 pins connected
+dead gates tied                              5
+revision                                     bit 0 moved from its TIELO to its TIEHI cell
+changed nets over 35 um                      7 by half-perimeter, 12 of 65 routed
+worst slack on the changed nets, slow corner +834.1 ps setup, +57.9 ps hold
+nets routed again                            77: 65 changed by the edits, 12 covering a
+                                             joined spare pin
+router markers                               0 on signal nets, 165 on supply nets alone
+ECO stage time                               17 s, of which 3 s in detailed routing
+============================================ ===============================================
+
+The nets over 35 um were left without a spare buffer. They carry
+``clk_fab`` paths at 2.5 ns, where the changed nets keep +834.1 ps of setup at
+the slow corner. A change on ``clk_core`` would need the buffer of section
+13.1 on each of them. The 165 markers on supply nets are the router's
+minimum-step markers on the M8 ties of the base mesh. Slack rests on the
+typical-only SRAM views and is an estimate.
+
+The sign-off command has judged the trial's layout in the frozen, placement
+and routing items so far, with the figures in the following table. The whole
+runs of both grades' trial configurations are part of run r10.
+
+================================ ========= ================================
+Figure                           Limit     Trial
+================================ ========= ================================
+cells_added                      0         0
+cells_moved                                0
+cells_resized                              0
+cells_removed                              1
+nets_rerouted                    76        76
+router markers                             0
+whole run, 1.125 GHz grade                 pending (run r10)
+whole run, 1.25 GHz grade                  pending (run r10)
+================================ ========= ================================
+
+The removed cell is the TIELO cell of revision bit 0, which stays in place
+but has no connection left, so sign-off counts it as removed. The layout
+stage destroyed the wires of 77 nets, of which sign-off counted 76 as
+rerouted. The limit of 76 is the trial's own count.
