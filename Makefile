@@ -52,7 +52,7 @@ CI_DEF        := $(CI_DB:.odb=.def)
 CI_NETLIST    := $(CI_DB:.odb=.v)
 
 .PHONY: all synth floorplan scan-swap global-place spares scan-stitch place report-place \
-        ci-flow ci-checks early equivalence check-floorplan test-check-floorplan test-ci-checks \
+        ci-flow ci-checks early equivalence equivalence-final check-floorplan test-check-floorplan test-ci-checks \
         test-equivalence ci-tests bumps check-bumps test-check-bumps ci clean-flow FORCE
 
 all: report-place
@@ -301,6 +301,12 @@ early: $(CI_DB)
 # read with the synthesis views
 equivalence: $(CI_DB)
 	$(EQUIV_CMD) $(DESIGN) $(CI_NETLIST) $(BUILD)/equivalence "$(RTL_FILES)" "$(SYNTH_SLOW_LIBS)" $(EQUIV_WALL_S)
+
+# The final netlist, spare flops and SLVT tree included, read with the
+# layout's views. It stands in for sign-off's equivalence check on the spare
+# flops, which that check leaves undecided (signoff/pending).
+equivalence-final: $(BUILD)/6_final.v
+	$(EQUIV_CMD) $(DESIGN) $(BUILD)/6_final.v $(BUILD)/equivalence_final "$(RTL_FILES)" "$(SLOW_LIBS)" $(EQUIV_WALL_S)
 
 # The equivalence step must fail on a netlist with one gate changed
 test-equivalence: $(CI_DB)

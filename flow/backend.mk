@@ -286,7 +286,7 @@ SIGNOFF_OUT     := build/signoff/$(DESIGN)
 SIGNOFF_LOGS    := build/signoff/logs
 SIGNOFF_RUNS    := 1125 1250 eco-1125 eco-1250
 SIGNOFF_JOBS    ?= 3
-SIGNOFF_STEPS   := layout eco-trial runs clock-1125 clock-1250 cells spares scan scan-eco reset views-1125 views-1250 records
+SIGNOFF_STEPS   := layout eco-trial runs equivalence clock-1125 clock-1250 cells spares scan scan-eco reset views-1125 views-1250 records
 SIGNOFF_RECORD  ?=
 SIGNOFF_RELEASE ?=
 run_name         = $(DESIGN)$(if $(findstring 1250,$(1)),_1250)$(if $(findstring eco,$(1)),_eco_trial)
@@ -328,6 +328,8 @@ signoff-step-runs:
 	  done; \
 	done; \
 	test $$failed -eq 0
+signoff-step-equivalence:
+	$(MAKE) --no-print-directory equivalence-final
 signoff-step-clock-%:
 	$(MAKE) --no-print-directory clock-report CLOCK_GRADE=$*
 signoff-step-cells:
@@ -351,7 +353,7 @@ signoff-step-records:
 	  echo "not a recorded run: the excerpts stay in $(RECORDS)"; \
 	fi
 
-.PHONY: signoff signoff-step-layout signoff-step-eco-trial signoff-step-runs signoff-step-cells signoff-step-spares \
+.PHONY: signoff signoff-step-layout signoff-step-eco-trial signoff-step-runs signoff-step-equivalence signoff-step-cells signoff-step-spares \
         signoff-step-scan signoff-step-scan-eco signoff-step-reset signoff-step-records
 
 signoff:
