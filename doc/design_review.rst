@@ -436,10 +436,14 @@ section 13.
        scan inputs behind spare flops timed in no mode. With ENA on
        ``scan_en`` they are timed in shift. An ECO that uses a spare flop
        moves ENA to the new enable and D to the new data, and the flop
-       stays on its chain.
+       stays on its chain. The functional constraints shut the spare
+       gates, so the ECO stage repairs the hold of the scan links out of
+       spare flops with ``scan_en`` free, after run r10 found 34 of them up
+       to 19.8 ps short in shift at the fast corner.
      - ``make test-spare-report`` (a spare flop on no chain, a gate's SE
-       off ``scan_en``), the project's constraint check, scan check of the
-       trial's netlist in sign-off, pending (run r10)
+       off ``scan_en``), the project's constraint check, scan shift
+       simulation of the base's and the trial's final netlists (8 of 8
+       chains each), shift hold in run r10 (+10.1 ps at the fast corner)
    * - EB-4
      - Copying the fan-in cones of registers misses the unregistered read
        path, or copies the whole read multiplexer of a bit, about 15

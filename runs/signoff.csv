@@ -18,16 +18,16 @@ ndola_dnr,wire_length_um,648820
 ndola_dnr_1250,bench_cycles_per_64_pixels,85
 ndola_dnr_1250,bench_window_end_ns,20899.6
 ndola_dnr_1250,bench_window_start_ns,7843.6
-ndola_dnr_1250,cell_area_um2,15416.5
+ndola_dnr_1250,cell_area_um2,15749.2
 ndola_dnr_1250,core_area_um2,49336.6
 ndola_dnr_1250,die_area_um2,51314.1
 ndola_dnr_1250,excepted_endpoints,786
 ndola_dnr_1250,exceptions,16
-ndola_dnr_1250,hold_slack_ns,0.009803
+ndola_dnr_1250,hold_slack_ns,0.010124
 ndola_dnr_1250,max_delays_ns,0.8
 ndola_dnr_1250,period_ns,0.8
-ndola_dnr_1250,power_mw,101.407
-ndola_dnr_1250,setup_slack_ns,0.011959
-ndola_dnr_1250,synth_cells,79076
-ndola_dnr_1250,timed_endpoints,93511
-ndola_dnr_1250,wire_length_um,648820
+ndola_dnr_1250,power_mw,101.575
+ndola_dnr_1250,setup_slack_ns,0.011685
+ndola_dnr_1250,synth_cells,79471
+ndola_dnr_1250,timed_endpoints,93619
+ndola_dnr_1250,wire_length_um,641691
