@@ -421,7 +421,7 @@ section 13.
        stage reports the routed length and slack of every changed net. The
        trial's seven long nets are on ``clk_fab`` and were not buffered.
      - spare report (largest distance by kind), ``make
-       test-spare-report``, trial's ECO report (routed lengths, +834.1 ps
+       test-spare-report``, trial's ECO report (routed lengths, +833.9 ps
        worst setup on the changed nets)
    * - EB-3
      - A tied test enable stops the spare flops in scan shift. Kept off the

@@ -681,8 +681,9 @@ top do not change.
 The flow was run on a trial change that is never part of a release (STATUS
 bit 11, COMMIT_DONE). It used 25 spares of three islands with 215 edits,
 and its layout stage routed 77 nets again in 17 s, as given in the Ndola-DNR
-block specification, section 13.5. The whole sign-off runs of the trial are
-part of run r10, pending.
+block specification, section 13.5. In run r10 the sign-off command kept
+base_layers, pins and outline on it with no cell added and 75 nets
+rerouted, at both grades.
 
 13.3 Returned views
 -------------------
@@ -719,7 +720,7 @@ revisions of the block apart.
 The block holds 56 islands of 28 spare cells, 1,568 cells in all, on a grid
 of 27 um pitch with further islands beside the macros and the port groups.
 The islands by row of the grid are given in the following table, from the
-spare report of the base layout built ahead of run r10. The spare report and
+spare report of the layout of run r10. The spare report and
 picture of the release layout are ``runs/spares.txt`` and
 ``runs/spares.png``.
 

@@ -2,10 +2,113 @@
 Ndola-DNR release notes
 ==============================
 
-1. Release 1.1
+1. Release 1.2
 ==============
 
 1.1 Build
+---------
+
+Release 1.2 of ``ndola_dnr`` keeps the function, both speed grades and the
+outline of release 1.1, and prepares the block for a change in metal alone.
+It adds 56 islands of spare cells, a revision field in the ID register that
+a metal-only revision changes, and a metal-only ECO stage, which was run on
+a trial change that is not part of the release. The candidate is
+the commit that adds the records of run r10. Run r10 signed its base
+layout off at 1.25 GHz with every check
+passed but the equivalence check, which leaves the spare flops undecided
+and is listed as a tool item in ``signoff/pending`` (section 1.4). The
+release run, ``make signoff SIGNOFF_RELEASE=1`` from a clean checkout, has
+not been run for release 1.2.
+
+1.2 Changes from release 1.1
+----------------------------
+
+- The ID register's revision field (ID[15:0]) comes from 16 pairs of tie
+  cells behind the wrapper ``dnr_revision``, with one cell of each pair
+  connected, so the netlist proves equal to the RTL and a revision changes
+  metal only. Release 1.2 reads 0x4E440102. This is the only RTL change, and
+  the testbench's expected ID is its only testbench change.
+- A layout stage after global placement fixes 56 islands of 28 spare cells
+  (1,568 cells) on a 27 um grid and beside the macros and ports, and places
+  the revision pairs near the AHB-Lite slave (specification, section 13).
+- The spare flops are on the scan chains, and each spare clock gate has
+  its enables on ``scan_en``. The ECO stage repairs the hold of the scan
+  links out of spare flops with ``scan_en`` free.
+- ``make eco-trial`` applies a change under ``eco/`` to a copy of the RTL
+  and testbench, maps the changed gates onto spares and routes only the
+  changed nets. Each grade has an ECO configuration that keeps
+  base_layers, pins and outline against the base's DEF.
+- The abstract and the timing models are committed under ``views/``, and
+  each grade's configuration compares them with the ones just built.
+- ``make live-credit`` kills mutant 94 at module level.
+
+1.3 Figures
+-----------
+
+The figures of the base are given in the following table beside those of
+release 1.1, from runs r10 and r08. Timing, power and static drop rest on
+the typical-only SRAM views and are estimates.
+
+================================ =============== =============== =============== =============== ===========================
+Figure                           1.1, 1.125 GHz  1.1, 1.25 GHz   1.2, 1.125 GHz  1.2, 1.25 GHz   Limit or target
+================================ =============== =============== =============== =============== ===========================
+verdict                          PASS            PASS            grade checks    equiv error,    SIGNOFF PASS
+                                                                 passed (16)     28 passed
+setup slack, slow corner         +100.8 ps       +12.0 ps        +100.5 ps       +11.7 ps        >= 0, 1.1's within 3 ps
+hold slack, fast corner          +9.8 ps         +9.8 ps         +10.1 ps        +10.1 ps        >= 0, 1.1's within 3 ps
+clock insertion, skew            310.2, 31.5 ps  same            317.6, 32.2 ps  same            <= 350 ps, <= 80 ps
+static drop VDD / VSS            1.27%, 1.55%    1.41%, 1.72%    1.30%, 1.55%    1.44%, 1.72%    <= 2% per rail
+power, workload, typical         91.5 mW         101.4 mW        91.6 mW         101.6 mW        estimate
+leakage, typical corner          not recorded    not recorded    1.08 mW         1.08 mW         estimate
+cells after synthesis / placed   79,076 / 90,332 same            79,471 / 93,057 same            100,000 ceiling
+spare cells                      none            none            1,568           same            about 1,400
+utilization, SLVT share          52.7%, 0.4%     same            53.3%, 0.3%     same            SLVT <= 25%
+scan, reset                      8 of 8, 30      same            8 of 8, 30      same            all pass
+================================ =============== =============== =============== =============== ===========================
+
+The trial's ECO on the base used 25 spares of three islands with 215 edits.
+Sign-off kept base_layers, pins and outline with no cell added, moved or
+resized, and counted 75 nets rerouted against the limit of 76 at both grades.
+One cell counts as removed, the TIELO cell of revision bit 0, which keeps
+its place but has no connection left.
+
+1.4 Open items
+--------------
+
+The open items of release 1.1 (section 2.4) stay open, except mutant 94,
+which is now killed at module level but still survives the sign-off
+mutants check. The following items are added.
+
+- The sign-off equivalence check leaves 119 of the 224 spare flops of the
+  base undecided, and 413 registers of the trial, among them multiplier
+  registers against the trial's netlist synthesized on spare kinds only
+  (``signoff/pending``). ``make equivalence-final`` proves the base's final
+  netlist equal to the RTL with scan_en at 0. For the trial, the project's
+  proof gave no answer (the prover paired none of the patched reference's
+  registers), and the sign-off rtl check passed its netlist against the
+  patched RTL with 1,376 of 66,271 points resting on random runs.
+- The whole run of the 1.125 GHz base configuration and of the 1.25 GHz
+  trial configuration were not run; each was run on the checks its grade
+  changes (run r10).
+- The release run of release 1.2 from a clean checkout has not been run.
+- The trial left seven spare nets over 35 um by estimate without a spare
+  buffer. It is on ``clk_fab``, with more than 800 ps of setup slack on
+  the changed nets.
+- The islands leave cells up to 28.8 um from a spare of a kind, against
+  the plan's 20 um, because of the channels beside the macros.
+
+1.5 Building release 1.1 again
+------------------------------
+
+Release 1.1 is commit ``a7f6496``, and a checkout of that commit builds it
+with ``make signoff SIGNOFF_RELEASE=1`` from an empty build folder, as in
+run r09. Its configurations do not read ``views/`` or ``signoff/pending``,
+and the locked limits are the same.
+
+2. Release 1.1
+==============
+
+2.1 Build
 ---------
 
 Release 1.1 of ``ndola_dnr`` is commit ``a7f6496``. It adds the 1.25 GHz
@@ -25,7 +128,7 @@ gained a fix that only incremental builds need: it follows its technology
 file's LEF list by content, since a stale file had put the SLVT fillers
 one row off in an incremental build. Both runs built from empty folders.
 
-1.2 Changes from release 1.0
+2.2 Changes from release 1.0
 ----------------------------
 
 The RTL is unchanged, so the function, the latency and the throughput of
@@ -51,7 +154,7 @@ are in the configuration, the constraints and the flow.
   paths through the output-to-output arcs of full and half adders, and
   hand-off constraints are written for each grade and mode.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The figures of both grades are given in the following table, beside those
@@ -77,10 +180,10 @@ scan, reset                      8 of 8, 30      8 of 8, 30      same netlist   
 hand-off views                   601 arcs        601 arcs        601 arcs        within 1.0 ps
 ================================ =============== =============== =============== =============================
 
-1.4 Open items
+2.4 Open items
 --------------
 
-The open items of release 1.0 (section 2.5) stay open, except the thin
+The open items of release 1.0 (section 3.5) stay open, except the thin
 clock insertion and hold margins, which the 1.125 GHz grade now exceeds.
 The following items are added by the faster grade.
 
@@ -102,7 +205,7 @@ The following items are added by the faster grade.
   die's 532 windows with no judged marker (``runs/drc_draws_r09.txt``;
   333 as first counted by 10 um tiles), and the other 178 stay unchecked.
 
-1.5 Building release 1.0 again
+2.5 Building release 1.0 again
 ------------------------------
 
 Release 1.0 is commit ``fcca79e``. A checkout of that commit builds it
@@ -116,10 +219,10 @@ grade's file, so on that checkout ``signoff lock`` now reports
 lock`` printed LOCK PASS, and the 1.125 GHz configuration of that commit
 does not read the file.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-2.1 Build
+3.1 Build
 ---------
 
 Release 1.0 of ``ndola_dnr`` is commit ``fcca79e``. It is the flat ASAP7
@@ -131,7 +234,7 @@ layout from the committed files and printed SIGNOFF PASS with the release
 bars of the sign-off command, and the project's own checks passed. The run
 is recorded in the run records as run r07.
 
-2.2 Views
+3.2 Views
 ---------
 
 The views that the block hands to the chip are built by the make targets in
@@ -157,7 +260,7 @@ Target              Files in ``build/flow/views``              Built from
 ``make check-views`` compares each timing model with the flat timing of
 the layout at its corner, within 1.0 ps, and the abstract with the DEF.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The figures of the release run are given in the following table. Timing,
@@ -183,7 +286,7 @@ scan, reset                    8 of 8 chains, 30 checks      all pass
 hand-off views                 601 arcs a corner within 1 ps all pass
 ============================== ============================= ==========================
 
-2.4 Closed
+3.4 Closed
 ----------
 
 The release closes the specification, the RTL at full size with its
@@ -195,7 +298,7 @@ design review findings DR-1 to DR-9, R-1 to R-7 and RV-1 to RV-7 are closed
 as the design review states, with the exception of the open part of RV-3
 below.
 
-2.5 Open items and known limits
+3.5 Open items and known limits
 -------------------------------
 
 The following items are open at release 1.0.

@@ -2116,8 +2116,8 @@ inverter and buffer a polarity change or a repeater. Four flops behind one
 clock gate make one small register. Each island holds the cells in the
 following table, which also gives the totals over the block and the largest
 distance from any placed cell to the nearest spare of each kind, from the
-spare report of the base layout built ahead of run r10 (``make
-spare-report``).
+spare report of the layout of run r10 (``make spare-report``,
+``runs/spares.txt``).
 
 ======= ======================= ======== ======== ==============
 Kind    Cell                    Island   Block    Farthest cell
@@ -2169,29 +2169,31 @@ builder. Spare cells are named by island, kind and index
 (``spare_07_nand2_3``), and the islands are numbered from south to north and
 west to east.
 
-The following table gives the base layout of release 1.2 beside release 1.1.
-The 1.2 figures are those of the layout's own last reports (the routed-database
-repair stage for slack, the project's clock and cell checks), not of a
-sign-off run. The sign-off figures of both grades will come from run r10.
-Slack and insertion rest on the typical-only SRAM views and are estimates.
+The following table gives the base layout of release 1.2 beside release 1.1,
+from the sign-off runs r10 and r08 and the project's clock and cell checks.
+Slack, power and insertion rest on the typical-only SRAM views and are
+estimates.
 
 ================================== ==================== ======================
-Figure                             1.1 (run r08)        1.2
+Figure                             1.1 (run r08)        1.2 (run r10)
 ================================== ==================== ======================
-setup slack, slow corner, 800 ps,                       +6.5 ps
-layout's own report
-hold slack, fast corner, layout's                       +11.7 ps
-own report
-setup slack at sign-off, 1.125 GHz +100.8 ps            pending (run r10)
-setup slack at sign-off, 1.25 GHz  +12.0 ps             pending (run r10)
-hold slack at sign-off, fast       +9.8 ps              pending (run r10)
+setup slack, slow corner, 800 ps   +12.0 ps             +11.7 ps
+setup slack, slow corner, 888.8 ps +100.8 ps            +100.5 ps
+hold slack, fast corner            +9.8 ps              +10.1 ps
 clock insertion with macro pins    310.2 ps             317.6 ps
 skew with macro pins               31.5 ps              32.2 ps
+power, workload, 1.25 GHz          101.4 mW             101.6 mW
+power, workload, 1.125 GHz         91.5 mW              91.6 mW
 utilization                        52.7%                53.3%
-cells placed                       90,332               90,058
-cell area, placed                  15,416 um2           15,739 um2
+cells after synthesis              79,076               79,471
+cells placed                       90,332               93,057
+cell area, placed                  15,416 um2           15,749 um2
 SLVT share                         0.4%                 0.3%
 ================================== ==================== ======================
+
+Setup and hold stay within 3 ps of release 1.1. The latest clock sink is
+7.4 ps later, because the tree was built again over the placement that the
+islands changed, with 56 more clock gates and 224 more flops.
 
 13.2 Spare flops and scan
 -------------------------
@@ -2327,8 +2329,8 @@ both grades (``signoff/ndola_dnr_eco_trial.toml`` and
 The trial adds STATUS bit 11, COMMIT_DONE, on ``clk_fab``. It is set by a
 COMMIT that gets the OKAY response and cleared by writing 1 to it, and the
 trial's ID reads 0x4E440103. The trial is never part of a release. Its
-figures are given in the following table, from the trial's ECO report at
-commit aed6905 (``make eco-trial-excerpt``).
+figures are given in the following table, from the trial's ECO report of
+run r10 (``runs/eco_trial.txt``, ``make eco-trial-excerpt``).
 
 ============================================ ===============================================
 Figure                                       Trial
@@ -2347,7 +2349,7 @@ edits                                        215: 23 nets created, 85 pins disco
 dead gates tied                              5
 revision                                     bit 0 moved from its TIELO to its TIEHI cell
 changed nets over 35 um                      7 by half-perimeter, 12 of 65 routed
-worst slack on the changed nets, slow corner +834.1 ps setup, +57.9 ps hold
+worst slack on the changed nets, slow corner +833.9 ps setup, +58.2 ps hold
 nets routed again                            77: 65 changed by the edits, 12 covering a
                                              joined spare pin
 router markers                               0 on signal nets, 165 on supply nets alone
@@ -2355,15 +2357,15 @@ ECO stage time                               17 s, of which 3 s in detailed rout
 ============================================ ===============================================
 
 The nets over 35 um were left without a spare buffer. They carry
-``clk_fab`` paths at 2.5 ns, where the changed nets keep +834.1 ps of setup at
+``clk_fab`` paths at 2.5 ns, where the changed nets keep +833.9 ps of setup at
 the slow corner. A change on ``clk_core`` would need the buffer of section
 13.1 on each of them. The 165 markers on supply nets are the router's
 minimum-step markers on the M8 ties of the base mesh. Slack rests on the
 typical-only SRAM views and is an estimate.
 
-The sign-off command has judged the trial's layout in the frozen, placement
-and routing items so far, with the figures in the following table. The whole
-runs of both grades' trial configurations are part of run r10.
+The sign-off command judged the trial's layout in run r10, with the
+figures in the following table: a whole run at 1.125 GHz, and the checks
+that the grade changes at 1.25 GHz.
 
 ================================ ========= ================================
 Figure                           Limit     Trial
@@ -2372,13 +2374,18 @@ cells_added                      0         0
 cells_moved                                0
 cells_resized                              0
 cells_removed                              1
-nets_rerouted                    76        76
+nets_rerouted                    76        75
 router markers                             0
-whole run, 1.125 GHz grade                 pending (run r10)
-whole run, 1.25 GHz grade                  pending (run r10)
+run at 1.125 GHz                           28 passed, equiv error
+run at 1.25 GHz, grade checks              15 of 15 passed
 ================================ ========= ================================
 
 The removed cell is the TIELO cell of revision bit 0, which stays in place
 but has no connection left, so sign-off counts it as removed. The layout
-stage destroyed the wires of 77 nets, of which sign-off counted 76 as
-rerouted. The limit of 76 is the trial's own count.
+stage destroyed the wires of 77 nets, of which sign-off counted 75 as
+rerouted in run r10. The limit of 76 is the trial's own count on the
+layout before the spare-link hold repair. The equivalence check leaves 413
+registers undecided against the trial's netlist, which is synthesized on
+the spare kinds alone, and is listed in ``signoff/pending``. The rtl check
+passed the trial's netlist against the patched RTL, with 1,376 of 66,271
+points resting on random runs.

@@ -118,8 +118,19 @@ and estimated wires.
      - 0
      - +9.8 ps
      - as r08 (same layout)
-     - 0 router violations, deck clean on 107 of 532 windows, and on 333
+     - 0 router violations, deck clean on 107 of 532 windows, and on 354
        in ten draws (`drc_draws_r09.txt`)
      - 90,332 placed
      - 15,416 placed
      - `r09_release.rst`
+   * - r10
+     - d8217f5
+     - GDS with spare islands and the trial's metal-only ECO; whole run at 1.25 GHz (28 passed, equiv error on spare flops), 1.125 GHz on its grade's checks (16 passed), trial whole at 1.125 GHz and on its grade's checks at 1.25 GHz (frozen: 0 cells added)
+     - 0 (worst +100.5 ps at 888.8 ps, +11.7 ps at 800 ps)
+     - 0
+     - +10.1 ps
+     - not recorded
+     - 0 router violations, deck clean on its drawn windows
+     - 93,057 placed (1,568 spares)
+     - 15,749 placed
+     - `r10_spares.rst`

@@ -9,107 +9,115 @@ flat ASAP7 block, `ndola_dnr`, with eight SRAM macros and a 32-bit AHB-Lite
 control port on the 400 MHz `clk_fab`. One layout serves two speed grades,
 1.125 GHz and 1.25 GHz on `clk_core`.
 
-![Routed layout of run r08](runs/layout.png)
+![Routed layout of run r10](runs/layout.png)
 
-Release 1.1 adds the 1.25 GHz grade and is commit `a7f6496`. Run r08
-signed the one GDS of commit `9cb3e5a` off under the configurations of
-both grades, and each printed SIGNOFF PASS. The release run r09, `make
-signoff SIGNOFF_RELEASE=1` from a clean checkout of `a7f6496` with an
-empty build folder, rebuilt that layout, printed SIGNOFF PASS with the
-release bars under both configurations (29 checks each) and passed the
-project's own checks for each grade, with every figure equal to r08's
-([runs/r09_release.rst](runs/r09_release.rst),
-[release notes](doc/release_notes.rst)). Release 1.0 is commit `fcca79e`
-(run r07), with the 1.125 GHz grade only.
+Release 1.2 prepares the block for a change in metal alone: 56 islands of
+spare cells ([runs/spares.png](runs/spares.png)), a revision field in the ID
+register that a metal-only revision changes, and a metal-only ECO stage,
+shown on a trial change that is never part of a release (`eco/`,
+[runs/eco_trial.txt](runs/eco_trial.txt)). Its candidate is
+the commit that adds the records of run r10, and the figures below come
+from run r10 on the layout of commit
+`d8217f5` ([runs/r10_spares.rst](runs/r10_spares.rst)). Release 1.2 is not
+signed off: the sign-off equivalence check leaves the spare flops undecided
+(a tool item in `signoff/pending`), two of the four configurations were run
+on their grade's checks only, and the release run from a clean checkout has
+not been run. Release 1.1 is commit `a7f6496` (runs r08 and r09), and
+release 1.0 is commit `fcca79e` (run r07). See the
+[release notes](doc/release_notes.rst).
 
 The RTL is frozen at commit `64edb67`. A later change to the RTL needs a
 reason from a report, a review or a failing test, written in its commit.
 Since the freeze, commit `5fa323c` changed the test-mode reset select and the
-port gate for the crossings failure of run r04, and commits `9c7eddd` and
+port gate for the crossings failure of run r04, commits `9c7eddd` and
 `fb5b24c` changed the reduce border and fusion on single-row rows for the
-ramp error of design review R-6. The 1.25 GHz grade needed no RTL change.
+ramp error of design review R-6, and commit `1c6078b` moved the ID's
+revision field behind kept tie-cell pairs for release 1.2.
 
 ## Targets and results
 
-Figures come from run r08, the whole sign-off runs of both grades on the
-GDS of commit `9cb3e5a` (see [runs/r08_grades.rst](runs/r08_grades.rst)),
-beside release 1.0 (run r06, commit `2e9c896`). Timing, power and static
+Figures of release 1.2 come from run r10 on the layout of commit `d8217f5`,
+beside release 1.1 (run r08, commit `9cb3e5a`). Timing, power and static
 drop rest on the typical-only SRAM views, derated 1.50 late and 0.50 early,
 and are estimates.
 
-| Target | Specification | 1.0, 1.125 GHz (r06) | 1.125 GHz (r08) | 1.25 GHz (r08) | Source |
-|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | PASS, 28 checks | `signoff run`, whole |
-| clk_core period | 888.8 ps, 800 ps | 888.8 ps | 888.8 ps | 800 ps | configuration |
-| Setup, slow corner | >= 0 | +11.9 ps | +100.8 ps | +12.0 ps | sign-off slack |
-| Hold, fast corner | >= 0 | +7.3 ps | +9.8 ps | +9.8 ps | sign-off slack |
-| SRAM pin paths, worst setup (slow) and hold (fast) | met | +81.8 ps, +10.3 ps | timed at 800 ps only | +16.5 ps, +12.8 ps | [runs/read_cycle_paths.txt](runs/read_cycle_paths.txt) |
-| Throughput | <= 85 cycles per 64 pixels | 85.00 | 85.00 | 85.00 | testbench `test=workload` |
-| Pixel rate | three 4K25 heads, three 4K30 heads | 847.1 Mpixel/s | 847.1 Mpixel/s | 941.2 Mpixel/s | 64 pixels per 85 cycles |
-| Standard cells | 100,000 ceiling | 76,900 synthesized, 87,054 placed | 79,076 / 90,332 | same layout | sign-off size |
-| Die area | <= 51,314.2 um2, frozen | 51,314.1 um2 | 51,314.1 um2 | 51,314.1 um2 | sign-off goals |
-| Utilization after routing | | 52.1% | 52.7% | same layout | cell check |
-| SLVT share | <= 25% of cells | 0% | 0.4% (clock tree) | same layout | cell check |
-| Clock insertion, skew | <= 350 ps, <= 80 ps | 341.4 ps, 36.8 ps | 310.2 ps, 31.5 ps | 310.2 ps, 31.5 ps | clock check |
-| Static IR drop, VDD and VSS | <= 2% per rail | 1.75%, 1.87% | 1.27%, 1.55% | 1.41%, 1.72% | sign-off ir |
-| Power, workload, typical corner | estimate | 90.7 mW | 91.5 mW | 101.4 mW | sign-off power |
-| Leakage, slow corner | | 1.41 mW | 1.52 mW | same layout | `make power-slow` |
-| Signal and supply layers | M1 to M7, M8 and M9 | as specified | as specified | as specified | sign-off routing |
-| DRC | no violation | no judged marker, 10 draws | no judged marker, 107 of 532 windows; 333 in 10 draws on the same layout (r09) | same layout | sign-off drc, `make drc-draws` |
-| Coverage, mutants | 90%, 26 of 30, 14 of 20 | 99.4%, 99.3%; 28/30, 18/20 | same RTL | same RTL | sign-off coverage, mutants |
-| Scan, reset | every chain shifts, no unknown after reset | 8 of 8, 30 checks | 8 of 8, 30 checks | same netlist | scan and reset checks |
-| Hand-off views | models and abstract equal the layout | 601 arcs within 1.0 ps | 601 arcs within 1.0 ps | 601 arcs within 1.0 ps | `make check-views` |
-
-The 1.125 GHz grade keeps the margins of release 1.0 on the shared layout:
-setup +100.8 ps against +11.9 ps, hold +9.8 ps against +7.3 ps and
-insertion 310.2 ps against 341.4 ps.
+| Target | Specification | 1.1, 1.125 GHz (r08) | 1.1, 1.25 GHz (r08) | 1.2, 1.125 GHz (r10) | 1.2, 1.25 GHz (r10) | Source |
+|---|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | 16 of 16 grade checks passed (not a whole run) | 28 passed, equiv error (spare flops undecided) | `signoff run` |
+| clk_core period | 888.8 ps, 800 ps | 888.8 ps | 800 ps | 888.8 ps | 800 ps | configuration |
+| Setup, slow corner | >= 0 | +100.8 ps | +12.0 ps | +100.5 ps | +11.7 ps | sign-off slack |
+| Hold, fast corner | >= 0 | +9.8 ps | +9.8 ps | +10.1 ps | +10.1 ps | sign-off slack |
+| Throughput | <= 85 cycles per 64 pixels | 85.00 | 85.00 | 85.00 | 85.00 | testbench `test=workload` |
+| Standard cells | 100,000 ceiling | 79,076 synthesized, 90,332 placed | same layout | 79,471 / 93,057 | same layout | sign-off size, placement |
+| Spare cells | about 50 islands, about 1,400 cells | none | none | 56 islands, 1,568 cells | same layout | `make spare-report` |
+| Die area | <= 51,314.2 um2, frozen | 51,314.1 um2 | same | 51,314.1 um2 | same | sign-off goals |
+| Utilization after routing | | 52.7% | same | 53.3% | same | sign-off placement |
+| SLVT share | <= 25% of cells | 0.4% | same | 0.3% | same | cell check |
+| Clock insertion, skew | <= 350 ps, <= 80 ps | 310.2 ps, 31.5 ps | same | 317.6 ps, 32.2 ps | same | clock check |
+| Static IR drop, VDD and VSS | <= 2% per rail | 1.27%, 1.55% | 1.41%, 1.72% | 1.30%, 1.55% | 1.44%, 1.72% | sign-off ir |
+| Power, workload, typical corner | estimate | 91.5 mW | 101.4 mW | 91.6 mW | 101.6 mW | sign-off power |
+| Signal and supply layers | M1 to M7, M8 and M9 | as specified | same | as specified | same | sign-off routing |
+| DRC | no violation | no judged marker | same | no judged marker (1.25 GHz whole run) | same | sign-off drc |
+| Coverage, mutants | 90%, 26 of 30, 14 of 20 | 99.4%, 99.3%; 28/30, 18/20 | same | same RTL | 99.4%, 99.3%; 28/30, 18/20 | sign-off coverage, mutants |
+| Scan, reset | every chain shifts, no unknown after reset | 8 of 8, 30 checks | same | 8 of 8 with 224 spares, 30 checks | same | scan and reset checks |
+| Hand-off views | committed views equal the built ones | not committed | not committed | views/ | equal (rebuilt check) | sign-off rebuilt |
+| Metal-only trial | no cell added, nets rerouted at most the trial's count | | | 0 added, 75 rerouted (limit 76), frozen pass; whole run 28 passed, equiv error | 0 added, 75 rerouted (limit 76), frozen pass, grade checks only | sign-off frozen, goals |
 
 ## Status
 
-Both grades are signed off on one layout. In run r08 the whole sign-off
-runs of `signoff/ndola_dnr.toml` (1.125 GHz) and `signoff/ndola_dnr_1250.toml`
-(1.25 GHz) on the GDS of commit `9cb3e5a` each printed SIGNOFF PASS with 28
-checks passed and six with nothing to judge, and the project's own checks
-passed for each grade. The release run r09 of commit `a7f6496` repeated
-both from a clean checkout with the release bars, each SIGNOFF PASS with
-29 checks (the record check compares its figures with r08's). No sign-off item is open, so `signoff/pending` holds
-no row and is not kept. The 1.125 GHz grade keeps the margins of release
-1.0. The placed design met 800 ps before routing with the RTL of release
-1.0, so the register stages that the speed-grade plan named were not added
-(design review, SG-1).
+Release 1.1 is signed off at both grades (runs r08 and r09). Release 1.2
+is not yet signed off. In run r10 the whole sign-off run of the 1.25 GHz
+grade on the base passed 28 checks and ended with an error in the
+equivalence check, which leaves 119 of the 224 spare flops undecided; the
+whole run of the trial at 1.125 GHz ended the same way (413 undecided
+registers) with every other check passed. Both are listed in
+`signoff/pending` as tool items, with `make equivalence-final` standing in
+for the base (the final netlist proved equal to the RTL with scan_en at
+0), and only the sign-off rtl check, which passed, for the trial. The 1.125 GHz grade of the base and the trial
+at 1.25 GHz were run on the checks that the grade changes (bench, timing,
+power and drop for the base; timing and the frozen check for the trial),
+and each of those passed: setup +100.5 ps at 888.8 ps, and the trial at
+1.25 GHz added no cell and rerouted 75 nets against its limit of 76.
 
 Closed: specification, reference model, RTL at full size (four levels, 72
 tensor multipliers, eight macros), top-level testbench with coverage and
-mutants, constraints of both modes and both grades with the SRAMs derated
-for their typical-only views, scan chains, an SLVT clock tree, supply mesh,
-routing, an ECO stage on the routed database, GDS and the hand-off views
-with their check, the analyses of congestion, clock branches, SRAM paths,
-power, static drop and scan of both grades (`runs/`), the integration notes
-and the design review findings of the speed grade (SG-1 to SG-5).
+mutants, constraints of both modes and both grades, scan chains, an SLVT
+clock tree, supply mesh, routing, the ECO stage on the routed database,
+GDS and the hand-off views with their check and their committed copies,
+spare islands with their report and picture, the revision field, the
+metal-only ECO stage and its trial, the analyses of `runs/`, the
+integration notes and the design review findings up to EB-5.
 
 Open:
 
-- A mutant that holds the credit of the level-1 live FIFO at 1
-  (`dnr_scheduler`) survives: no run makes the credit bind, and that it
-  never binds is not proved. Three other survivors are proved to change no
-  output by `make mutant-proofs` (specification, section 11.6).
+- Release 1.2 is not signed off: the equivalence item above, the two
+  configurations run on their grade's checks only, and no release run
+  from a clean checkout.
+- Mutant 94 (`dnr_scheduler`, level-1 live FIFO credit stuck at 1) is
+  killed at module level by `make live-credit`, but survives the sign-off
+  mutants check, whose top-level testbench never makes the credit bind.
+  Three other survivors are proved to change no output by `make
+  mutant-proofs` (specification, section 11.6).
 - The SRAMs have typical views only, so every timing, power and drop figure
   at their pins is an estimate.
 - The DRC deck of the sign-off command runs on a sample of windows. Ten
-  draws on the GDS of run r06 reached 328 of the die's 532 windows with no
-  judged marker ([runs/drc_draws.txt](runs/drc_draws.txt)), and ten draws on
-  the GDS of release 1.1 (run r09's and seeds 1 to 9) reached 333 of them
-  with none ([runs/drc_draws_r09.txt](runs/drc_draws_r09.txt)). The kit has no
-  device-level LVS deck, so LVS traces metal to the cells' pins only.
+  draws on the GDS of release 1.1 reached 354 of the die's 532 windows with
+  no judged marker, and the 178 never drawn are counted by content in
+  [runs/drc_draws_r09.txt](runs/drc_draws_r09.txt) (59 hold standard cells,
+  34 lie inside SRAMs, the rest hold only fill, taps and edges). The kit has
+  no device-level LVS deck, so LVS traces metal to the cells' pins only.
 - The IR analysis is fed at an assumed bump grid (each rail every 50 um,
   16 um pads) until the SoC gives its bump map.
-- The 1.25 GHz grade has +12.0 ps of setup slack at the slow corner, on the
-  `m_axis_tready` input, and the reset fan-out to the level-2/3 store's data
-  pins keeps +16.5 ps there. Hold at the fast corner is +9.8 ps.
-- The clock trunk from the SW corner still takes 132 ps of the four root
+- The 1.25 GHz grade has +11.7 ps of setup slack at the slow corner (a
+  tensor product to its partial sum) and +10.1 ps of hold at the fast
+  corner. The latest clock sink is at 317.6 ps, 7.4 ps later than in
+  release 1.1 (run record r10).
+- The trial's ECO left seven spare nets over 35 um by estimate without a
+  spare buffer, and the islands leave cells up to 28.8 um from a spare of a
+  kind, against the plan's 20 um.
+- The clock trunk from the SW corner takes about 132 ps of the four root
   levels at the slow corner, over its 85 ps share of the insertion budget.
-- The cell count is 1.6 times the customer's estimate of 50,000 (79,076 after
-  synthesis at 800 ps), and the
+- The cell count is 1.6 times the customer's estimate of 50,000, and the
   workload power is above the plan's first 58 to 78 mW. The specification's
   planned size and power are corrected to the measured figures.
 - Rows 1 and 2 of every level (rows 3 and 4 of level 3) pass fusion
@@ -133,6 +141,8 @@ simulation and equivalence tools listed in [tools/README.rst](tools/README.rst).
     make signoff       # layout to GDS and views, whole sign-off run of each grade, own checks
     make views         # hand-off views in build/flow/views
     make check-views   # hand-off views against the final layout
+    make spare-report  # spare islands, cells by kind and reach, revision pairs
+    make eco-trial     # the trial's metal-only ECO on the final layout, in build/eco_trial
     make drc-draws     # ten DRC draws with their own seeds (make -j3 runs three at a time)
     make pictures      # congestion, placement by unit and drop maps, from a sign-off run
     make analysis      # size, power, scan and clock-branch reports, from a sign-off run
@@ -142,22 +152,28 @@ lock,design,bench,coverage,mutants` and the testbench of the 1.25 GHz grade
 (`signoff/ndola_dnr_1250.toml --only lock,design,bench`), the flow through
 global placement with its checks, the equivalence proof of the placed
 netlist, the early sign-off run of both grades, the floorplan, scan and reset
-checks, the unit testbenches and the equivalence proofs of the surviving
-mutants.
+checks, the spare report and its failing case, the unit testbenches, the
+scheduler credit testbench that kills mutant 94 at module level, and the
+equivalence proofs of the surviving mutants.
 
-`make signoff` builds the routed layout, its ECO stage, GDS, timing views
-and abstract, then runs `signoff run` whole on the one GDS for each grade
-(`signoff/ndola_dnr.toml` into `build/signoff/ndola_dnr`,
-`signoff/ndola_dnr_1250.toml` into `build/signoff/ndola_dnr_1250`), and
-then the project's checks of what sign-off does not measure: clock
-insertion delay and skew with the macro clock pins under each grade's
-constraints, utilization and the SLVT share, the scan shift simulation of
-the final netlist through all eight chains, the four-state reset simulation
-and the check of the hand-off views against each grade's flat timing.
-`SIGNOFF_RECORD=1` writes the runs' figures to `runs/signoff.csv` and copies
-the layout picture and the SRAM, worst-path and ECO excerpts to `runs/`;
-otherwise they stay in `build/records`. `SIGNOFF_RELEASE=1` applies the
-release bars.
+`make signoff` builds the routed layout with its spare islands, its ECO
+stage, GDS, timing views and abstract, then the metal-only ECO of the trial
+change on that layout (`eco/`, into `build/eco_trial`), and runs `signoff
+run` whole, two at a time, on the base's GDS for each grade
+(`signoff/ndola_dnr.toml`, `signoff/ndola_dnr_1250.toml`) and on the
+trial's GDS for each grade (`signoff/ndola_dnr_eco_trial.toml`,
+`signoff/ndola_dnr_1250_eco_trial.toml`), each into its own folder under
+`build/signoff`. It then runs the project's checks of what sign-off does
+not measure: clock insertion delay and skew with the macro clock pins under
+each grade's constraints, utilization and the SLVT share, the spare report,
+the scan shift simulation of the base's and the trial's final netlists
+through all eight chains, the four-state reset simulation and the check of
+the hand-off views against each grade's flat timing. `SIGNOFF_RECORD=1`
+writes the runs' figures to `runs/signoff.csv` and copies the layout and
+spare pictures and the SRAM, worst-path, ECO, spare and trial excerpts to
+`runs/`; otherwise they stay in `build/records`. `SIGNOFF_RELEASE=1` applies
+the release bars. The trial is built and signed off to show the metal-only
+flow, and is never a release.
 
 The grades share `signoff/ndola_dnr.common.toml` and the bump feed points,
 and each names its clock file (`constraints/clock_1125.sdc`,
