@@ -13,7 +13,7 @@ outline of release 1.1, and prepares the block for a change in metal alone.
 It adds 56 islands of spare cells, a revision field in the ID register that
 a metal-only revision changes, and a metal-only ECO stage, which was run on
 a trial change that is not part of the release. The candidate is
-the commit that adds the records of run r10. Run r10 signed its base
+commit ``7bba295``, which adds the records of run r10. Run r10 signed its base
 layout off at 1.25 GHz with every check
 passed but the equivalence check, which leaves the spare flops undecided
 and is listed as a tool item in ``signoff/pending`` (section 1.4). The

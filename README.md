@@ -16,7 +16,7 @@ spare cells ([runs/spares.png](runs/spares.png)), a revision field in the ID
 register that a metal-only revision changes, and a metal-only ECO stage,
 shown on a trial change that is never part of a release (`eco/`,
 [runs/eco_trial.txt](runs/eco_trial.txt)). Its candidate is
-the commit that adds the records of run r10, and the figures below come
+commit `7bba295`, which adds the records of run r10, and the figures below come
 from run r10 on the layout of commit
 `d8217f5` ([runs/r10_spares.rst](runs/r10_spares.rst)). Release 1.2 is not
 signed off: the sign-off equivalence check leaves the spare flops undecided
