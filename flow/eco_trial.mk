@@ -9,11 +9,12 @@ ECO_BUILD ?= build/eco_trial
 # ------------------------------------------------------------------------------
 ECO_SRC          := $(ECO_BUILD)/src
 ECO_DESIGN       := $(ECO_BUILD)/design.json
-ECO_NETLIST      := $(ECO_BUILD)/1_synth.v
+ECO_NETLIST      := $(ECO_BUILD)/1_synth_spares.v
+ECO_SYNTH        := $(ECO_BUILD)/1_synth.v
 ECO_LOGS         := $(ECO_BUILD)/logs
 ECO_PATCHES      := eco/trial_rtl.patch $(wildcard eco/trial_tb.patch)
 
-.PHONY: eco-source eco-synth eco-check-registers eco-patch eco-check eco-equivalence test-eco-patch
+.PHONY: eco-source eco-synth eco-synth-full eco-check-registers eco-patch eco-check eco-equivalence test-eco-patch
 
 # The rules of the logic side stay out of the second make as well, whose
 # BUILD names the trial's folder
@@ -66,18 +67,41 @@ $(ECO_DONT_USE): flow/eco_trial.mk flow/settings.mk
 	@echo "$$(wc -l < $@) cells barred in $@"
 
 ECO_SYNTH_ENV = $(SYNTH_ENV) SYNTH_NETLIST=$@.tmp \
-                SYNTH_STAGES=$(ECO_BUILD)/1_synth_stages SYNTH_REPORTS=$(ECO_BUILD)/reports/1_synth
+                SYNTH_STAGES=$(ECO_BUILD)/1_synth_spares_stages SYNTH_REPORTS=$(ECO_BUILD)/reports/1_synth_spares
 
 $(ECO_NETLIST): $(ECO_DESIGN) $(ECO_DONT_USE) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk
 	@mkdir -p $(ECO_LOGS)
 	@echo "running eco synthesis"
 	@rtl="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))"; \
 	  env $(ECO_SYNTH_ENV) SYNTH_RTL="$$rtl" SYNTH_DONT_USE="$$(tr '\n' ' ' < $(ECO_DONT_USE))" $(SYNTH_CMD) \
-	  > $(ECO_LOGS)/1_synth.log 2>&1 || { tail -n 40 $(ECO_LOGS)/1_synth.log; echo "eco synthesis failed, log in $(ECO_LOGS)/1_synth.log"; exit 1; }
+	  > $(ECO_LOGS)/1_synth_spares.log 2>&1 || { tail -n 40 $(ECO_LOGS)/1_synth_spares.log; echo "eco synthesis failed, log in $(ECO_LOGS)/1_synth_spares.log"; exit 1; }
 	@mv -f $@.tmp $@
 	@echo "wrote $@"
 
 eco-synth: $(ECO_NETLIST)
+
+# ------------------------------------------------------------------------------
+# Synthesis with the base's libraries
+# ------------------------------------------------------------------------------
+# The sign-off equivalence check compares the trial's final netlist with
+# this one (files.synth of the trial's configurations): the patched RTL
+# synthesized as the base is, so that the logic that the patch leaves alone
+# keeps the base's structure. Against the netlist on spare kinds only, the
+# check left 291 registers of the multipliers and fusion undecided in
+# signoff 1.6d; against this one, none but spare flops.
+ECO_SYNTH_FULL_ENV = $(SYNTH_ENV) SYNTH_NETLIST=$@.tmp \
+                     SYNTH_STAGES=$(ECO_BUILD)/1_synth_stages SYNTH_REPORTS=$(ECO_BUILD)/reports/1_synth
+
+$(ECO_SYNTH): $(ECO_DESIGN) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk
+	@mkdir -p $(ECO_LOGS)
+	@echo "running synthesis of the patched RTL with the base's libraries"
+	@rtl="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))"; \
+	  env $(ECO_SYNTH_FULL_ENV) SYNTH_RTL="$$rtl" $(SYNTH_CMD) \
+	  > $(ECO_LOGS)/1_synth.log 2>&1 || { tail -n 40 $(ECO_LOGS)/1_synth.log; echo "synthesis failed, log in $(ECO_LOGS)/1_synth.log"; exit 1; }
+	@mv -f $@.tmp $@
+	@echo "wrote $@"
+
+eco-synth-full: $(ECO_SYNTH)
 
 # ------------------------------------------------------------------------------
 # Edit list
@@ -185,7 +209,7 @@ eco-trial-gds: $(ECO_TRIAL_DB)
 $(ECO_BUILD)/design_1250.json: $(ECO_DESIGN) scripts/grade_design.py
 	python3 scripts/grade_design.py --base $< --period-ns 0.8 --out $@
 
-eco-trial-designs: $(ECO_DESIGN) $(ECO_BUILD)/design_1250.json
+eco-trial-designs: $(ECO_DESIGN) $(ECO_BUILD)/design_1250.json $(ECO_SYNTH)
 
 # The stage must stop on edit lists that it cannot apply, each with its
 # reason. A case is name:line:reason, with commas for the line's tabs and
