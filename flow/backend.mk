@@ -302,7 +302,7 @@ signoff-step-layout:
 	  LAYOUT_PNG=$(RECORDS)/layout.png READ_CYCLE_TXT=$(RECORDS)/read_cycle_paths.txt \
 	  WORST_PATHS_TXT=$(RECORDS)/worst_paths.txt ECO_TXT=$(RECORDS)/eco.txt
 signoff-step-eco-trial:
-	$(MAKE) --no-print-directory eco-trial-designs eco-trial eco-trial-gds eco-trial-excerpt \
+	$(MAKE) --no-print-directory eco-trial-designs eco-trial eco-trial-gds eco-trial-excerpt test-eco-repeat \
 	  ECO_TRIAL_TXT=$(RECORDS)/eco_trial.txt
 signoff-step-run-%:
 	$(SIGNOFF_EXE) run $(call grade_config,$*) --out $(call grade_out,$*) -j $(SIGNOFF_JOBS) \

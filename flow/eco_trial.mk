@@ -14,7 +14,7 @@ ECO_SYNTH        := $(ECO_BUILD)/1_synth.v
 ECO_LOGS         := $(ECO_BUILD)/logs
 ECO_PATCHES      := eco/trial_rtl.patch $(wildcard eco/trial_tb.patch)
 
-.PHONY: eco-source eco-synth eco-synth-full eco-check-registers eco-patch eco-check eco-equivalence test-eco-patch
+.PHONY: eco-source eco-synth eco-synth-full eco-check-registers eco-patch eco-check eco-equivalence test-eco-patch test-eco-repeat
 
 # The rules of the logic side stay out of the second make as well, whose
 # BUILD names the trial's folder
@@ -165,6 +165,24 @@ test-eco-patch: $(ECO_EDITS)
 	@grep -q '^FAIL .*NAND2x1' $(ECO_PATCH_TEST)/no_nand2.log || { tail -n 5 $(ECO_PATCH_TEST)/no_nand2.log; echo "the mapping failed for another reason"; exit 1; }
 	@grep '^FAIL' $(ECO_PATCH_TEST)/no_nand2.log | head -n 3
 	@echo "the mapping fails without NAND2 spares in reach, as it must"
+
+# The mapping must give the same edits whatever Python's string hashing, so
+# that the trial repeats: two runs under other hash seeds must write the
+# edit list of the build. With the spares read in hash order, seeds 1 and 6
+# took different spare flops of island 03 (spare_03_dff_0 and _2), so the
+# check failed there; reading them sorted, both give the same edits.
+ECO_REPEAT_SEEDS := 1 6
+
+test-eco-repeat: $(ECO_EDITS)
+	@mkdir -p $(ECO_PATCH_TEST)
+	@for seed in $(ECO_REPEAT_SEEDS); do \
+	  PYTHONHASHSEED=$$seed $(ECO_PATCH) --base $(ECO_BASE_NETLIST) --patched $(ECO_NETLIST) \
+	    --edits $(ECO_PATCH_TEST)/repeat_$$seed.tsv --report $(ECO_PATCH_TEST)/repeat_$$seed.rpt \
+	    > $(ECO_PATCH_TEST)/repeat_$$seed.log 2>&1 || { tail -n 5 $(ECO_PATCH_TEST)/repeat_$$seed.log; exit 1; }; \
+	  cmp $(ECO_EDITS) $(ECO_PATCH_TEST)/repeat_$$seed.tsv || \
+	    { echo "hash seed $$seed gave other edits than $(ECO_EDITS)"; exit 1; }; \
+	done
+	@echo "the mapping writes the same $$(wc -l < $(ECO_EDITS)) edits under hash seeds $(ECO_REPEAT_SEEDS)"
 
 endif
 

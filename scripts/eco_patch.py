@@ -1036,7 +1036,7 @@ class Islands:
         self.icg = {}
         self.icg_root = {}
         self.tie_high = {}
-        for name in spare_cells(base):
+        for name in sorted(spare_cells(base)):
             island = SPARE_NAME.match(name).group(1)
             self.members[island].append(name)
             cell = base.cell(name)
