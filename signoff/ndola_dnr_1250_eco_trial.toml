@@ -23,9 +23,11 @@ keep  = ["base_layers", "pins", "outline"]
 figure = "cells_added"
 max = 0
 
-# The trial's rerouted nets as sign-off counted them. The stage destroyed the
-# wires of 77: 65 that its edits change and 12 that covered a spare pin that
-# it joins (design review EB-5).
+# The trial's rerouted nets as sign-off counted them: 76 on the trial whose
+# new register takes spare_03_dff_0 (75 in run r10, whose mapping, then in
+# string-hash order, took spare_03_dff_2). The stage destroyed the wires of
+# 77: 65 that its edits change and 12 that covered a spare pin that it joins
+# (design review EB-5).
 [[goal]]
 figure = "nets_rerouted"
 max = 76
