@@ -356,7 +356,13 @@ signoff-step-records:
 .PHONY: signoff signoff-step-layout signoff-step-eco-trial signoff-step-runs signoff-step-equivalence signoff-step-cells signoff-step-spares \
         signoff-step-scan signoff-step-scan-eco signoff-step-reset signoff-step-records
 
+# The sign-off command records figures only in a run of its own, and a
+# release run compares them with the record, so the two flags never go
+# together: record first, commit runs/, then run the release
 signoff:
+	@if [ -n "$(SIGNOFF_RECORD)" ] && [ -n "$(SIGNOFF_RELEASE)" ]; then \
+	  echo "signoff: SIGNOFF_RECORD and SIGNOFF_RELEASE go in separate runs (record, commit runs/, then release)"; exit 1; \
+	fi
 	@mkdir -p $(SIGNOFF_LOGS)
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
