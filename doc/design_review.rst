@@ -439,7 +439,11 @@ section 13.
        stays on its chain. The functional constraints shut the spare
        gates, so the ECO stage repairs the hold of the scan links out of
        spare flops with ``scan_en`` free, after run r10 found 34 of them up
-       to 19.8 ps short in shift at the fast corner.
+       to 19.8 ps short in shift at the fast corner. The sign-off
+       equivalence check leaves undecided the 119 spare flops whose output
+       reaches a functional flop's scan input, with either tie of ENA;
+       that is a tool item in ``signoff/pending``, and ``make
+       equivalence-final`` proves the final netlist with scan_en at 0.
      - ``make test-spare-report`` (a spare flop on no chain, a gate's SE
        off ``scan_en``), the project's constraint check, scan shift
        simulation of the base's and the trial's final netlists (8 of 8

@@ -680,9 +680,9 @@ top do not change.
 
 The flow was run on a trial change that is never part of a release (STATUS
 bit 11, COMMIT_DONE). It used 25 spares of three islands with 215 edits,
-and its layout stage routed 77 nets again in 17 s, as given in the Ndola-DNR
-block specification, section 13.5. In run r10 the sign-off command kept
-base_layers, pins and outline on it with no cell added and 75 nets
+and its layout stage routed 77 nets again in 16 s, as given in the Ndola-DNR
+block specification, section 13.5. In run r11 the sign-off command kept
+base_layers, pins and outline on it with no cell added and 76 nets
 rerouted, at both grades.
 
 13.3 Returned views

@@ -13,12 +13,16 @@ outline of release 1.1, and prepares the block for a change in metal alone.
 It adds 56 islands of spare cells, a revision field in the ID register that
 a metal-only revision changes, and a metal-only ECO stage, which was run on
 a trial change that is not part of the release. The candidate is
-commit ``7bba295``, which adds the records of run r10. Run r10 signed its base
-layout off at 1.25 GHz with every check
-passed but the equivalence check, which leaves the spare flops undecided
-and is listed as a tool item in ``signoff/pending`` (section 1.4). The
-release run, ``make signoff SIGNOFF_RELEASE=1`` from a clean checkout, has
-not been run for release 1.2.
+the commit that adds the records of run r11. In run r11,
+``make signoff`` from a clean checkout of commit ``40e3b5d`` with an empty
+build folder built the layout, the trial and the project's checks, and each
+of the four configurations was then run whole with ``--record`` on that
+build. Both grades of the base passed 28 checks and ended SIGNOFF OPEN on
+the equivalence check, which leaves the spare flops undecided and is listed
+as a tool item in ``signoff/pending`` (section 1.4). The release run with
+the release bars has not been run for release 1.2: the sign-off command
+refuses ``--record`` with ``--release``, and a run of its own after the
+recorded runs did not fit in the time left.
 
 1.2 Changes from release 1.1
 ----------------------------
@@ -41,19 +45,26 @@ not been run for release 1.2.
 - The abstract and the timing models are committed under ``views/``, and
   each grade's configuration compares them with the ones just built.
 - ``make live-credit`` kills mutant 94 at module level.
+- The trial's reference netlist for the sign-off equivalence check is the
+  patched RTL synthesized with the base's libraries; the netlist on spare
+  kinds that the mapping reads is kept apart. The mapping reads the spare
+  cells sorted, so that the trial repeats under any string-hash seed, and
+  ``make test-eco-repeat`` checks that under two seeds.
+- ``make signoff`` stops when ``SIGNOFF_RECORD`` and ``SIGNOFF_RELEASE``
+  are both set, since the sign-off command refuses the pair.
 
 1.3 Figures
 -----------
 
 The figures of the base are given in the following table beside those of
-release 1.1, from runs r10 and r08. Timing, power and static drop rest on
+release 1.1, from runs r11 and r08. Timing, power and static drop rest on
 the typical-only SRAM views and are estimates.
 
 ================================ =============== =============== =============== =============== ===========================
 Figure                           1.1, 1.125 GHz  1.1, 1.25 GHz   1.2, 1.125 GHz  1.2, 1.25 GHz   Limit or target
 ================================ =============== =============== =============== =============== ===========================
-verdict                          PASS            PASS            grade checks    equiv error,    SIGNOFF PASS
-                                                                 passed (16)     28 passed
+verdict                          PASS            PASS            OPEN: 28        OPEN: 28        SIGNOFF PASS
+                                                                 passed, equiv   passed, equiv
 setup slack, slow corner         +100.8 ps       +12.0 ps        +100.5 ps       +11.7 ps        >= 0, 1.1's within 3 ps
 hold slack, fast corner          +9.8 ps         +9.8 ps         +10.1 ps        +10.1 ps        >= 0, 1.1's within 3 ps
 clock insertion, skew            310.2, 31.5 ps  same            317.6, 32.2 ps  same            <= 350 ps, <= 80 ps
@@ -62,15 +73,19 @@ power, workload, typical         91.5 mW         101.4 mW        91.6 mW        
 leakage, typical corner          not recorded    not recorded    1.08 mW         1.08 mW         estimate
 cells after synthesis / placed   79,076 / 90,332 same            79,471 / 93,057 same            100,000 ceiling
 spare cells                      none            none            1,568           same            about 1,400
-utilization, SLVT share          52.7%, 0.4%     same            53.3%, 0.3%     same            SLVT <= 25%
+utilization, SLVT share          52.7%, 0.4%     same            53.4%, 0.3%     same            SLVT <= 25%
 scan, reset                      8 of 8, 30      same            8 of 8, 30      same            all pass
 ================================ =============== =============== =============== =============== ===========================
 
 The trial's ECO on the base used 25 spares of three islands with 215 edits.
 Sign-off kept base_layers, pins and outline with no cell added, moved or
-resized, and counted 75 nets rerouted against the limit of 76 at both grades.
+resized, and counted 76 nets rerouted against the limit of 76 at both
+grades (75 in run r10, whose mapping took another spare flop of island 03).
 One cell counts as removed, the TIELO cell of revision bit 0, which keeps
-its place but has no connection left.
+its place but has no connection left. The trial's whole run at
+1.125 GHz ended SIGNOFF OPEN with 28 checks passed, frozen and goals among
+them, and the equivalence check open on the trial's 117 unused spare flops
+alone; its run at 1.25 GHz had not finished at this commit.
 
 1.4 Open items
 --------------
@@ -80,17 +95,14 @@ which is now killed at module level but still survives the sign-off
 mutants check. The following items are added.
 
 - The sign-off equivalence check leaves 119 of the 224 spare flops of the
-  base undecided, and 413 registers of the trial, among them multiplier
-  registers against the trial's netlist synthesized on spare kinds only
-  (``signoff/pending``). ``make equivalence-final`` proves the base's final
-  netlist equal to the RTL with scan_en at 0. For the trial, the project's
-  proof gave no answer (the prover paired none of the patched reference's
-  registers), and the sign-off rtl check passed its netlist against the
-  patched RTL with 1,376 of 66,271 points resting on random runs.
-- The whole run of the 1.125 GHz base configuration and of the 1.25 GHz
-  trial configuration were not run; each was run on the checks its grade
-  changes (run r10).
-- The release run of release 1.2 from a clean checkout has not been run.
+  base undecided: exactly those whose output reaches a functional flop's
+  scan input, which scan_en at 0 does not select (``signoff/pending``).
+  signoff 1.6d leaves the same; ENA on the island's low tie leaves the same
+  and fails the constrained check, and ENA on the high tie would clock the
+  spares in the functional mode. ``make equivalence-final`` proves the
+  base's final netlist equal to the RTL with scan_en at 0. Against the
+  trial, the check leaves only its 117 unused spare flops undecided.
+- The release run with the release bars has not been run for release 1.2.
 - The trial left seven spare nets over 35 um by estimate without a spare
   buffer. It is on ``clk_fab``, with more than 800 ps of setup slack on
   the changed nets.

@@ -14,7 +14,7 @@ ndola_dnr,power_mw,91.6093
 ndola_dnr,setup_slack_ns,0.100485
 ndola_dnr,synth_cells,79471
 ndola_dnr,timed_endpoints,93619
-ndola_dnr,wire_length_um,648820
+ndola_dnr,wire_length_um,641691
 ndola_dnr_1250,bench_cycles_per_64_pixels,85
 ndola_dnr_1250,bench_window_end_ns,20899.6
 ndola_dnr_1250,bench_window_start_ns,7843.6
@@ -56,8 +56,8 @@ ndola_dnr_eco_trial,exceptions,16
 ndola_dnr_eco_trial,hold_slack_ns,0.010124
 ndola_dnr_eco_trial,max_delays_ns,0.8888
 ndola_dnr_eco_trial,period_ns,0.8888
-ndola_dnr_eco_trial,power_mw,91.6098
+ndola_dnr_eco_trial,power_mw,91.6097
 ndola_dnr_eco_trial,setup_slack_ns,0.100485
-ndola_dnr_eco_trial,synth_cells,107280
+ndola_dnr_eco_trial,synth_cells,78703
 ndola_dnr_eco_trial,timed_endpoints,93629
-ndola_dnr_eco_trial,wire_length_um,642272
+ndola_dnr_eco_trial,wire_length_um,642275

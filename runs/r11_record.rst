@@ -1,0 +1,143 @@
+================================================================
+r11: release 1.2 built from a clean checkout, four runs recorded
+================================================================
+
+Run r11 records the figures of release 1.2 on commit 40e3b5d. The
+repository was cloned into a new folder beside the project's, with no build
+folder, and ``make signoff THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_RELEASE=1
+SIGNOFF_RECORD=1`` was run there. It built the layout, the trial and the
+project's checks from the committed files, but the sign-off command
+refused each of the four runs at once (``SIGNOFF ERROR: CI and releases
+compare figures with the record; write it in a run of your own``), since a
+release run compares the figures with the record that ``--record`` writes.
+``make signoff`` now stops when both are set. Each configuration was then
+run whole with ``--record`` (four threads) on that build, two or three
+side by side, and the records were copied to the project. The clean
+checkout stood beside the project's folder, so the lock check compared the
+locked limits (PASS in each run). Timing, power
+and static drop rest on the typical-only SRAM views and are estimates.
+
+.. code-block:: text
+
+   signoff layout: pass in 411 s
+   signoff eco-trial: pass in 520 s (the mapping writes the same 215 edits under hash seeds 1 6)
+   signoff runs: FAIL in 4 s (--record with --release refused)
+   signoff equivalence: pass in 51 s (EQUIVALENT: build/flow/6_final.v matches the RTL, scan_en held at 0)
+   signoff clock-1125: pass, clock-1250: pass, cells: pass, spares: pass
+   signoff scan: pass (8 of 8 chains), scan-eco: pass (8 of 8 chains), reset: pass (30 checks)
+   signoff views-1125: pass, views-1250: pass (601 arcs a corner), records: pass
+
+The layout equals that of run r10 (commit d8217f5): every figure of the
+base's runs below equals r10's at the report's precision, and the SRAM and
+worst-path excerpts, the ECO excerpt and the spare report differ from r10's
+in their header alone. The one figure that moved in ``runs/signoff.csv`` is
+the 1.125 GHz wire length, which r10 did not measure (641,691 um, in place
+of 1.1's 648,820 um).
+
+Verdicts
+========
+
+.. code-block:: text
+
+   ndola_dnr                 SIGNOFF OPEN: 28 passed; open: equiv; not applicable: frozen, antenna, levels, faults, record   (9,083 s)
+   ndola_dnr_1250            SIGNOFF OPEN: 28 passed; open: equiv; not applicable: frozen, antenna, levels, faults, record   (8,866 s)
+   ndola_dnr_eco_trial       SIGNOFF OPEN: 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record   (9,141 s)
+   ndola_dnr_1250_eco_trial  not finished at this commit (started 1 h after the others, at five threads)
+
+The check lines are in ``r11_signoff.txt``. The equivalence check is open
+under the tool row of ``signoff/pending``: it leaves undecided 119 of the
+224 spare flops of the base, exactly those whose output reaches a
+functional flop's scan input (119 of the 120 that do), which scan_en at 0
+does not select, and it decides the 104 that feed only other spare flops.
+``make equivalence-final`` proved the final netlist, the spares included,
+equal to the RTL with scan_en at 0.
+
+The tool row retried
+====================
+
+signoff 1.6d asked for each tool row to be tried again. On this layout:
+
+- ENA and SE on scan_en (the layout): the same 119 spare flops undecided
+  (``--only equiv``, 96 s).
+- ENA on the island's low tie, the rest unchanged: the same 119 undecided,
+  and the early run of the placed layout failed the constrained check with
+  120 scan inputs behind spare flops timed in no mode, as in release 1.2's
+  first attempt.
+- ENA on the island's high tie: the equivalence check passed, but the spare
+  flops then clock in the functional mode, which the specification rules
+  out, so this was not taken.
+- The trial, against its netlist on spare kinds: 408 registers undecided,
+  291 of them in the multipliers and fusion. Against the patched RTL
+  synthesized with the base's libraries, which is now the trial's
+  files.synth: the trial's 117 unused spare flops alone.
+
+Figures
+=======
+
+=============================== ==================== ==================== ====================
+Figure                          1.1 (r08)            1.2 base (r10)       1.2 base (r11)
+=============================== ==================== ==================== ====================
+verdict, 1.125 GHz              PASS, 28 checks      grade checks only    OPEN, 28 passed
+verdict, 1.25 GHz               PASS, 28 checks      28 passed, equiv     OPEN, 28 passed
+setup slack, slow, 1.25 GHz     +12.0 ps             +11.7 ps             +11.7 ps
+setup slack, slow, 1.125 GHz    +100.8 ps            +100.5 ps            +100.5 ps
+hold slack, fast corner         +9.8 ps              +10.1 ps             +10.1 ps
+latest clock sink / skew        310.2 / 31.5 ps      317.6 / 32.2 ps      317.6 / 32.2 ps
+power, workload, 1.25 GHz       101.41 mW            101.57 mW            101.57 mW
+power, workload, 1.125 GHz      91.46 mW             91.61 mW             91.61 mW
+leakage, typical, both grades   not recorded         1.08 mW              1.08 mW
+static drop VDD / VSS, 1.125    1.27% / 1.55%        1.30% / 1.55%        1.30% / 1.55%
+static drop VDD / VSS, 1.25     1.41% / 1.72%        1.44% / 1.72%        1.44% / 1.72%
+cells after synthesis / placed  79,076 / 90,332      79,471 / 93,057      79,471 / 93,057
+cell area                       15,416 um2           15,749 um2           15,749 um2
+utilization / SLVT share        52.7% / 0.4%         53.35% / 0.3%        53.35% / 0.3%
+wire length                     648,820 um           641,691 um           641,691 um
+DRC, judged markers             0                    0                    0
+coverage, mutants               99.4%, 99.3%; 28/30  99.4%, 99.3%; 28/30  99.4%, 99.3%; 28/30
+scan chains / reset checks      8 of 8 / 30          8 of 8 / 30          8 of 8 / 30
+=============================== ==================== ==================== ====================
+
+Run r10's utilization, 53.35%, was rounded down to 53.3% in its record; it
+is 53.4% in the README. Setup at 800 ps and hold stay within 3 ps of
+release 1.1, and the latest clock sink is 7.4 ps later, for the reason that
+run record r10 gives. The mutant survivors are 11, 12, 94 and 109, as in
+r10.
+
+Trial
+=====
+
+The trial's mapping now reads the spare cells sorted. In run r10 it had
+read them in Python's string-hash order, which chose the new register's
+spare flop in island 03 (spare_03_dff_2 in r10, spare_03_dff_3 in a later
+build, spare_03_dff_0 under hash seed 1); sorted, it takes spare_03_dff_0,
+and ``make test-eco-repeat`` checks the edit list under seeds 1 and 6.
+
+========================== ========= ======================= =======================
+Figure                     Limit     1.125 GHz               1.25 GHz
+========================== ========= ======================= =======================
+verdict                              OPEN, 28 passed         not finished
+base_layers, pins, outline unchanged 0 changes
+cells_added                0         0
+cells_moved, resized                 0, 0
+cells_removed                        1
+nets_rerouted              76        76
+setup, slow corner         >= 0      +100.5 ps
+hold, fast corner          >= 0      +10.1 ps
+========================== ========= ======================= =======================
+
+The removed cell is the TIELO cell of revision bit 0, which keeps its place
+but has no connection left. The trial's equivalence check leaves only its
+117 unused spare flops undecided. The trial's files.synth, the patched RTL
+synthesized with the base's libraries, has 78,703 cells.
+
+The ECO stage used 25 spares of islands 02, 03 and 09 with 215 edits and
+routed the wires of 77 nets again in 16 s (``runs/eco_trial.txt``).
+
+Not run
+=======
+
+- ``make signoff SIGNOFF_RELEASE=1`` as a run of its own after these
+  records, so release 1.2 has no release run with the release bars. The
+  four whole runs took about 2 h 20 min a pair, and a second set did not
+  fit in the time left.
+- Leakage at the slow corner (``make power-slow``).

@@ -9,20 +9,22 @@ flat ASAP7 block, `ndola_dnr`, with eight SRAM macros and a 32-bit AHB-Lite
 control port on the 400 MHz `clk_fab`. One layout serves two speed grades,
 1.125 GHz and 1.25 GHz on `clk_core`.
 
-![Routed layout of run r10](runs/layout.png)
+![Routed layout of run r11](runs/layout.png)
 
 Release 1.2 prepares the block for a change in metal alone: 56 islands of
 spare cells ([runs/spares.png](runs/spares.png)), a revision field in the ID
 register that a metal-only revision changes, and a metal-only ECO stage,
 shown on a trial change that is never part of a release (`eco/`,
 [runs/eco_trial.txt](runs/eco_trial.txt)). Its candidate is
-commit `7bba295`, which adds the records of run r10, and the figures below come
-from run r10 on the layout of commit
-`d8217f5` ([runs/r10_spares.rst](runs/r10_spares.rst)). Release 1.2 is not
-signed off: the sign-off equivalence check leaves the spare flops undecided
-(a tool item in `signoff/pending`), two of the four configurations were run
-on their grade's checks only, and the release run from a clean checkout has
-not been run. Release 1.1 is commit `a7f6496` (runs r08 and r09), and
+the commit that adds the records of run r11, and the figures below
+come from run r11: `make signoff` from a clean checkout of commit `40e3b5d`
+with an empty build folder built the layout, the trial and the project's
+checks, and each of the four configurations was then run whole with
+`--record` on that build ([runs/r11_record.rst](runs/r11_record.rst)).
+Release 1.2 is not signed off: the sign-off equivalence check leaves the
+spare flops undecided (a tool item in `signoff/pending`), so each run ends
+SIGNOFF OPEN, and the release run with the release bars has not been run.
+Release 1.1 is commit `a7f6496` (runs r08 and r09), and
 release 1.0 is commit `fcca79e` (run r07). See the
 [release notes](doc/release_notes.rst).
 
@@ -36,14 +38,15 @@ revision field behind kept tie-cell pairs for release 1.2.
 
 ## Targets and results
 
-Figures of release 1.2 come from run r10 on the layout of commit `d8217f5`,
-beside release 1.1 (run r08, commit `9cb3e5a`). Timing, power and static
+Figures of release 1.2 come from run r11 on the layout that a clean checkout
+of commit `40e3b5d` builds, the same as that of run r10 (commit `d8217f5`)
+figure for figure, beside release 1.1 (run r08, commit `9cb3e5a`). Timing, power and static
 drop rest on the typical-only SRAM views, derated 1.50 late and 0.50 early,
 and are estimates.
 
-| Target | Specification | 1.1, 1.125 GHz (r08) | 1.1, 1.25 GHz (r08) | 1.2, 1.125 GHz (r10) | 1.2, 1.25 GHz (r10) | Source |
+| Target | Specification | 1.1, 1.125 GHz (r08) | 1.1, 1.25 GHz (r08) | 1.2, 1.125 GHz (r11) | 1.2, 1.25 GHz (r11) | Source |
 |---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | 16 of 16 grade checks passed (not a whole run) | 28 passed, equiv error (spare flops undecided) | `signoff run` |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | OPEN: 28 passed, equiv open (spare flops undecided) | OPEN: 28 passed, equiv open (spare flops undecided) | `signoff run` |
 | clk_core period | 888.8 ps, 800 ps | 888.8 ps | 800 ps | 888.8 ps | 800 ps | configuration |
 | Setup, slow corner | >= 0 | +100.8 ps | +12.0 ps | +100.5 ps | +11.7 ps | sign-off slack |
 | Hold, fast corner | >= 0 | +9.8 ps | +9.8 ps | +10.1 ps | +10.1 ps | sign-off slack |
@@ -51,33 +54,35 @@ and are estimates.
 | Standard cells | 100,000 ceiling | 79,076 synthesized, 90,332 placed | same layout | 79,471 / 93,057 | same layout | sign-off size, placement |
 | Spare cells | about 50 islands, about 1,400 cells | none | none | 56 islands, 1,568 cells | same layout | `make spare-report` |
 | Die area | <= 51,314.2 um2, frozen | 51,314.1 um2 | same | 51,314.1 um2 | same | sign-off goals |
-| Utilization after routing | | 52.7% | same | 53.3% | same | sign-off placement |
+| Utilization after routing | | 52.7% | same | 53.4% | same | sign-off placement, cell check |
 | SLVT share | <= 25% of cells | 0.4% | same | 0.3% | same | cell check |
 | Clock insertion, skew | <= 350 ps, <= 80 ps | 310.2 ps, 31.5 ps | same | 317.6 ps, 32.2 ps | same | clock check |
 | Static IR drop, VDD and VSS | <= 2% per rail | 1.27%, 1.55% | 1.41%, 1.72% | 1.30%, 1.55% | 1.44%, 1.72% | sign-off ir |
 | Power, workload, typical corner | estimate | 91.5 mW | 101.4 mW | 91.6 mW | 101.6 mW | sign-off power |
+| Leakage, typical corner | estimate | not recorded | not recorded | 1.08 mW | 1.08 mW | sign-off power |
 | Signal and supply layers | M1 to M7, M8 and M9 | as specified | same | as specified | same | sign-off routing |
-| DRC | no violation | no judged marker | same | no judged marker (1.25 GHz whole run) | same | sign-off drc |
-| Coverage, mutants | 90%, 26 of 30, 14 of 20 | 99.4%, 99.3%; 28/30, 18/20 | same | same RTL | 99.4%, 99.3%; 28/30, 18/20 | sign-off coverage, mutants |
+| DRC | no violation | no judged marker | same | no judged marker | same | sign-off drc |
+| Coverage, mutants | 90%, 26 of 30, 14 of 20 | 99.4%, 99.3%; 28/30, 18/20 | same | 99.4%, 99.3%; 28/30, 18/20 | same | sign-off coverage, mutants |
 | Scan, reset | every chain shifts, no unknown after reset | 8 of 8, 30 checks | same | 8 of 8 with 224 spares, 30 checks | same | scan and reset checks |
 | Hand-off views | committed views equal the built ones | not committed | not committed | views/ | equal (rebuilt check) | sign-off rebuilt |
-| Metal-only trial | no cell added, nets rerouted at most the trial's count | | | 0 added, 75 rerouted (limit 76), frozen pass; whole run 28 passed, equiv error | 0 added, 75 rerouted (limit 76), frozen pass, grade checks only | sign-off frozen, goals |
+| Metal-only trial | no cell added, nets rerouted at most the trial's count | | | 0 added, 76 rerouted (limit 76), frozen pass; whole run OPEN: 28 passed, equiv open (117 unused spare flops) | whole run not finished at this commit | sign-off frozen, goals |
 
 ## Status
 
 Release 1.1 is signed off at both grades (runs r08 and r09). Release 1.2
-is not yet signed off. In run r10 the whole sign-off run of the 1.25 GHz
-grade on the base passed 28 checks and ended with an error in the
-equivalence check, which leaves 119 of the 224 spare flops undecided; the
-whole run of the trial at 1.125 GHz ended the same way (413 undecided
-registers) with every other check passed. Both are listed in
-`signoff/pending` as tool items, with `make equivalence-final` standing in
-for the base (the final netlist proved equal to the RTL with scan_en at
-0), and only the sign-off rtl check, which passed, for the trial. The 1.125 GHz grade of the base and the trial
-at 1.25 GHz were run on the checks that the grade changes (bench, timing,
-power and drop for the base; timing and the frozen check for the trial),
-and each of those passed: setup +100.5 ps at 888.8 ps, and the trial at
-1.25 GHz added no cell and rerouted 75 nets against its limit of 76.
+is not yet signed off. In run r11 the whole sign-off run of each grade on
+the base passed 28 checks and ended SIGNOFF OPEN on the equivalence check,
+which leaves 119 of the 224 spare flops undecided: exactly those whose
+output reaches a functional flop's scan input, which scan_en at 0 does not
+select. The trial's whole run at 1.125 GHz ended the same way, with only the
+trial's 117 unused spare flops undecided, and its run at 1.25 GHz had not
+finished at this commit. The item is listed in
+`signoff/pending` as a tool item, and `make equivalence-final` stands in
+for the base (the final netlist, spares included, proved equal to the RTL
+with scan_en at 0, run by `make signoff`). Against the trial, whose
+reference netlist is now the patched RTL synthesized with the base's
+libraries, the sign-off check decides every other register, the trial's
+new one included.
 
 Closed: specification, reference model, RTL at full size (four levels, 72
 tensor multipliers, eight macros), top-level testbench with coverage and
@@ -90,9 +95,11 @@ integration notes and the design review findings up to EB-5.
 
 Open:
 
-- Release 1.2 is not signed off: the equivalence item above, the two
-  configurations run on their grade's checks only, and no release run
-  from a clean checkout.
+- Release 1.2 is not signed off: the equivalence item above, and no
+  release run with the release bars. The sign-off command refuses
+  `--record` with `--release`, so a release run needs a run of its own
+  after the recorded runs (about 2 h 20 min for each pair of
+  configurations), which did not fit in the time left.
 - Mutant 94 (`dnr_scheduler`, level-1 live FIFO credit stuck at 1) is
   killed at module level by `make live-credit`, but survives the sign-off
   mutants check, whose top-level testbench never makes the credit bind.
@@ -111,7 +118,7 @@ Open:
 - The 1.25 GHz grade has +11.7 ps of setup slack at the slow corner (a
   tensor product to its partial sum) and +10.1 ps of hold at the fast
   corner. The latest clock sink is at 317.6 ps, 7.4 ps later than in
-  release 1.1 (run record r10).
+  release 1.1 (run records r10 and r11).
 - The trial's ECO left seven spare nets over 35 um by estimate without a
   spare buffer, and the islands leave cells up to 28.8 um from a spare of a
   kind, against the plan's 20 um.
@@ -158,7 +165,8 @@ equivalence proofs of the surviving mutants.
 
 `make signoff` builds the routed layout with its spare islands, its ECO
 stage, GDS, timing views and abstract, then the metal-only ECO of the trial
-change on that layout (`eco/`, into `build/eco_trial`), and runs `signoff
+change on that layout (`eco/`, into `build/eco_trial`, its mapping repeated
+under two hash seeds), and runs `signoff
 run` whole, two at a time, on the base's GDS for each grade
 (`signoff/ndola_dnr.toml`, `signoff/ndola_dnr_1250.toml`) and on the
 trial's GDS for each grade (`signoff/ndola_dnr_eco_trial.toml`,
@@ -172,7 +180,9 @@ the hand-off views against each grade's flat timing. `SIGNOFF_RECORD=1`
 writes the runs' figures to `runs/signoff.csv` and copies the layout and
 spare pictures and the SRAM, worst-path, ECO, spare and trial excerpts to
 `runs/`; otherwise they stay in `build/records`. `SIGNOFF_RELEASE=1` applies
-the release bars. The trial is built and signed off to show the metal-only
+the release bars and compares the figures with `runs/signoff.csv`; the
+sign-off command refuses both in one run, so `make signoff` stops when both
+are set. Record first, commit `runs/`, then run the release. The trial is built and signed off to show the metal-only
 flow, and is never a release.
 
 The grades share `signoff/ndola_dnr.common.toml` and the bump feed points,
