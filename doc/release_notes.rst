@@ -13,7 +13,7 @@ outline of release 1.1, and prepares the block for a change in metal alone.
 It adds 56 islands of spare cells, a revision field in the ID register that
 a metal-only revision changes, and a metal-only ECO stage, which was run on
 a trial change that is not part of the release. The candidate is
-commit ``c291613``, which adds the records of run r11. In run r11,
+the commit that completes the records of run r11. In run r11,
 ``make signoff`` from a clean checkout of commit ``40e3b5d`` with an empty
 build folder built the layout, the trial and the project's checks, and each
 of the four configurations was then run whole with ``--record`` on that
@@ -82,10 +82,10 @@ Sign-off kept base_layers, pins and outline with no cell added, moved or
 resized, and counted 76 nets rerouted against the limit of 76 at both
 grades (75 in run r10, whose mapping took another spare flop of island 03).
 One cell counts as removed, the TIELO cell of revision bit 0, which keeps
-its place but has no connection left. The trial's whole run at
-1.125 GHz ended SIGNOFF OPEN with 28 checks passed, frozen and goals among
+its place but has no connection left. The trial's whole runs at
+both grades ended SIGNOFF OPEN with 28 checks passed, frozen and goals among
 them, and the equivalence check open on the trial's 117 unused spare flops
-alone; its run at 1.25 GHz had not finished at this commit.
+alone.
 
 1.4 Open items
 --------------

@@ -2388,7 +2388,7 @@ cells_removed                              1
 nets_rerouted                    76        76
 router markers                             0
 run at 1.125 GHz                           OPEN: 28 passed, equiv open
-run at 1.25 GHz                            not finished at this commit
+run at 1.25 GHz                            OPEN: 28 passed, equiv open
 ================================ ========= ================================
 
 The removed cell is the TIELO cell of revision bit 0, which stays in place

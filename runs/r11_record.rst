@@ -42,7 +42,7 @@ Verdicts
    ndola_dnr                 SIGNOFF OPEN: 28 passed; open: equiv; not applicable: frozen, antenna, levels, faults, record   (9,083 s)
    ndola_dnr_1250            SIGNOFF OPEN: 28 passed; open: equiv; not applicable: frozen, antenna, levels, faults, record   (8,866 s)
    ndola_dnr_eco_trial       SIGNOFF OPEN: 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record   (9,141 s)
-   ndola_dnr_1250_eco_trial  not finished at this commit (started 1 h after the others, at five threads)
+   ndola_dnr_1250_eco_trial  SIGNOFF OPEN: 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record   (7,126 s, five threads)
 
 The check lines are in ``r11_signoff.txt``. The equivalence check is open
 under the tool row of ``signoff/pending``: it leaves undecided 119 of the
@@ -115,14 +115,14 @@ and ``make test-eco-repeat`` checks the edit list under seeds 1 and 6.
 ========================== ========= ======================= =======================
 Figure                     Limit     1.125 GHz               1.25 GHz
 ========================== ========= ======================= =======================
-verdict                              OPEN, 28 passed         not finished
-base_layers, pins, outline unchanged 0 changes
-cells_added                0         0
-cells_moved, resized                 0, 0
-cells_removed                        1
-nets_rerouted              76        76
-setup, slow corner         >= 0      +100.5 ps
-hold, fast corner          >= 0      +10.1 ps
+verdict                              OPEN, 28 passed         OPEN, 28 passed
+base_layers, pins, outline unchanged 0 changes               0 changes
+cells_added                0         0                       0
+cells_moved, resized                 0, 0                    0, 0
+cells_removed                        1                       1
+nets_rerouted              76        76                      76
+setup, slow corner         >= 0      +100.5 ps               +11.7 ps
+hold, fast corner          >= 0      +10.1 ps                +10.1 ps
 ========================== ========= ======================= =======================
 
 The removed cell is the TIELO cell of revision bit 0, which keeps its place

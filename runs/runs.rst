@@ -136,7 +136,7 @@ and estimated wires.
      - `r10_spares.rst`
    * - r11
      - 40e3b5d
-     - GDS and trial from a clean checkout (``make signoff``), then a whole run of each of the four configurations with ``--record``: base at both grades OPEN (28 passed, equiv open on spare flops), trial at 1.125 GHz OPEN (28 passed; frozen: 0 cells added, 76 nets rerouted), at 1.25 GHz not finished at this commit
+     - GDS and trial from a clean checkout (``make signoff``), then a whole run of each of the four configurations with ``--record``: base at both grades OPEN (28 passed, equiv open on spare flops), trial at both grades OPEN (28 passed, equiv open on 117 unused spare flops; frozen: 0 cells added, 76 nets rerouted)
      - 0 (worst +100.5 ps at 888.8 ps, +11.7 ps at 800 ps)
      - 0
      - +10.1 ps

@@ -42,9 +42,11 @@ ndola_dnr_1250_eco_trial,exceptions,16
 ndola_dnr_1250_eco_trial,hold_slack_ns,0.010124
 ndola_dnr_1250_eco_trial,max_delays_ns,0.8
 ndola_dnr_1250_eco_trial,period_ns,0.8
+ndola_dnr_1250_eco_trial,power_mw,101.575
 ndola_dnr_1250_eco_trial,setup_slack_ns,0.011685
-ndola_dnr_1250_eco_trial,synth_cells,107280
+ndola_dnr_1250_eco_trial,synth_cells,78703
 ndola_dnr_1250_eco_trial,timed_endpoints,93629
+ndola_dnr_1250_eco_trial,wire_length_um,642275
 ndola_dnr_eco_trial,bench_cycles_per_64_pixels,85
 ndola_dnr_eco_trial,bench_window_end_ns,23188.8
 ndola_dnr_eco_trial,bench_window_start_ns,8696.6

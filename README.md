@@ -16,7 +16,7 @@ spare cells ([runs/spares.png](runs/spares.png)), a revision field in the ID
 register that a metal-only revision changes, and a metal-only ECO stage,
 shown on a trial change that is never part of a release (`eco/`,
 [runs/eco_trial.txt](runs/eco_trial.txt)). Its candidate is
-commit `c291613`, which adds the records of run r11, and the figures below
+the commit that completes the records of run r11, and the figures below
 come from run r11: `make signoff` from a clean checkout of commit `40e3b5d`
 with an empty build folder built the layout, the trial and the project's
 checks, and each of the four configurations was then run whole with
@@ -65,7 +65,7 @@ and are estimates.
 | Coverage, mutants | 90%, 26 of 30, 14 of 20 | 99.4%, 99.3%; 28/30, 18/20 | same | 99.4%, 99.3%; 28/30, 18/20 | same | sign-off coverage, mutants |
 | Scan, reset | every chain shifts, no unknown after reset | 8 of 8, 30 checks | same | 8 of 8 with 224 spares, 30 checks | same | scan and reset checks |
 | Hand-off views | committed views equal the built ones | not committed | not committed | views/ | equal (rebuilt check) | sign-off rebuilt |
-| Metal-only trial | no cell added, nets rerouted at most the trial's count | | | 0 added, 76 rerouted (limit 76), frozen pass; whole run OPEN: 28 passed, equiv open (117 unused spare flops) | whole run not finished at this commit | sign-off frozen, goals |
+| Metal-only trial | no cell added, nets rerouted at most the trial's count | | | 0 added, 76 rerouted (limit 76), frozen pass; whole run OPEN: 28 passed, equiv open (117 unused spare flops) | 0 added, 76 rerouted (limit 76), frozen pass; whole run OPEN: 28 passed, equiv open (117 unused spare flops) | sign-off frozen, goals |
 
 ## Status
 
@@ -74,9 +74,8 @@ is not yet signed off. In run r11 the whole sign-off run of each grade on
 the base passed 28 checks and ended SIGNOFF OPEN on the equivalence check,
 which leaves 119 of the 224 spare flops undecided: exactly those whose
 output reaches a functional flop's scan input, which scan_en at 0 does not
-select. The trial's whole run at 1.125 GHz ended the same way, with only the
-trial's 117 unused spare flops undecided, and its run at 1.25 GHz had not
-finished at this commit. The item is listed in
+select. The trial's whole runs at both grades ended the same way, with
+only the trial's 117 unused spare flops undecided. The item is listed in
 `signoff/pending` as a tool item, and `make equivalence-final` stands in
 for the base (the final netlist, spares included, proved equal to the RTL
 with scan_en at 0, run by `make signoff`). Against the trial, whose
