@@ -13,7 +13,7 @@ outline of release 1.1, and prepares the block for a change in metal alone.
 It adds 56 islands of spare cells, a revision field in the ID register that
 a metal-only revision changes, and a metal-only ECO stage, which was run on
 a trial change that is not part of the release. The candidate is
-the commit that completes the records of run r11. In run r11,
+commit ``7553f16``, which completes the records of run r11. In run r11,
 ``make signoff`` from a clean checkout of commit ``40e3b5d`` with an empty
 build folder built the layout, the trial and the project's checks, and each
 of the four configurations was then run whole with ``--record`` on that

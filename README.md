@@ -16,7 +16,7 @@ spare cells ([runs/spares.png](runs/spares.png)), a revision field in the ID
 register that a metal-only revision changes, and a metal-only ECO stage,
 shown on a trial change that is never part of a release (`eco/`,
 [runs/eco_trial.txt](runs/eco_trial.txt)). Its candidate is
-the commit that completes the records of run r11, and the figures below
+commit `7553f16`, which completes the records of run r11, and the figures below
 come from run r11: `make signoff` from a clean checkout of commit `40e3b5d`
 with an empty build folder built the layout, the trial and the project's
 checks, and each of the four configurations was then run whole with
