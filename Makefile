@@ -32,7 +32,7 @@ REPORTS    := $(BUILD)/reports
 export DESIGN SLOW_LIBS LEFS FUNC_SDC SHIFT_SDC BUILD REPORTS THREADS
 export FLOOR_UTILIZATION FLOOR_ASPECT FLOOR_CORE_SIZE FLOOR_CORE_MARGIN MACRO_HALO MACRO_PIN_CHANNEL
 export TAP_DISTANCE TAP_CELL PLACE_DENSITY PLATFORM_DIR PNR_DONT_USE
-export SCAN_CHAINS SCAN_FAB_CHAIN SCAN_EN_FANOUT
+export SCAN_CHAINS SCAN_FAB_CHAIN SCAN_EN_FANOUT SCAN_STRIPS SCAN_TAIL_LINK SCAN_TAIL_BUFFER
 export SPARE_CELLS SPARE_PITCH SPARE_REACH SPARE_CLEARANCE SPARE_WINDOW SPARE_NEIGHBOURS
 
 # ------------------------------------------------------------------------------
@@ -355,7 +355,7 @@ ci-step-spares:
 ci-step-reset:
 	$(MAKE) --no-print-directory reset-check reset-check-fault
 ci-step-scan:
-	$(MAKE) --no-print-directory scan-check scan-check-fault SCAN_NETLIST=$(CI_NETLIST)
+	$(MAKE) --no-print-directory scan-check scan-check-fault scan-check-tail-fault SCAN_NETLIST=$(CI_NETLIST)
 ci-step-unit:
 	BUILD_DIR=$(abspath $(CI_LOGS))/unit tests/unit/run.sh
 ci-step-unit-core:

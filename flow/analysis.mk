@@ -106,6 +106,7 @@ SCAN_TXT ?= runs/scan_chains.txt
 
 scan-report:
 	python3 scripts/scan_report.py --netlist $(ANALYSIS_FLOW)/6_final.v --lef $(ANALYSIS_LEFS) \
+	  --def $(ANALYSIS_FLOW)/6_final.def \
 	  --units scripts/units.tsv --sdc func=$(FUNC_SDC) shift=$(SHIFT_SDC) \
 	  --shift-reports $(ANALYSIS_FLOW)/reports/6_shift_slow.rpt $(ANALYSIS_FLOW)/reports/6_shift_fast.rpt \
 	  --commit $(ANALYSIS_COMMIT) --out $(SCAN_TXT)
@@ -115,7 +116,7 @@ test-scan-report:
 	@mkdir -p $(ANALYSIS_BAD)
 	@sed '/^=== Worst endpoints/,$$d' $(ANALYSIS_FLOW)/reports/6_shift_slow.rpt > $(ANALYSIS_BAD)/6_shift_slow.rpt
 	$(call expect_failure,test-scan-report,python3 scripts/scan_report.py --netlist $(ANALYSIS_FLOW)/6_final.v \
-	  --lef $(ANALYSIS_LEFS) --units scripts/units.tsv --sdc func=$(FUNC_SDC) shift=$(SHIFT_SDC) \
+	  --lef $(ANALYSIS_LEFS) --def $(ANALYSIS_FLOW)/6_final.def --units scripts/units.tsv --sdc func=$(FUNC_SDC) shift=$(SHIFT_SDC) \
 	  --shift-reports $(ANALYSIS_BAD)/6_shift_slow.rpt $(ANALYSIS_FLOW)/reports/6_shift_fast.rpt \
 	  --commit test --out $(ANALYSIS_BAD)/scan.txt,no .=== Worst endpoints. section)
 

@@ -99,3 +99,9 @@ SPARE_NEIGHBOURS   ?= 20
 SCAN_CHAINS        ?= 8
 SCAN_FAB_CHAIN     ?= 7
 SCAN_EN_FANOUT     ?= 24
+# Strips of a chain's slab, odd. On the placement of run r11, 3, 5, 7 and 9
+# strips gave 606.3, 595.9, 594.1 and 597.0 mm of legalized wire.
+SCAN_STRIPS        ?= 7
+# Longest unbuffered link of a spare tail in um, and its buffer
+SCAN_TAIL_LINK     ?= 35
+SCAN_TAIL_BUFFER   ?= BUFx2_ASAP7_75t_R

@@ -84,6 +84,92 @@ def trace(netlist, index):
 
 
 # ------------------------------------------------------------------------------
+# Spare tails
+# ------------------------------------------------------------------------------
+def unused_spare(netlist, name):
+    if not SPARE_FLOP.match(name):
+        return False
+    driver = netlist.driver.get(netlist.instances[name].pins["D"][0])
+    return driver is not None and netlist.instances[driver[0]].master.startswith("TIE")
+
+
+# Repeaters from a net to one scan input or port, in order
+def link_repeaters(netlist, net, target):
+    parent = {net: None}
+    queue = [net]
+    while queue:
+        current = queue.pop(0)
+        if current == target:
+            break
+        for load, pin in netlist.loads.get(current, ()):
+            if target == (load, pin):
+                parent[target] = current
+                queue = []
+                break
+            if pin == "A" and is_repeater(netlist.instances[load].master):
+                for output in netlist.output_nets(load):
+                    if output not in parent:
+                        parent[output] = (current, load)
+                        queue.append(output)
+    if target not in parent:
+        raise InputError(f"no path from {net} to {target}")
+    repeaters = []
+    step = target if isinstance(target, str) else parent[target]
+    while parent[step] is not None:
+        step, repeater = parent[step]
+        repeaters.insert(0, repeater)
+    return repeaters
+
+
+def read_places(path):
+    text = read_text(path)
+    scale = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    if not scale:
+        raise InputError(f"{path}: no UNITS line")
+    scale = int(scale.group(1))
+    places = {}
+    for section in ("COMPONENTS", "PINS"):
+        body = re.search(rf"^{section} \d+ ;\n(.*?)^END {section}", text, re.M | re.S)
+        if not body:
+            raise InputError(f"{path}: no {section} section")
+        for entry in body.group(1).split(";\n"):
+            name = re.match(r"\s*- (\S+)", entry)
+            place = re.search(r"\+ (?:PLACED|FIXED) \(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+            if name and place:
+                places[name.group(1).replace("\\", "")] = (int(place.group(1)) / scale, int(place.group(2)) / scale)
+    return places
+
+
+def tail_rows(netlist, places, chains):
+    rows = []
+    for index, flops in enumerate(chains):
+        tail = 0
+        while tail < len(flops) and unused_spare(netlist, flops[len(flops) - 1 - tail]):
+            tail += 1
+        if tail == 0:
+            rows.append((index, len(flops), 0, 0, 0.0, 0, 0))
+            continue
+        stages = flops[len(flops) - tail - 1:]
+        targets = [(flop, "SI") for flop in stages[1:]] + [f"scan_out[{index}]"]
+        wire = 0.0
+        tail_buffers = 0
+        other = 0
+        for stage, target in zip(stages, targets):
+            repeaters = link_repeaters(netlist, netlist.instances[stage].pins["QN"][0], target)
+            repeaters = [name for name in repeaters if not name.startswith("assign ")]
+            points = [stage] + repeaters + [target if isinstance(target, str) else target[0]]
+            for first, second in zip(points, points[1:]):
+                if first not in places or second not in places:
+                    raise InputError(f"chain {index}: no place of {first} or {second}")
+                wire += abs(places[first][0] - places[second][0]) + abs(places[first][1] - places[second][1])
+            tail_buffers += sum(1 for name in repeaters if name.startswith("scan_tail_buffer_"))
+            other += sum(1 for name in repeaters if not name.startswith("scan_tail_buffer_"))
+        islands = len({flop.split("_")[1] for flop in stages[1:]})
+        rows.append((index, len(flops) - tail, tail, islands, wire, tail_buffers, other))
+    return rows
+
+
+# ------------------------------------------------------------------------------
 # Shift timing
 # ------------------------------------------------------------------------------
 def shift_timing(path):
@@ -135,6 +221,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--def", dest="definition", required=True, help="placed design, for the tail links")
     parser.add_argument("--units", required=True)
     parser.add_argument("--shift-reports", nargs="+", required=True)
     parser.add_argument("--sdc", nargs="+", required=True, help="constraints of each mode, MODE=FILE")
@@ -154,8 +241,10 @@ def main():
     lines += [header, "-" * 100]
     chained = set()
     spare_total = 0
+    chains = []
     for index in range(args.chains):
         flops = trace(netlist, index)
+        chains.append(flops)
         chained.update(flops)
         clocks = Counter(clock_port(netlist, flop) for flop in flops)
         if len(clocks) != 1 or None in clocks:
@@ -185,6 +274,21 @@ def main():
               f"Registers without scan: {len(plain)} ({', '.join(plain[:4])})."]
     if loose:
         raise InputError(f"{len(loose)} scan flops on no chain, such as {loose[0]}")
+
+    lines += ["", "Functional part and spare tail of each chain. The tail runs from the last functional flop",
+              "through the unused spare flops to scan_out. Its wire is the Manhattan length between cell",
+              "origins along each link, buffers included; hold buffers are the other repeaters on its links.", ""]
+    lines += [f"{'Chain':>5} {'Functional':>10} {'Tail':>5} {'Islands':>7} {'Tail wire um':>12} {'Tail buffers':>12} {'Hold buffers':>12}",
+              "-" * 70]
+    rows = tail_rows(netlist, read_places(args.definition), chains)
+    for index, functional, tail, islands, wire, buffers, other in rows:
+        lines.append(f"{index:>5} {functional:>10} {tail:>5} {islands:>7} {wire:>12.1f} {buffers:>12} {other:>12}")
+    lines.append(f"{'all':>5} {sum(row[1] for row in rows):>10} {sum(row[2] for row in rows):>5} "
+                 f"{sum(row[3] for row in rows):>7} {sum(row[4] for row in rows):>12.1f} "
+                 f"{sum(row[5] for row in rows):>12} {sum(row[6] for row in rows):>12}")
+    unused = sum(1 for name in spare_flops if unused_spare(netlist, name))
+    if sum(row[2] for row in rows) != unused:
+        lines.append(f"Only {sum(row[2] for row in rows)} of the {unused} unused spare flops are in tails.")
 
     lines += ["", "Test controls held by each mode's constraints (case analysis)", ""]
     for entry in args.sdc:

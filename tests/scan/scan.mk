@@ -13,10 +13,11 @@ SCAN_KIT_MODELS  = $(sort $(wildcard $(SCAN_KIT)/asap7sc7p5t_*.v)) $(SCAN_KIT)/e
 SCAN_MODELS     := $(sort $(wildcard tests/scan/models/*.sv))
 SCAN_BENCH      := tests/scan/ndola_dnr_scan_tb.sv
 SCAN_FAULT      := tests/faults/scan_in_swap.py
+SCAN_TAIL_FAULT := tests/faults/spare_into_chain.py
 SCAN_FAULT_DIR   = $(SCAN_BUILD)/fault
 SCAN_SUMMARY    := ^[0-9]+ passed, [0-9]+ failed$$
 
-.PHONY: scan-tables scan-check scan-check-fault
+.PHONY: scan-tables scan-check scan-check-fault scan-check-tail-fault
 
 # ------------------------------------------------------------------------------
 # Chain table and cell wrappers
@@ -72,3 +73,17 @@ scan-check-fault: scan-tables
 	else \
 	  echo "scan-check-fault: the check did not report the swapped chains"; exit 1; \
 	fi
+
+# The copy whose functional flop takes an unused spare's output as scan input
+# must fail the chain table on that spare, whatever else it reports
+scan-check-tail-fault:
+	@test -f $(SCAN_NETLIST) || { echo "scan-check-tail-fault: no netlist $(SCAN_NETLIST)"; exit 1; }
+	@mkdir -p $(SCAN_FAULT_DIR)
+	@python3 $(SCAN_TAIL_FAULT) $(SCAN_NETLIST) $(SCAN_FAULT_DIR)/tail.v
+	@if python3 tests/scan/scan_chains.py $(SCAN_FAULT_DIR)/tail.v --hex $(SCAN_FAULT_DIR)/tail.hex \
+	    --report $(SCAN_FAULT_DIR)/tail.rpt > $(SCAN_FAULT_DIR)/tail.log 2>&1; then \
+	  echo "scan-check-tail-fault: the chain table passed a spare that feeds a functional flop"; exit 1; \
+	fi
+	@grep '^FAIL unused spare spare_10_dff_1 reaches .*/SI$$' $(SCAN_FAULT_DIR)/tail.rpt || \
+	  { tail -n 5 $(SCAN_FAULT_DIR)/tail.rpt; echo "scan-check-tail-fault: the spare was not named"; exit 1; }
+	@echo "scan-check-tail-fault: the check fails the spare that feeds a functional flop, as it must"

@@ -17,6 +17,8 @@ SIMPLE_NET = re.compile(r"^(\\\S+|[A-Za-z_][\w$]*(\s*\[\d+\])?)$")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|[A-Za-z_][\w$]*(?:\s*\[\d+\])?)\s*=\s*"
                     r"(\\\S+|[A-Za-z_][\w$]*(?:\s*\[\d+\])?)\s*$")
 STITCH_LINE = re.compile(r"^scan chain (\d+): (\d+) flops, from (\S+) to (\S+)\s*$")
+SPARE_FLOP = re.compile(r"^spare_\d+_dff_\d+$")
+PORT_DECLARATION = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s*)?(\\\S+|[A-Za-z_]\w*)\s*$")
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg"}
@@ -50,9 +52,19 @@ class Netlist:
         self.pins = {}
         self.loads = defaultdict(list)
         self.driver = {}
+        self.outputs = set()
         with open(path) as handle:
             text = re.sub(r"//[^\n]*", "", handle.read())
         for statement in text.split(";"):
+            match = PORT_DECLARATION.match(statement)
+            if match and match.group(1) == "output":
+                name = net_name(match.group(4))
+                if match.group(2) is None:
+                    self.outputs.add(name)
+                else:
+                    low, high = sorted((int(match.group(2)), int(match.group(3))))
+                    self.outputs.update(f"{name}[{bit}]" for bit in range(low, high + 1))
+                continue
             match = ASSIGN.match(statement)
             if match:
                 self.add_assign(net_name(match.group(1)), net_name(match.group(2)))
@@ -105,6 +117,33 @@ class Netlist:
                         seen.add(output)
                         queue.append((output, inversions + (1 if is_inverter(master) else 0)))
         return found
+
+    # A spare flop whose D is still on a tie cell
+    def unused_spare(self, inst):
+        if not SPARE_FLOP.match(inst) or not self.masters[inst].startswith("SDFH"):
+            return False
+        driver = self.driver.get(self.pins[inst].get("D"))
+        return driver is not None and self.masters[driver[0]].startswith("TIE")
+
+    # Every pin and output port behind a net, through buffers and inverters
+    def reach(self, net):
+        seen = {net}
+        queue = deque([net])
+        pins = []
+        while queue:
+            current = queue.popleft()
+            if current in self.outputs:
+                pins.append(("port", current))
+            for inst, pin in self.loads.get(current, []):
+                master = self.masters[inst]
+                output = self.pins[inst].get("Y")
+                if pin == "A" and (is_buffer(master) or is_inverter(master)) and output:
+                    if output not in seen:
+                        seen.add(output)
+                        queue.append(output)
+                else:
+                    pins.append((inst, pin))
+        return pins
 
     # Clock port behind a clock pin, through buffers, inverters and clock gates
     def clock_port(self, inst):
@@ -179,10 +218,12 @@ def main():
     errors = []
     rows = []
     chained = set()
+    chain_flops = []
 
     # Chains
     for index in range(args.chains):
         flops, inverters = trace(netlist, index, errors)
+        chain_flops.append(flops)
         chained.update(flops)
         parity = (len(flops) + inverters) % 2
         clocks = defaultdict(int)
@@ -196,6 +237,29 @@ def main():
             errors.append(f"chain {index}: ends on synchronizer first stage {flops[-1]}")
         rows.append((index, len(flops), inverters, parity, expected_clock,
                      flops[0] if flops else "-", flops[-1] if flops else "-"))
+
+    # Spare tails: an unused spare holds an unknown state, so its output may
+    # reach only another unused spare's scan input or a scan_out port
+    unused = {flop for flop in netlist.scan_flops() if netlist.unused_spare(flop)}
+    tail_errors = []
+    for spare in sorted(unused):
+        for inst, pin in netlist.reach(netlist.pins[spare].get("QN")):
+            if inst == "port" and re.match(r"^scan_out\[\d+\]$", pin):
+                continue
+            if pin == "SI" and inst in unused:
+                continue
+            target = pin if inst == "port" else f"{inst}/{pin}"
+            tail_errors.append(f"unused spare {spare} reaches {target}")
+    errors.extend(tail_errors[:20])
+    if len(tail_errors) > 20:
+        errors.append(f"{len(tail_errors) - 20} more pins reached by unused spares")
+    tails = []
+    for index, length, *_rest in rows:
+        flops = chain_flops[index]
+        tail = 0
+        while tail < len(flops) and flops[len(flops) - 1 - tail] in unused:
+            tail += 1
+        tails.append(tail)
 
     # Unchained scan flops
     loose = sorted(set(netlist.scan_flops()) - chained)
@@ -227,10 +291,11 @@ def main():
 
     with open(args.report, "w") as handle:
         handle.write(f"netlist {args.netlist}\n")
-        handle.write(f"{'chain':>5} {'flops':>6} {'inverters':>9} {'parity':>6}  {'clock':<8}  first .. last\n")
-        for index, length, inverters, parity, clock, first, last in rows:
-            handle.write(f"{index:>5} {length:>6} {inverters:>9} {parity:>6}  {clock:<8}  {first} .. {last}\n")
-        handle.write(f"scan flops {len(netlist.scan_flops())}, chained {len(chained)}\n")
+        handle.write(f"{'chain':>5} {'flops':>6} {'tail':>5} {'inverters':>9} {'parity':>6}  {'clock':<8}  first .. last\n")
+        for (index, length, inverters, parity, clock, first, last), tail in zip(rows, tails):
+            handle.write(f"{index:>5} {length:>6} {tail:>5} {inverters:>9} {parity:>6}  {clock:<8}  {first} .. {last}\n")
+        handle.write(f"scan flops {len(netlist.scan_flops())}, chained {len(chained)}, "
+                     f"unused spares {len(unused)}, in tails {sum(tails)}\n")
         for error in errors:
             handle.write(f"FAIL {error}\n")
 
