@@ -194,24 +194,42 @@ endif
 # wires that block their pins are routed again.
 ECO_BASE         ?= $(FINAL_DB)
 ECO_EDITS        ?= $(ECO_BUILD)/eco_edits.tsv
+ECO_SPLICED      := $(ECO_BUILD)/eco_edits_spliced.tsv
+ECO_SPLICE_RPT   := $(ECO_BUILD)/reports/eco_splice.rpt
+ECO_SPLICE_CANDIDATES ?= 8
 ECO_TRIAL_DB     := $(ECO_BUILD)/6_final.odb
 ECO_TRIAL_GDS    := $(ECO_BUILD)/6_final.gds
 ECO_TRIAL_REPORT := $(ECO_BUILD)/reports/eco_trial.rpt
 
-.PHONY: eco-trial eco-trial-gds eco-trial-designs
+.PHONY: eco-splice eco-trial eco-trial-gds eco-trial-designs
 
 # The GDS is made by a second make with BUILD set to the trial's folder, where
 # the base's finish stage names the same database. The rules below stay out
 # of that make.
 ifneq ($(abspath $(ECO_BUILD)),$(abspath $(BUILD)))
 
-$(ECO_BUILD)/sums/eco_trial.sum: $(ECO_BASE) $(ECO_EDITS) $(FUNC_SDC) FORCE
-	$(call sum,$(ECO_BASE) $(ECO_EDITS) flow/eco_trial.tcl $(FLOW_LIB) $(BACKEND_LIB) $(FUNC_SDC) flow/settings.mk,$(SLOW_LIBS) \
+# A spare flop that the edits use leaves its chain's tail for the nearest
+# functional link that holds shift hold, and a freed one goes back
+ECO_SPLICE_SCRIPTS := flow/eco_splice.tcl flow/scan_splice.tcl flow/eco_edits.tcl
+
+$(ECO_BUILD)/sums/eco_splice.sum: $(ECO_BASE) $(ECO_EDITS) $(FUNC_SDC) FORCE
+	$(call sum,$(ECO_BASE) $(ECO_EDITS) $(ECO_SPLICE_SCRIPTS) $(FLOW_LIB) $(BACKEND_LIB) $(FUNC_SDC) flow/settings.mk,$(SLOW_LIBS) \
+	  $(FAST_LIBS) $(ECO_HOLD_MARGIN) $(SCAN_TAIL_LINK) $(ECO_SPLICE_CANDIDATES))
+
+$(ECO_SPLICED): $(ECO_BUILD)/sums/eco_splice.sum
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	$(call run,$(ECO_BUILD)/logs/eco_splice.log,env STAGE_IN=$(ECO_BASE) ECO_EDITS=$(ECO_EDITS) ECO_SPLICED_EDITS=$@ \
+	  SPLICE_REPORT=$(ECO_SPLICE_RPT) SPLICE_CANDIDATES=$(ECO_SPLICE_CANDIDATES) $(PNR_CMD) flow/eco_splice.tcl)
+
+eco-splice: $(ECO_SPLICED)
+
+$(ECO_BUILD)/sums/eco_trial.sum: $(ECO_BASE) $(ECO_SPLICED) $(FUNC_SDC) FORCE
+	$(call sum,$(ECO_BASE) $(ECO_SPLICED) flow/eco_trial.tcl flow/eco_edits.tcl $(FLOW_LIB) $(BACKEND_LIB) $(FUNC_SDC) flow/settings.mk,$(SLOW_LIBS) \
 	  $(LEFS) $(PNR_DONT_USE) $(SIGNAL_LAYERS) $(CLOCK_TRUNK_LAYERS) $(GRT_ADJUSTMENT))
 
 $(ECO_TRIAL_DB): $(ECO_BUILD)/sums/eco_trial.sum
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	$(call run,$(ECO_BUILD)/logs/eco_trial.log,env STAGE_IN=$(ECO_BASE) STAGE_OUT=$@ ECO_EDITS=$(ECO_EDITS) \
+	$(call run,$(ECO_BUILD)/logs/eco_trial.log,env STAGE_IN=$(ECO_BASE) STAGE_OUT=$@ ECO_EDITS=$(ECO_SPLICED) \
 	  REPORTS=$(ECO_BUILD)/reports $(PNR_CMD) flow/eco_trial.tcl)
 
 eco-trial: $(ECO_TRIAL_DB)
@@ -252,6 +270,34 @@ test-eco-trial: $(ECO_BASE)
 	@echo "the ECO stage stops on every bad edit list, as it must"
 
 .PHONY: test-eco-trial
+
+# A spare of chain 0's tail is put in use, spliced into the functional part
+# and freed again. The chains are traced after the splice and after the
+# return, and shifted in simulation. The copy freed but not yet returned
+# must fail the trace, since its unknown state then feeds a functional flop.
+SPLICE_TEST := $(ECO_BUILD)/tests/splice
+
+test-scan-splice: $(ECO_BASE)
+	@rm -rf $(SPLICE_TEST)
+	@mkdir -p $(SPLICE_TEST)
+	$(call run,$(SPLICE_TEST)/splice.log,env STAGE_IN=$(ECO_BASE) SPLICE_TEST_DIR=$(SPLICE_TEST) \
+	  SPLICE_CANDIDATES=$(ECO_SPLICE_CANDIDATES) $(PNR_CMD) tests/cases/scan_splice.tcl)
+	@cat $(SPLICE_TEST)/splice.rpt
+	@for case in spliced returned; do \
+	  python3 tests/scan/scan_chains.py $(SPLICE_TEST)/$$case.v --stitch-log $(LOGS)/3_2_scan_stitch.log \
+	    --hex $(SPLICE_TEST)/$$case.hex --report $(SPLICE_TEST)/$$case.rpt > /dev/null || \
+	    { grep FAIL $(SPLICE_TEST)/$$case.rpt | head -n 5; echo "the chains of the $$case copy do not trace"; exit 1; }; \
+	  echo "the chains of the $$case copy trace: $$(tail -n 1 $(SPLICE_TEST)/$$case.rpt)"; \
+	  $(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(SPLICE_TEST)/$$case.v SCAN_BUILD=$(SPLICE_TEST)/scan_$$case | tail -n 1 || exit 1; \
+	done
+	@if python3 tests/scan/scan_chains.py $(SPLICE_TEST)/freed.v --hex $(SPLICE_TEST)/freed.hex \
+	    --report $(SPLICE_TEST)/freed.rpt > /dev/null; then \
+	  echo "the trace passed the freed spare left in the functional part"; exit 1; \
+	fi
+	@grep -m 1 '^FAIL unused spare .* reaches .*/SI$$' $(SPLICE_TEST)/freed.rpt
+	@echo "the freed spare left in place fails the trace, as it must"
+
+.PHONY: test-scan-splice
 
 endif
 
