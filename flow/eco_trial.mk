@@ -117,6 +117,7 @@ ECO_REGISTERS    := $(ECO_BUILD)/eco_registers.tsv
 ECO_EDITED       := $(ECO_BUILD)/eco_netlist.v
 ECO_REACH        ?= 35
 ECO_SCRIPT       := scripts/eco_patch.py
+ECO_SCRIPT_FILES := $(ECO_SCRIPT) $(wildcard scripts/eco/*.py)
 ECO_PATCH         = python3 $(ECO_SCRIPT) patch --lib $(SLOW_LIBS) --def $(ECO_BASE_DEF) --reach $(ECO_REACH)
 ECO_PATCH_CHECK   = python3 $(ECO_SCRIPT) check --lib $(SLOW_LIBS) --base $(ECO_BASE_NETLIST) --edits $(ECO_EDITS) \
                     --registers $(ECO_REGISTERS)
@@ -125,7 +126,7 @@ ECO_PATCH_CHECK   = python3 $(ECO_SCRIPT) check --lib $(SLOW_LIBS) --base $(ECO_
 eco-check-registers: $(ECO_NETLIST)
 	python3 $(ECO_SCRIPT) registers --lib $(SLOW_LIBS) --patched $(ECO_NETLIST) --base $(ECO_BASE_SYNTH) $(ECO_BASE_NETLIST)
 
-$(ECO_EDITS): $(ECO_NETLIST) $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) $(ECO_SCRIPT)
+$(ECO_EDITS): $(ECO_NETLIST) $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) $(ECO_SCRIPT_FILES)
 	$(ECO_PATCH) --base $(ECO_BASE_NETLIST) --patched $(ECO_NETLIST) --edits $@.tmp --report $(ECO_PATCH_REPORT) \
 	  --registers $(ECO_REGISTERS) --netlist $(ECO_EDITED)
 	@mv -f $@.tmp $@

@@ -1,0 +1,3 @@
+# ==============================================================================
+# __init__.py : metal-only ECO mapper onto spare cells
+# ==============================================================================
