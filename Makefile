@@ -10,6 +10,7 @@ include flow/settings.mk
 include tests/reset/reset.mk
 include tests/scan/scan.mk
 include tests/mutants/mutants.mk
+include tests/unit/control.mk
 
 .DEFAULT_GOAL := all
 
@@ -334,7 +335,7 @@ ci-tests: test-ci-checks test-check-floorplan test-equivalence test-check-bumps
 # one line. make ci fails if any step failed.
 CI_LOGS         := build/ci
 CI_FUNCTION_OUT := build/signoff/ci_function
-CI_STEPS        := function function-1250 flow equivalence floorplan bumps tests spares reset scan unit unit-core unit-reconstruct proofs
+CI_STEPS        := function function-1250 flow equivalence floorplan bumps tests spares reset scan unit unit-core unit-reconstruct unit-control proofs
 
 ci-step-function:
 	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_FUNCTION_OUT) -j $(THREADS)
@@ -362,11 +363,13 @@ ci-step-unit-core:
 	BUILD_DIR=$(abspath $(CI_LOGS))/core tests/unit/run_core.sh
 ci-step-unit-reconstruct:
 	BUILD_DIR=$(abspath $(CI_LOGS))/reconstruct tests/unit/run_reconstruct.sh
+ci-step-unit-control:
+	$(MAKE) --no-print-directory control-check CONTROL_BUILD=$(CI_LOGS)/control
 ci-step-proofs:
 	$(MAKE) --no-print-directory mutant-proofs mutant-proofs-fault live-credit live-credit-fault MUTANT_BUILD=$(CI_LOGS)/mutants
 
 .PHONY: ci-step-function ci-step-function-1250 ci-step-flow ci-step-equivalence ci-step-floorplan ci-step-bumps ci-step-tests ci-step-spares \
-        ci-step-reset ci-step-scan ci-step-unit ci-step-unit-core ci-step-unit-reconstruct ci-step-proofs
+        ci-step-reset ci-step-scan ci-step-unit ci-step-unit-core ci-step-unit-reconstruct ci-step-unit-control ci-step-proofs
 
 ci:
 	@mkdir -p $(CI_LOGS)

@@ -1874,12 +1874,13 @@ The unit testbenches in ``tests/unit`` are listed in the following table.
        that each live FIFO fills. Every sample must be taken once and in
        order, no FIFO may hold more than 8, and each hold must fill its FIFO
    * - dnr_control_tb
-     - none (not run by a script)
-     - AHB slave, configuration copy and status. Reset values, a first
-       transfer after ``rst_fab_n``, every ERROR case, every row of the
-       outcome table of the interface, COMMIT swept across the grant,
-       ``rst_core_n`` swept over the copy, the reset synchronizer and the
-       clock gate
+     - ``make control-check``
+     - AHB slave, configuration copy and status, in four states. Reset
+       values, a first transfer after ``rst_fab_n``, every ERROR case,
+       every row of the outcome table of the interface, COMMIT swept
+       across the grant, ``rst_core_n`` swept over the copy, the reset
+       synchronizer and the clock gate. It passes only on a zero exit
+       and a summary line with no failed check
 
 11.4 Four-state reset check
 ---------------------------

@@ -158,8 +158,8 @@ lock,design,bench,coverage,mutants` and the testbench of the 1.25 GHz grade
 (`signoff/ndola_dnr_1250.toml --only lock,design,bench`), the flow through
 global placement with its checks, the equivalence proof of the placed
 netlist, the early sign-off run of both grades, the floorplan, scan and reset
-checks, the spare report and its failing case, the unit testbenches, the
-scheduler credit testbench that kills mutant 94 at module level, and the
+checks, the spare report and its failing case, the unit testbenches (the
+control testbench in four states), the scheduler credit testbench that kills mutant 94 at module level, and the
 equivalence proofs of the surviving mutants.
 
 `make signoff` builds the routed layout with its spare islands, its ECO
