@@ -64,7 +64,7 @@ control_rule: off
 constants: {scan_en: 0}
 hints: ['in/stages']
 budget_wall_s: $wall
-threads: 8
+threads: ${EQUIV_THREADS:-8}
 report_json: report.json
 log_file: eqcheck.log
 JOB

@@ -34,7 +34,7 @@ PNR_CMD         = nice $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
 # ------------------------------------------------------------------------------
 EQUIV_SCRIPT   := tools/equiv.sh
 EQUIV_WALL_S   ?= 900
-EQUIV_CMD       = env SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) nice sh $(EQUIV_SCRIPT)
+EQUIV_CMD       = env SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) EQUIV_THREADS=$(THREADS) nice sh $(EQUIV_SCRIPT)
 
 # ------------------------------------------------------------------------------
 # Versions, for the README
