@@ -309,16 +309,20 @@ equivalence: $(CI_DB)
 equivalence-final: $(BUILD)/6_final.v
 	$(EQUIV_CMD) $(DESIGN) $(BUILD)/6_final.v $(BUILD)/equivalence_final "$(RTL_FILES)" "$(SLOW_LIBS)" $(EQUIV_WALL_S)
 
-# The equivalence step must fail on a netlist with one gate changed
+# The equivalence step must find a netlist with one gate changed different,
+# which a time-out or a crash does not show
 test-equivalence: $(CI_DB)
 	@mkdir -p $(BUILD)/tests
 	python3 tests/cases/bad_netlist.py $(CI_NETLIST) $(BUILD)/tests/bad_netlist.v
 	@cp -r $(BUILD)/1_synth_stages $(BUILD)/tests/
-	@if $(EQUIV_CMD) $(DESIGN) $(BUILD)/tests/bad_netlist.v $(BUILD)/tests/equivalence "$(RTL_FILES)" "$(SYNTH_SLOW_LIBS)" $(EQUIV_WALL_S) \
-	    > $(BUILD)/tests/bad_netlist.log 2>&1; then \
+	@status=0; $(EQUIV_CMD) $(DESIGN) $(BUILD)/tests/bad_netlist.v $(BUILD)/tests/equivalence "$(RTL_FILES)" "$(SYNTH_SLOW_LIBS)" $(EQUIV_WALL_S) \
+	    > $(BUILD)/tests/bad_netlist.log 2>&1 || status=$$?; \
+	tail -n 1 $(BUILD)/tests/bad_netlist.log; \
+	if test $$status -eq 0; then \
 	  echo "the equivalence step passed a changed netlist"; exit 1; \
+	elif test $$status -ne 1 || ! tail -n 1 $(BUILD)/tests/bad_netlist.log | grep -q '^NOT EQUIVALENT'; then \
+	  echo "the equivalence step gave no verdict on the changed netlist (exit $$status)"; exit 1; \
 	fi
-	@tail -n 1 $(BUILD)/tests/bad_netlist.log
 	@echo "the equivalence step fails the changed netlist, as it must"
 
 # CI: the flow through global placement and scan stitching, its checks and the
