@@ -287,16 +287,22 @@ check-bumps: $(BUMP_FRESH)
 test-check-bumps: $(BUMP_FRESH)
 	@mkdir -p $(BUILD)/tests
 	@sed '0,/\["M9", /s//["M9", 1/' $(BUMP_FRESH) > $(BUILD)/tests/stale.bumps.toml
-	@if $(MAKE) --no-print-directory check-bumps BUMP_CHECKED=$(BUILD)/tests/stale.bumps.toml > $(BUILD)/tests/stale_bumps.log 2>&1; then \
+	@if $(MAKE) --no-print-directory -o $(BUMP_FRESH) check-bumps BUMP_CHECKED=$(BUILD)/tests/stale.bumps.toml > $(BUILD)/tests/stale_bumps.log 2>&1; then \
 	  echo "check-bumps passed a stale file"; exit 1; \
 	fi
 	@grep '^check-bumps:' $(BUILD)/tests/stale_bumps.log
 	@echo "check-bumps fails the stale file, as it must"
 
 # Each grade's configuration, in its own folder
-early: $(CI_DB)
+early: early-1125 early-1250
+
+early-1125: $(CI_DB)
 	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --early $(CI_DEF) --out $(EARLY_OUT) -j $(THREADS)
+
+early-1250: $(CI_DB)
 	$(SIGNOFF_EXE) run signoff/$(DESIGN)_1250.toml --early $(CI_DEF) --out $(EARLY_OUT)_1250 -j $(THREADS)
+
+.PHONY: early-1125 early-1250
 
 # The CI netlist comes before the clock tree, so it holds no SLVT cell and is
 # read with the synthesis views
@@ -325,8 +331,8 @@ test-equivalence: $(CI_DB)
 	fi
 	@echo "the equivalence step fails the changed netlist, as it must"
 
-# CI: the flow through global placement and scan stitching, its checks and the
-# early sign-off run. equivalence and check-floorplan are called on their own.
+# The flow through scan stitching, its checks and the early sign-off runs. CI
+# runs the checks and each early run as steps of their own.
 ci-flow: ci-checks early
 
 # Each project check fails on its deliberately bad input
@@ -335,61 +341,83 @@ ci-tests: test-ci-checks test-check-floorplan test-equivalence test-check-bumps
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-# Every step runs, even after a failure, with its log in CI_LOGS, and prints
-# one line. make ci fails if any step failed.
+# Steps run side by side within CI_CORES, each pinned to its own cores, with
+# its log in CI_LOGS. A step starts once the steps that it comes after have
+# passed, and fails unrun if one of them failed. Every step prints one line,
+# in the order of the plan, and make ci fails if any step failed.
+#
+# The CI machine has 15 cores and 47 GB. The function and flow steps take 6
+# cores each, and the two early runs 3 each once the flow is done. The steps
+# after the flow read its databases and hold them with -o, so that none of
+# them remakes a stage while another reads it. The steps' memory together
+# stays far below the machine's.
 CI_LOGS         := build/ci
 CI_FUNCTION_OUT := build/signoff/ci_function
-CI_STEPS        := function function-1250 flow equivalence floorplan bumps tests spares reset scan unit unit-core unit-reconstruct unit-control proofs
+CI_CORES        ?= 15
+
+#                    step               cores  after
+CI_PLAN         :=   function           6      -           \
+                     function-1250      2      -           \
+                     flow               6      -           \
+                     early              3      flow        \
+                     early-1250         3      flow        \
+                     equivalence        2      flow        \
+                     floorplan          1      flow        \
+                     bumps              1      flow        \
+                     tests              3      flow,bumps  \
+                     spares             1      flow        \
+                     reset              2      -           \
+                     scan               2      flow        \
+                     unit               2      -           \
+                     unit-core          2      -           \
+                     unit-reconstruct   2      -           \
+                     unit-control       1      -           \
+                     proofs             2      -
+
+CI_HOLD         := $(foreach file,$(SYNTH_NETLIST) $(FLOORPLAN_DB) $(SCAN_SWAP_DB) $(GLOBAL_DB) $(SPARES_DB) $(STITCH_DB),-o $(file))
 
 ci-step-function:
 	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_FUNCTION_OUT) -j $(THREADS)
 ci-step-function-1250:
 	$(SIGNOFF_EXE) run signoff/$(DESIGN)_1250.toml --only lock,design,bench --out $(CI_FUNCTION_OUT)_1250 -j $(THREADS)
 ci-step-flow:
-	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory ci-checks
+ci-step-early:
+	$(MAKE) --no-print-directory $(CI_HOLD) early-1125
+ci-step-early-1250:
+	$(MAKE) --no-print-directory $(CI_HOLD) early-1250
 ci-step-equivalence:
-	$(MAKE) --no-print-directory equivalence
+	$(MAKE) --no-print-directory $(CI_HOLD) equivalence
 ci-step-floorplan:
-	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory $(CI_HOLD) check-floorplan
 ci-step-bumps:
-	$(MAKE) --no-print-directory check-bumps
+	$(MAKE) --no-print-directory $(CI_HOLD) check-bumps
 ci-step-tests:
-	$(MAKE) --no-print-directory ci-tests check-grade-designs test-grade-designs
+	$(MAKE) --no-print-directory $(CI_HOLD) ci-tests check-grade-designs test-grade-designs
 ci-step-spares:
-	$(MAKE) --no-print-directory spare-report test-spare-report SPARE_DB=$(CI_DB) SPARE_TXT=$(CI_LOGS)/spares.txt
+	$(MAKE) --no-print-directory $(CI_HOLD) spare-report test-spare-report SPARE_DB=$(CI_DB) SPARE_TXT=$(CI_LOGS)/spares.txt
 ci-step-reset:
-	$(MAKE) --no-print-directory reset-check reset-check-fault
+	$(MAKE) --no-print-directory reset-check reset-check-fault RESET_THREADS=$(THREADS)
 ci-step-scan:
-	$(MAKE) --no-print-directory scan-check scan-check-fault scan-check-tail-fault SCAN_NETLIST=$(CI_NETLIST)
+	$(MAKE) --no-print-directory scan-check scan-check-fault scan-check-tail-fault SCAN_NETLIST=$(CI_NETLIST) SCAN_THREADS=$(THREADS)
 ci-step-unit:
-	BUILD_DIR=$(abspath $(CI_LOGS))/unit tests/unit/run.sh
+	JOBS=$(THREADS) BUILD_DIR=$(abspath $(CI_LOGS))/unit tests/unit/run.sh
 ci-step-unit-core:
-	BUILD_DIR=$(abspath $(CI_LOGS))/core tests/unit/run_core.sh
+	JOBS=$(THREADS) BUILD_DIR=$(abspath $(CI_LOGS))/core tests/unit/run_core.sh
 ci-step-unit-reconstruct:
-	BUILD_DIR=$(abspath $(CI_LOGS))/reconstruct tests/unit/run_reconstruct.sh
+	JOBS=$(THREADS) BUILD_DIR=$(abspath $(CI_LOGS))/reconstruct tests/unit/run_reconstruct.sh
 ci-step-unit-control:
-	$(MAKE) --no-print-directory control-check CONTROL_BUILD=$(CI_LOGS)/control
+	$(MAKE) --no-print-directory control-check CONTROL_BUILD=$(CI_LOGS)/control CONTROL_THREADS=$(THREADS)
 ci-step-proofs:
-	$(MAKE) --no-print-directory mutant-proofs mutant-proofs-fault live-credit live-credit-fault MUTANT_BUILD=$(CI_LOGS)/mutants
+	$(MAKE) --no-print-directory mutant-proofs mutant-proofs-fault live-credit live-credit-fault MUTANT_BUILD=$(CI_LOGS)/mutants \
+	  CREDIT_THREADS=$(THREADS)
 
-.PHONY: ci-step-function ci-step-function-1250 ci-step-flow ci-step-equivalence ci-step-floorplan ci-step-bumps ci-step-tests ci-step-spares \
-        ci-step-reset ci-step-scan ci-step-unit ci-step-unit-core ci-step-unit-reconstruct ci-step-unit-control ci-step-proofs
+.PHONY: ci-step-function ci-step-function-1250 ci-step-flow ci-step-early ci-step-early-1250 ci-step-equivalence ci-step-floorplan \
+        ci-step-bumps ci-step-tests ci-step-spares ci-step-reset ci-step-scan ci-step-unit ci-step-unit-core ci-step-unit-reconstruct \
+        ci-step-unit-control ci-step-proofs
 
 ci:
-	@mkdir -p $(CI_LOGS)
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  log=$(CI_LOGS)/$$step.log; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory ci-step-$$step > $$log 2>&1; then \
-	    result=pass; passed=$$((passed + 1)); \
-	  else \
-	    result=FAIL; failed=$$((failed + 1)); tail -n 15 $$log | sed 's/^/    /'; \
-	  fi; \
-	  last=$$(grep -v '^make' $$log | grep -v '^\s*$$' | tail -n 1 | cut -c1-100); \
-	  echo "ci $$step: $$result in $$(( $$(date +%s) - start )) s ($$last), log in $$log"; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@python3 scripts/ci_run.py --make "$(MAKE)" --logs $(CI_LOGS) --cores $(CI_CORES) $(CI_PLAN)
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -6,6 +6,7 @@ set -u -o pipefail
 
 repository=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$repository/build/unit}
+jobs=${JOBS:-4}
 seed=${SEED:-1}
 units=${*:-gradient tensor agreement reduce predict fusion collapse_add model}
 failures=0
@@ -29,7 +30,7 @@ for unit in $units; do
   fi
 
   # Width changes in the testbench are intended: its model runs in 64 bits
-  if ! verilator --binary --timing -j 4 -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
+  if ! verilator --binary --timing -j "$jobs" -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
        --top-module "${module}_tb" -Mdir "$build/$unit" "$rtl" "$testbench" >> "$log" 2>&1; then
     echo "$module: build failed, see $log"
     failures=$((failures + 1))

@@ -6,6 +6,7 @@ set -u -o pipefail
 
 repository=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$repository/build/core}
+jobs=${JOBS:-4}
 failures=0
 
 mkdir -p "$build"
@@ -54,7 +55,7 @@ for bench in "${benches[@]}"; do
   top=dnr_core_${bench}_tb
   # Width changes and delayed assignments in the testbenches are intended
   # shellcheck disable=SC2086
-  if ! nice verilator --binary --timing -j 4 --assert --timescale 1ns/1ps -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-INITIALDLY \
+  if ! nice verilator --binary --timing -j "$jobs" --assert --timescale 1ns/1ps -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-INITIALDLY \
        --x-assign unique --x-initial unique --top-module "$top" -Mdir "$build/$bench" \
        "${sources[@]}" ${extra[$bench]} "$repository/tests/unit/$top.sv" > "$build/$bench.build.log" 2>&1; then
     echo "$top: build failed, see $build/$bench.build.log"

@@ -6,6 +6,7 @@ set -u -o pipefail
 
 repository=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$repository/build/reconstruct}
+jobs=${JOBS:-4}
 failures=0
 
 mkdir -p "$build"
@@ -27,7 +28,7 @@ sources=(
 )
 
 # Width changes in the testbench are intended: its reference runs in int
-if ! nice verilator --binary --timing -j 4 --assert -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
+if ! nice verilator --binary --timing -j "$jobs" --assert -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
      --x-assign unique --x-initial unique \
      --top-module dnr_reconstruct_tb -Mdir "$build/obj" "${sources[@]}" > "$build/build.log" 2>&1; then
   echo "dnr_reconstruct: build failed, see $build/build.log"

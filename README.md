@@ -159,8 +159,22 @@ lock,design,bench,coverage,mutants` and the testbench of the 1.25 GHz grade
 global placement with its checks, the equivalence proof of the placed
 netlist, the early sign-off run of both grades, the floorplan, scan and reset
 checks, the spare report and its failing case, the unit testbenches (the
-control testbench in four states), the scheduler credit testbench that kills mutant 94 at module level, and the
-equivalence proofs of the surviving mutants.
+control testbench in four states), the scheduler credit testbench that
+kills mutant 94 at module level, and the equivalence proofs of the
+surviving mutants.
+
+The steps run side by side within the 15 cores of the CI machine, each on
+the number of cores that `CI_PLAN` in the Makefile gives it: 6 each for the
+function sign-off checks and the flow, 3 for each early sign-off run, and 1
+to 3 for the others. The steps that read the flow's databases start when the
+flow step has passed and never remake them. Each step keeps its own log in
+`build/ci` and prints one line, always in the plan's order, and `make ci`
+fails if any step failed. A run of `.ci/run` from a clean clone of the
+commit that brought in this plan, with `THREADS` unset, took 828 s (about
+14 minutes) while other layout jobs shared the machine (load average 24.5
+on its 15 cores). Its longest steps were the function sign-off checks
+(826 s) and the flow (113 s) followed by the early runs (591 s), and all
+steps together held at most 9.3 GB.
 
 `make signoff` builds the routed layout with its spare islands, its ECO
 stage, GDS, timing views and abstract, then the metal-only ECO of the trial
