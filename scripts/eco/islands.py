@@ -3,9 +3,12 @@
 # ==============================================================================
 
 import math
+import re
 from collections import defaultdict
 
 from .common import ANY_TIE_NET, SPARE_NAME, TIE_NET, fail, kind_of, spare_cells
+
+REPEATER = re.compile(r"^(BUF|HB\d|INV|CKINV)")
 
 
 class Islands:
@@ -60,6 +63,50 @@ class Islands:
         else:
             return False
         return all(ANY_TIE_NET.match(base.resolve(pins.get(pin, ""))) for pin in data)
+
+    # Scan stages before and after a spare flop, through repeaters: a flop
+    # name, a port bit, or None where the path forks or ends
+    def scan_neighbours(self, name):
+        base = self.base
+        net = base.resolve(base.pins[name].get("SI", ""))
+        before = None
+        for _ in range(64):
+            driver, pin = base.drivers.get(net, (None, None))
+            if driver is None:
+                before = pin
+                break
+            master = base.masters[driver]
+            if master.startswith("SDFH"):
+                before = driver
+                break
+            if not REPEATER.match(master):
+                break
+            net = base.resolve(base.pins[driver].get("A", ""))
+        net = base.resolve(base.pins[name].get("QN", ""))
+        after = None
+        for _ in range(64):
+            loads = base.loads.get(net, [])
+            if len(loads) != 1:
+                break
+            load, pin = loads[0]
+            if load is None:
+                after = pin
+                break
+            master = base.masters[load]
+            if master.startswith("SDFH") and pin == "SI":
+                after = load
+                break
+            if not REPEATER.match(master) or pin != "A":
+                break
+            net = base.resolve(base.pins[load].get("Y", ""))
+        return before, after
+
+    # A spare flop whose tail neighbours both sit on its own island leaves a
+    # short link behind when the scan splice takes it out of the tail
+    def island_mates(self, name):
+        island = SPARE_NAME.match(name).group(1)
+        neighbours = self.scan_neighbours(name)
+        return all(neighbour in self.members[island] for neighbour in neighbours)
 
     def within(self, centre, reach):
         return [island for island, (x, y) in self.centres.items()

@@ -353,6 +353,7 @@ class Mapping:
                 if not shared and (not self.islands.free(icg)):
                     continue
                 found = self.islands.candidates("SDFHx1", [island])
+                found.sort(key=lambda spare: not self.islands.island_mates(spare))
                 if found:
                     choice = (island, found[0], shared)
                     break
