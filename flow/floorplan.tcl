@@ -308,12 +308,25 @@ foreach inst [$block getInsts] {
     error "macro [$inst getName] stands [$inst getOrient]; the stripe search takes R0 and MY"
   }
   set box [$inst getBBox]
+
+  # A macro edge closer than the minimum step to the core's edge is taken out
+  # to the core's edge, where the ties end. A joint cut at the macro edge left
+  # a 28 nm step on every tie that it met beside the fused level-0 store.
+  set left [$box xMin]
+  set right [$box xMax]
+  if {$left - [$core xMin] < [dbu $min_step]} {
+    set left [$core xMin]
+  }
+  if {[$core xMax] - $right < [dbu $min_step]} {
+    set right [$core xMax]
+  }
+
   foreach net {VDD VSS} {
     set over {}
     foreach strap $straps($net) {
       lassign $strap x1 x2
-      if {$x2 > [$box xMin] && $x1 < [$box xMax]} {
-        lappend over [list [expr {max($x1, [$box xMin])}] [expr {min($x2, [$box xMax])}]]
+      if {$x2 > $left && $x1 < $right} {
+        lappend over [list [expr {max($x1, $left)}] [expr {min($x2, $right)}]]
       }
     }
     set mterm [$master findMTerm $net]
