@@ -302,7 +302,7 @@ signoff-step-layout:
 	  LAYOUT_PNG=$(RECORDS)/layout.png READ_CYCLE_TXT=$(RECORDS)/read_cycle_paths.txt \
 	  WORST_PATHS_TXT=$(RECORDS)/worst_paths.txt ECO_TXT=$(RECORDS)/eco.txt
 signoff-step-eco-trial:
-	$(MAKE) --no-print-directory eco-trial-designs eco-trial eco-trial-gds eco-trial-excerpt test-eco-repeat \
+	$(MAKE) --no-print-directory eco-trial-designs eco-trial eco-trial-gds eco-trial-excerpt test-eco-repeat test-scan-splice \
 	  ECO_TRIAL_TXT=$(RECORDS)/eco_trial.txt
 signoff-step-run-%:
 	$(SIGNOFF_EXE) run $(call grade_config,$*) --out $(call grade_out,$*) -j $(SIGNOFF_JOBS) \
@@ -310,7 +310,10 @@ signoff-step-run-%:
 
 # The runs go SIGNOFF_PARALLEL at a time. Each whole run holds up to about
 # 20 GB, so four side by side ran out of memory in 47 GB, and two did not.
+# Runs of a group start SIGNOFF_STAGGER seconds apart, so that their largest
+# checks do not meet.
 SIGNOFF_PARALLEL ?= 2
+SIGNOFF_STAGGER  ?= 0
 
 signoff-step-runs:
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -320,6 +323,7 @@ signoff-step-runs:
 	  while [ $$# -gt 0 ] && [ $$count -lt $(SIGNOFF_PARALLEL) ]; do \
 	    $(MAKE) --no-print-directory signoff-step-run-$$1 > $(SIGNOFF_LOGS)/run-$$1.log 2>&1 & \
 	    group="$$group $$1"; pids="$$pids $$!"; count=$$((count + 1)); shift; \
+	    if [ $$# -gt 0 ] && [ $$count -lt $(SIGNOFF_PARALLEL) ]; then sleep $(SIGNOFF_STAGGER); fi; \
 	  done; \
 	  for run in $$group; do \
 	    pids=$${pids# }; pid=$${pids%% *}; pids=$${pids#$$pid}; \
