@@ -310,8 +310,7 @@ equivalence: $(CI_DB)
 	$(EQUIV_CMD) $(DESIGN) $(CI_NETLIST) $(BUILD)/equivalence "$(RTL_FILES)" "$(SYNTH_SLOW_LIBS)" $(EQUIV_WALL_S)
 
 # The final netlist, spare flops and SLVT tree included, read with the
-# layout's views. It stands in for sign-off's equivalence check on the spare
-# flops, which that check leaves undecided (signoff/pending).
+# layout's views
 equivalence-final: $(BUILD)/6_final.v
 	$(EQUIV_CMD) $(DESIGN) $(BUILD)/6_final.v $(BUILD)/equivalence_final "$(RTL_FILES)" "$(SLOW_LIBS)" $(EQUIV_WALL_S)
 
