@@ -435,15 +435,14 @@ section 13.
        high, and the constrained check of the sign-off command found 120
        scan inputs behind spare flops timed in no mode. With ENA on
        ``scan_en`` they are timed in shift. An ECO that uses a spare flop
-       moves ENA to the new enable and D to the new data, and the flop
-       stays on its chain. The functional constraints shut the spare
-       gates, so the ECO stage repairs the hold of the scan links out of
-       spare flops with ``scan_en`` free, after run r10 found 34 of them up
-       to 19.8 ps short in shift at the fast corner. The sign-off
-       equivalence check leaves undecided the 119 spare flops whose output
-       reaches a functional flop's scan input, with either tie of ENA;
-       that is a tool item in ``signoff/pending``, and ``make
-       equivalence-final`` proves the final netlist with scan_en at 0.
+       moves ENA to the new enable and D to the new data. The functional
+       constraints shut the spare gates, so the ECO stage repairs the hold
+       of the scan links out of spare flops with ``scan_en`` free, after
+       run r10 found 34 of them up to 19.8 ps short in shift at the fast
+       corner. With the spares inside the chains the sign-off equivalence
+       check left undecided the 119 spare flops whose output reached a
+       functional flop's scan input, so the spares now form the tails of
+       the chains (section 5).
      - ``make test-spare-report`` (a spare flop on no chain, a gate's SE
        off ``scan_en``), the project's constraint check, scan shift
        simulation of the base's and the trial's final netlists (8 of 8
@@ -475,3 +474,88 @@ section 13.
      - trial's ECO report (77 nets routed again, 0 router markers on
        signal nets), routing item of the trial's sign-off (76 nets
        rerouted)
+
+5. Stitch order of the spare flops
+==================================
+
+The runs of release 1.2 showed that the sign-off equivalence check decides
+an unused spare flop only when its output reaches nothing that the check
+compares. The spare flops therefore moved to the tails of the chains, and
+the ECO splices a spare that it uses into the functional part of its
+chain. That plan was reviewed in one round against the scan, spare and
+trial reports of run r11. The findings, what was built for each and what
+covers it are listed in the following table. The stitch and the splice are
+described in the Ndola-DNR block specification, sections 13.2 and 13.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - EB-6
+     - The splice's new links miss shift hold, and the ECO cannot add a
+       buffer. Before the base's repair, links out of spare flops missed
+       hold in shift at the fast corner by up to 19.8 ps, and the trial
+       stage timed only the functional mode at the slow corner.
+     - serious
+     - The splice stage (``make eco-splice``) times the eight nearest
+       functional links of the spare's chain with the spare between their
+       ends, with ``scan_en`` free at both corners, and takes the nearest
+       link whose three changed scan inputs all keep 12 ps, directly or
+       through a free spare buffer of the island. The rejoined tail link
+       keeps the delay of the link that fed the spare.
+     - splice report of the trial (``build/eco_trial/reports/eco_splice.rpt``:
+       +23.1, +50.8 and +20.2 ps on placement estimates), shift hold of
+       the trial's whole runs in run r12
+   * - EB-7
+     - The tail's last link to ``scan_out`` is a die-height net, and a
+       nearest-neighbour tail holds up to 13 islands.
+     - serious
+     - The 55 ``clk_core`` islands are cut into seven runs of 7 or 8 from
+       west to east, one a chain, and island 03 goes to chain 7. Each
+       chain's functional flops climb its slab in seven strips, so the
+       functional part ends at the top, and the tail is the shortest path
+       from there through the chain's islands to its ``scan_out``. Links
+       over 35 um get RVT BUFx2 buffers in the base (45 on the tails).
+     - the scan report's tail table (``runs/scan_chains.txt``: 3,145 um of
+       tail links, 45 tail buffers), the electrical check of both grades
+       in run r12
+   * - EB-8
+     - Rejoining the tail neighbours can leave a long x1 net when the used
+       spare is its chain's only spare in its island or the last of the
+       tail.
+     - moderate
+     - An island's four spare flops sit consecutively in one tail. The
+       mapping prefers a spare flop whose two tail neighbours sit on its
+       own island, and the splice rejoins a link over 35 um through a free
+       spare buffer of the island.
+     - trial's splice report (spare_03_dff_0 between spare_03_dff_1 and
+       spare_03_dff_3, rejoined over 1.6 um), the trial's electrical items
+       in run r12
+   * - EB-9
+     - A goal on rerouted nets set from the run that it judges can never
+       fail.
+     - moderate
+     - The goal is set before the recorded runs from the trial's
+       functional edits alone (68 nets as the sign-off command counts
+       them, without the splice) plus 8 for the splice of the one new
+       register, with the reason in the configuration's comment: 76.
+     - goals of both trial configurations (73 rerouted in the trial's
+       ``--only equiv,frozen,goals`` runs, and in run r12)
+   * - EB-10
+     - A later ECO that frees a spare flop leaves it between two
+       functional flops, and its unknown state feeds the next one's scan
+       input once its gate's enable is low again.
+     - moderate
+     - The splice stage returns every spare flop that an edit list leaves
+       unused to its chain's tail, after its island's last spare there,
+       with D on the island's low tie and the gate's enable back on
+       ``scan_en`` once no flop of the island is used.
+     - ``make test-scan-splice`` (a spare of chain 0 spliced in and
+       returned, the chains traced and shifted after each, the copy freed
+       but left in place failing the trace)
+

@@ -340,6 +340,22 @@ not on a chain. Each scan flop inverts, so the parity of each chain must
 be taken from the delivered netlist. In shift the tester has 40% of the
 period on each side of the scan ports.
 
+Each chain ends with a tail of spare flops, after its last functional
+flop, as the following table gives. The spare flops hold no function and
+shift like any other flop. A metal-only ECO that uses a spare flop moves it
+from the tail into the functional part of its chain, so the order of a
+chain's flops changes with the revision but its length does not.
+
+========= ============ ============ ===========
+Chain     Length       Functional   Tail
+========= ============ ============ ===========
+0         3,077        3,049        28
+1, 2      3,078 each   3,046 each   32 each
+3         3,077        3,045        32
+4 to 6    3,078 each   3,046 each   32 each
+7         453          449          4
+========= ============ ============ ===========
+
 7. Pins
 =======
 
@@ -667,10 +683,14 @@ A metal-only ECO of the block runs by the following steps.
    that are unchanged are reused, and dead gates are tied off. A self-check
    applies the edit list to the released netlist and requires every
    register and output to match the patched netlist.
-4. The edit list is applied to the released final database. Only the
+4. Each spare flop that the change uses is spliced out of its chain's
+   tail into the functional part of the chain, at the nearest link that
+   keeps shift hold, and a spare flop that it frees goes back to the tail.
+   These scan edits join the edit list.
+5. The edit list is applied to the released final database. Only the
    changed nets and the nets whose wires cover a joined spare pin are
    routed again.
-5. The GDS, DEF, netlist, parasitics and timing models are written from the
+6. The GDS, DEF, netlist, parasitics and timing models are written from the
    edited layout, and the layout is signed off under both grades.
 
 On the side of the top, the new views replace the old ones, and the chip is

@@ -1435,7 +1435,9 @@ registers, so no chain crosses a clock domain. Every flop but the two of
 the reset synchronizer is a scan flop. The flops are swapped for scan
 flops after the floorplan and stitched by location after the first global
 placement, so the chains exist only in the netlist, and the RTL drives
-``scan_out`` with 0. The scan flop has only an inverted output, and repair
+``scan_out`` with 0. Each chain's functional flops climb a vertical slab of
+the core in seven strips, and the chain ends with a tail of spare flops
+(section 13.2). The scan flop has only an inverted output, and repair
 may add inverters, so the parity of each chain is taken from the netlist.
 No chain ends on the first stage of a synchronizer. ``scan_en`` reaches
 the flops through a buffer tree of at most 24 loads a buffer.
@@ -2208,15 +2210,31 @@ Island 03, at (92.8, 14.6) um beside the AHB-Lite slave, serves ``clk_fab``,
 and the other 55 islands serve ``clk_core``. A change on ``clk_fab`` therefore
 has the four spare flops of island 03 only.
 
-The spare flops are stitched into the chains by location like every other
-scan flop, as the following table gives.
+An unused spare flop holds an unknown state from power-up on, so its
+output reaches no functional cell. Each chain carries its spare flops as
+one tail after its last functional flop, and an unused spare's output
+reaches only the next spare's scan input or the chain's ``scan_out``. The
+55 ``clk_core`` islands are cut into seven runs of 7 or 8 islands from west
+to east, one run a chain, and island 03 goes to chain 7, as the following
+table gives.
 
-========= ========== ============
-Chains    Clock      Spare flops
-========= ========== ============
-0 to 6    clk_core   220
-7         clk_fab    4
-========= ========== ============
+========= ========== ========= ============
+Chains    Clock      Islands   Spare flops
+========= ========== ========= ============
+0         clk_core   7         28
+1 to 6    clk_core   8 each    32 each
+7         clk_fab    1         4
+========= ========== ========= ============
+
+An island's four flops sit consecutively in its chain. The tail is the
+shortest path from the last functional flop, at the top of the chain's
+slab, through the chain's islands to its ``scan_out``, and every tail link
+over 35 um gets an RVT BUFx2 buffer. The chains keep equal lengths, 3,077
+or 3,078 flops on ``clk_core``, since a chain with fewer spares takes more
+functional flops. The scan report (``runs/scan_chains.txt``) gives each
+chain's functional part and tail with the tail's wire and buffers, and the
+project's scan check fails when an unused spare's output reaches any pin
+but another unused spare's scan input or a ``scan_out`` port.
 
 Each spare clock gate has its test enable SE and its functional enable ENA
 on the same ``scan_en`` net, and the D input of each spare flop is tied low.
@@ -2234,8 +2252,9 @@ The spare clock gates are held under dont_touch from the scan stitch on. The
 clock tree stage lifts the hold while it rewires their clock pins.
 
 An ECO that uses a spare flop moves the gate's ENA from ``scan_en`` to the
-new enable and the flop's D to the new data. SE, SI and the chain are left
-as they are, so the new register shifts on its chain.
+new enable and the flop's D to the new data, and splices the flop into the
+functional part of its chain (section 13.4), so that no functional flop's
+scan input comes from an unused spare.
 
 13.3 Revision field
 -------------------
@@ -2302,6 +2321,17 @@ resized or removed.
      - applies the edits to the base netlist model and requires every
        register and output to match the patched netlist
      - pass
+   * - ``eco-splice``
+     - applies the edits to the base's final database and, for each spare
+       flop that they use, takes it out of its chain's tail, joins its tail
+       neighbours, and times the eight nearest functional links of its
+       chain with the spare between their ends, in shift with ``scan_en``
+       free at both corners. The nearest link whose three changed scan
+       inputs keep 12 ps of hold is taken, directly or through a free spare
+       buffer. A spare flop that the edits leave unused goes back to the
+       tail. The scan edits follow the functional ones in the edit list
+     - spare_03_dff_0 spliced ahead of
+       ``u_config_fabric.committed_energy_table[70]``, 6 edits added
    * - ``eco-trial``
      - reads the final database of the base, starts incremental global
        routing, applies the edits, destroys the wires of the changed nets and
@@ -2323,7 +2353,18 @@ away, and ``make test-eco-trial`` requires the layout stage to stop on three
 edit lists that it cannot apply. ``make test-eco-repeat``, which ``make
 signoff`` runs, maps the trial again under two string-hash seeds and
 requires the build's edit list; it failed while the mapping read the spare
-cells in hash order, which chose among an island's spare flops.
+cells in hash order, which chose among an island's spare flops. ``make
+test-scan-splice``, which ``make signoff`` runs as well, puts a spare flop
+of chain 0's tail in use, splices it in and returns it, and requires the
+chains to trace and shift after each and the copy freed but left in place
+to fail the trace.
+
+The mapping prefers a spare flop whose two tail neighbours sit on its own
+island, so that the rejoined tail link stays short. A rejoined link over
+35 um takes a free spare buffer of the island. The goal on rerouted nets is
+set before a change's runs, as the count of its functional edits alone plus
+8 for each new register: the two scan nets that the splice rejoins, two of
+a spare buffer and four over its new scan pins.
 
 The patched RTL is synthesized twice: on the spare kinds, for the mapping
 (``build/eco_trial/1_synth_spares.v``), and with the base's libraries, as
