@@ -397,12 +397,14 @@ build/signoff/drc_%/report.json: $(FINAL_GDS)
 	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --only drc --seed $* --out $(@D) -j $(DRC_THREADS) > $(@D).log 2>&1 || \
 	  { tail -n 5 $(@D).log; exit 1; }
 
-# The content section reads the DEF that was streamed to the drawn GDS
+# The content section reads the DEF that was streamed to the drawn GDS. The
+# router's markers come from the ECO route where it ran, else from the route.
 DRC_LEF_ARGS   := $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEFS))
+DRC_MARKERS    ?= $(firstword $(wildcard $(REPORTS)/5_2_eco_drc.rpt) $(REPORTS)/5_route_drc.rpt)
 
 drc-draws: $(addsuffix /report.json,$(DRC_DRAW_DIRS))
 	$(PYTHON_EXE) scripts/drc_draws.py --commit $$(git rev-parse --short HEAD) --out $(DRC_DRAWS_TXT) \
-	  --def $(FINAL_DEF) $(DRC_LEF_ARGS) --jobs $(DRC_THREADS) \
+	  --def $(FINAL_DEF) $(DRC_LEF_ARGS) --markers $(DRC_MARKERS) --jobs $(DRC_THREADS) \
 	  $(foreach seed,$(DRC_SEEDS),$(seed)=build/signoff/drc_$(seed))
 
 .PHONY: drc-draws
@@ -471,4 +473,20 @@ test-drc-layout: $(FINAL_DEF)
 	  { echo "drc_draws failed for another reason than the missing DEF"; exit 1; }
 	@echo "drc_draws fails the broken and the missing DEF, as it must"
 
-.PHONY: test-drc-draws test-drc-layout
+# The marker section must fail on a router report with an unread line. The
+# markers are read before the draws, so the draw folder is not opened.
+test-drc-markers: $(FINAL_DEF) $(DRC_MARKERS)
+	@rm -rf $(DRC_LAYOUT_TESTS) && mkdir -p $(DRC_LAYOUT_TESTS)
+	@{ cat $(DRC_MARKERS); printf 'violation type: Min Step\n\tsrcs: net:VDD\n\tbbox = (1.0, 2.0) - (1.5, 2.0) on Level M8\n'; } \
+	  > $(DRC_LAYOUT_TESTS)/broken_drc.rpt
+	@if $(PYTHON_EXE) scripts/drc_draws.py --commit test --out $(DRC_LAYOUT_TESTS)/markers.txt \
+	    --def $(FINAL_DEF) $(DRC_LEF_ARGS) --markers $(DRC_LAYOUT_TESTS)/broken_drc.rpt \
+	    1=build/signoff/drc_$(firstword $(DRC_SEEDS)) > $(DRC_LAYOUT_TESTS)/markers.log 2>&1; then \
+	  echo "drc_draws passed a router report with an unread marker"; exit 1; \
+	fi
+	@cat $(DRC_LAYOUT_TESTS)/markers.log
+	@grep -q "unread marker at line .* on Level M8" $(DRC_LAYOUT_TESTS)/markers.log || \
+	  { echo "drc_draws failed for another reason than the broken marker"; exit 1; }
+	@echo "drc_draws fails the router report with an unread marker, as it must"
+
+.PHONY: test-drc-draws test-drc-layout test-drc-markers

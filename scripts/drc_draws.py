@@ -8,7 +8,8 @@
 #
 # The content section places the windows a second time, on the division of the
 # die into the report's window count that best fits the cut-out files, and
-# reads what every window holds from the DEF.
+# reads what every window holds from the DEF. The router's markers, where given,
+# are placed on the same division, with what each draw judged in their windows.
 import argparse
 import collections
 import glob
@@ -50,6 +51,10 @@ LEF_PIN = re.compile(r"^PIN (\S+)$")
 LEF_USE = re.compile(r"^USE (\w+) ;$")
 LEF_LAYER = re.compile(r"^LAYER (\S+) ;$")
 LEF_RECT = re.compile(r"^RECT (-?[\d.]+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+) ;$")
+
+ROUTER_TYPE = re.compile(r"^violation type: (.+)$")
+ROUTER_SOURCES = re.compile(r"^srcs: (.*)$")
+ROUTER_BOX = re.compile(r"^bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)$")
 
 FILL_CLASSES = ("CORE SPACER", "CORE WELLTAP")
 SUPPLY_USES = ("POWER", "GROUND")
@@ -114,6 +119,7 @@ def read_draw(folder):
         sys.exit(f"drc_draws: {folder} has {len(files)} window files, the report says {stated.group(1)}")
 
     markers = collections.Counter()
+    places = []
     with open(os.path.join(folder, "drc", "violations.txt")) as handle:
         for line in handle:
             if not line.strip():
@@ -122,6 +128,7 @@ def read_draw(folder):
             if not match:
                 sys.exit(f"drc_draws: unread line in {folder}/drc/violations.txt: {line.strip()}")
             markers[match.group(1)] += 1
+            places.append((match.group(1), *(float(value) for value in match.groups()[1:])))
     return {
         "status": drc["status"],
         "windows": int(stated.group(1)),
@@ -130,6 +137,7 @@ def read_draw(folder):
         "judged": drc["figures"]["drc_violations"]["value"],
         "stock": drc["figures"]["drc_stock_markers"]["value"],
         "markers": markers,
+        "places": places,
     }
 
 
@@ -410,14 +418,10 @@ def place_windows(middles, window_count, die):
     return columns, rows, placed, worst
 
 
-def content_lines(draw_files, window_count, middles, tile_count, layout, def_path):
+def content_lines(draw_files, division, tile_count, layout, def_path):
     die = layout["die"]
-    columns, rows, placed, worst = place_windows(middles, window_count, die)
-    for seed, files in draw_files.items():
-        sampled = [placed[path] for path in files]
-        if len(set(sampled)) != len(sampled):
-            raise DrawError(f"two windows of draw {seed} fall in one window of the {columns} x {rows} division")
-
+    columns, rows, placed, worst = division
+    window_count = columns * rows
     contents, boxes = window_contents(layout, columns, rows)
     drawn = set(placed.values())
     never = set(boxes) - drawn
@@ -474,6 +478,86 @@ def content_lines(draw_files, window_count, middles, tile_count, layout, def_pat
 
 
 # ------------------------------------------------------------------------------
+# Router markers
+# ------------------------------------------------------------------------------
+def read_router_markers(path):
+    try:
+        lines = [line.strip() for line in open(path)]
+    except OSError as error:
+        raise DrawError(f"cannot read {path}: {error.strerror}")
+    markers = []
+    groups = [lines[start:start + 3] for start in range(0, len(lines), 3)]
+    for number, group in enumerate(groups):
+        where = f"unread marker at line {3 * number + 1} of {path}"
+        if len(group) != 3:
+            raise DrawError(f"{where}: the report ends inside it")
+        kind, sources, box = (pattern.match(line) for pattern, line in
+                              zip((ROUTER_TYPE, ROUTER_SOURCES, ROUTER_BOX), group))
+        if not (kind and sources and box):
+            raise DrawError(f"{where}: {' | '.join(group)}")
+        x1, y1, x2, y2 = (float(value) for value in box.groups()[:4])
+        markers.append({"kind": kind.group(1), "layer": box.group(5), "sources": sources.group(1),
+                        "middle": ((x1 + x2) / 2, (y1 + y2) / 2)})
+    return markers
+
+
+def marker_lines(markers, report_path, draws, division, die):
+    if not markers:
+        return ["", "Router markers", "", f"The router's report {os.path.basename(report_path)} holds no markers."]
+    columns, rows, placed, _ = division
+    pitch_x, pitch_y = (die[2] - die[0]) / columns, (die[3] - die[1]) / rows
+
+    def window_of(x, y):
+        return (min(max(int((x - die[0]) // pitch_x), 0), columns - 1),
+                min(max(int((y - die[1]) // pitch_y), 0), rows - 1))
+
+    by_window = collections.defaultdict(list)
+    for marker in markers:
+        by_window[window_of(*marker["middle"])].append(marker)
+    drawn_by = collections.defaultdict(list)
+    for seed, draw in draws:
+        for path in draw["files"]:
+            drawn_by[placed[path]].append(seed)
+
+    kinds = collections.Counter(f"{marker['kind']} on {marker['layer']}" for marker in markers)
+    sources = sorted({marker["sources"] for marker in markers})
+    judged = [window for window in by_window if drawn_by[window]]
+    paragraph = (
+        f"The router's report {os.path.basename(report_path)} holds {len(markers)} markers "
+        f"({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))}) on "
+        f"{', '.join(sources)}. Each is placed in the window of the division above that holds its middle. "
+        f"They lie in {len(by_window)} windows, of which {len(judged)} were drawn.")
+    lines = ["", "Router markers", ""]
+    lines += textwrap.wrap(paragraph, WIDTH)
+    lines += ["", f"  {'window':<9} {'x um':>17} {'y um':>17} {'markers':>8}  drawn by"]
+    for window in sorted(by_window):
+        column, row = window
+        x1, y1 = die[0] + column * pitch_x, die[1] + row * pitch_y
+        seeds = " ".join(drawn_by[window]) or "none"
+        lines.append(f"  {f'({column},{row})':<9} {f'{x1:.3f}-{x1 + pitch_x:.3f}':>17} "
+                     f"{f'{y1:.3f}-{y1 + pitch_y:.3f}':>17} {len(by_window[window]):>8}  {seeds}")
+
+    # Deck markers in the drawn ones
+    for seed, draw in draws:
+        found = collections.Counter()
+        for rule, x1, y1, x2, y2 in draw["places"]:
+            window = window_of((x1 + x2) / 2, (y1 + y2) / 2)
+            if window in by_window and seed in drawn_by[window]:
+                found[rule] += 1
+        windows = sorted(window for window in by_window if seed in drawn_by[window])
+        if not windows:
+            continue
+        counted = ", ".join(f"{rule} {count}" for rule, count in sorted(found.items())) or "no marker"
+        lines += [""] + textwrap.wrap(
+            f"Draw {seed} ({draw['status']}) judged {len(windows)} of these windows, and its markers there, stock "
+            f"rules included, are: {counted}.",
+            WIDTH)
+    if not judged:
+        lines += ["", "No draw read here judged a window that holds a router marker."]
+    return lines
+
+
+# ------------------------------------------------------------------------------
 # Record
 # ------------------------------------------------------------------------------
 def main():
@@ -482,6 +566,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--def", dest="def_path", required=True, help="DEF of the drawn GDS")
     parser.add_argument("--lef", action="append", required=True, help="a LEF of masters in the DEF, once for each")
+    parser.add_argument("--markers", help="the router's DRC report of the drawn layout")
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("draws", nargs="+", help="seed=FOLDER for each draw")
     args = parser.parse_args()
@@ -489,6 +574,7 @@ def main():
     # The layout is read first, so a broken one fails before the long window pass
     try:
         layout = read_def(args.def_path, read_lefs(args.lef))
+        markers = read_router_markers(args.markers) if args.markers else None
     except DrawError as error:
         sys.exit(f"drc_draws: {error}")
 
@@ -514,8 +600,8 @@ def main():
     if dies != {def_die}:
         sys.exit(f"drc_draws: the window files' die {sorted(dies)} is not the DEF's {def_die}")
 
-    lines = [f"Generated by scripts/drc_draws.py from sign-off drc draws on the GDS of commit {args.commit}. "
-             "Do not edit.",
+    lines = [f"Generated by scripts/drc_draws.py from the sign-off drc draws {', '.join(seed for seed, _ in draws)} "
+             f"on the GDS of commit {args.commit}. Do not edit.",
              "Each window is placed by the 10 um tile that holds most shapes of its cut-out GDS, so two",
              "windows of one draw that share that tile count once.", ""]
     lines.append(f"{'seed':>6} {'result':>6} {'windows':>8} {'new':>5} {'judged':>7} {'stock':>7}")
@@ -537,8 +623,16 @@ def main():
 
     try:
         middles = {path: window["middle"] for path, window in windows.items()}
-        lines += content_lines({seed: draw["files"] for seed, draw in draws}, window_count, middles, len(seen),
+        division = place_windows(middles, window_count, layout["die"])
+        columns, rows, placed, _ = division
+        for seed, draw in draws:
+            sampled = [placed[path] for path in draw["files"]]
+            if len(set(sampled)) != len(sampled):
+                raise DrawError(f"two windows of draw {seed} fall in one window of the {columns} x {rows} division")
+        lines += content_lines({seed: draw["files"] for seed, draw in draws}, division, len(seen),
                                layout, args.def_path)
+        if markers is not None:
+            lines += marker_lines(markers, args.markers, draws, division, layout["die"])
     except DrawError as error:
         sys.exit(f"drc_draws: {error}")
     with open(args.out, "w") as out:
