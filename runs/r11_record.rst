@@ -133,6 +133,97 @@ synthesized with the base's libraries, has 78,703 cells.
 The ECO stage used 25 spares of islands 02, 03 and 09 with 215 edits and
 routed the wires of 77 nets again in 16 s (``runs/eco_trial.txt``).
 
+Supply ties beside the fused level-0 store
+==========================================
+
+The route of this layout ends with 165 markers left (``[WARNING DRT-9910]
+165 violations are left after 8 rounds``), and the ECO route's report
+``5_2_eco_drc.rpt`` holds the same 165. Each is a Min Step on M8 of net VDD,
+28 nm long, at x 183.410 to 183.438 um, between y 107.838 and 273.942 um.
+The sign-off routing check reported 0 router violations on this layout,
+so the markers stood in the route log alone.
+
+.. code-block:: text
+
+   violation type: Min Step
+           srcs: net:VDD
+           bbox = (183.4100, 107.8380) - (183.4380, 107.8380) on Layer M8
+
+The deck's windows divide the die into 19 columns and 28 rows. The markers
+lie in the east column (18), rows 10 to 27, with 8 to 11 markers a window
+and one in row 10 (``runs/drc_draws_r11.txt``, written by
+``scripts/drc_draws.py --markers``). No record of draws before seed 15
+reached any of these 18 windows.
+
+The following table gives, for each record of draws, the windows of the
+east column that were drawn.
+
+====================================== ================================== ======================
+Draws                                  East column windows drawn          Marker windows judged
+====================================== ================================== ======================
+r11, all four runs (default draw)      none                               none
+release 1.1, default and seeds 1 to 9  rows 10 to 27 never drawn          none
+r06, default and seeds 1 to 9          not recorded by window             not known
+r11 GDS, seeds 11 to 14, stopped       (18,8), (18,2), (18,8), none       none
+r11 GDS, seed 15                       (18,18), which holds 11 markers    (18,18), FAIL
+====================================== ================================== ======================
+
+The four r11 runs drew the same 107 windows. Release 1.1's record
+(``drc_draws_r09.txt``) lists (18,10) to (18,27) among its never-drawn
+windows. The r06 record (``drc_draws.txt``) counts 10 um tiles only, and
+its draw folders are not kept. Seeds 11 to 14 were stopped once their
+windows were cut, since none of them reached a marker window.
+
+Seed 15 was run to its end with ``signoff run signoff/ndola_dnr.toml
+--only drc -D flow=FOLDER --seed 15 -j 4`` on r11's build, and its drc
+check failed on exactly the 11 router markers of window (18,18).
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 2090 s
+           fail rule/M8.L.1: 11 of 'Minimum feature length of M8 : 40nm' at (183.42, 186.14) in ndola_dnr,
+                (183.42, 187.00) in ndola_dnr, (183.42, 184.84) in ndola_dnr and 8 more; stock blocks have none
+           note: the deck ran on 107 of the die's 532 windows; --seed draws others
+           note: 42038 markers lie in 17 rules that stock blocks break too, and are not judged
+
+The kit's deck was also run on a cut-out of the east column (x 175.83 to
+185.598 um, y 98.0 to 276.48 um, M7 to M9 only) outside the sign-off command.
+It marked M8.L.1 (minimum feature length of M8, 40 nm) at exactly the 165
+places of the router, which places the 154 markers of the 17 windows that
+no draw reached under the same rule. The violation is real, and release
+1.2's GDS fails the drc check in every draw that reaches one of the 18
+windows.
+
+The supply mesh script draws a joint from each M8 tie to the stacks of its
+own net on a macro's M4 stripe, over the strap's span clipped to the macro.
+The fused level-0 store is placed at a site boundary, so its east edge
+(183.410 um) stands 28 nm inside the core's edge (183.438 um), where the
+ties end. Each of the 165 joints at that edge stopped 28 nm short of its
+tie's end and left a step of that length, under the technology LEF's
+MINSTEP of 0.04 um. The script now takes a macro edge that stands closer
+than the minimum step to the core's edge out to the core's edge. The layout was
+built again from r11's synthesized netlist with the fix, and compared with
+r11's as the following table shows.
+
+=============================================== ==================== ====================
+Item                                            r11                  fix, rebuilt
+=============================================== ==================== ====================
+router markers left (``5_2_eco_drc.rpt``)       165 Min Step on M8   0
+M8.L.1 in the east column cut-out, kit's deck   165                  0
+markers there under rules stock blocks break    1,284                1,284
+``6_final.def`` lines that differ               (reference)          165 joint ends
+``6_final.v``                                   (reference)          identical
+``make check-floorplan``                        not run here         0 FAIL
+=============================================== ==================== ====================
+
+The 165 lines are the joints' east ends, moved from 183410 to 183438 in
+DEF units. No via, cell or signal wire changed, and the floorplan stage
+without the fix reproduced r11's floorplan exactly. The hand-off LEF holds
+the M9 straps as pins and M8 as a whole obstruction, so it does not change.
+
+Not checked: the sign-off drc check on the rebuilt layout, and a whole
+sign-off run of it. The views were not rebuilt from it.
+
 Not run
 =======
 

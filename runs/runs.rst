@@ -141,7 +141,9 @@ and estimated wires.
      - 0
      - +10.1 ps
      - not recorded
-     - 0 router violations, deck clean on its drawn windows
+     - 0 router violations in sign-off, deck clean on its drawn windows; the route left 165 Min Step
+       on M8 beside the fused level-0 store, and the deck's draw of seed 15 fails M8.L.1 on 11 of
+       them (`drc_draws_r11.txt`)
      - 93,057 placed (1,568 spares)
      - 15,749 placed
      - `r11_record.rst`

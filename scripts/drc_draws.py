@@ -526,7 +526,7 @@ def marker_lines(markers, report_path, draws, division, die):
         f"The router's report {os.path.basename(report_path)} holds {len(markers)} markers "
         f"({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))}) on "
         f"{', '.join(sources)}. Each is placed in the window of the division above that holds its middle. "
-        f"They lie in {len(by_window)} windows, of which {len(judged)} were drawn.")
+        f"They lie in {len(by_window)} windows, and the draws reached {len(judged)} of them.")
     lines = ["", "Router markers", ""]
     lines += textwrap.wrap(paragraph, WIDTH)
     lines += ["", f"  {'window':<9} {'x um':>17} {'y um':>17} {'markers':>8}  drawn by"]
