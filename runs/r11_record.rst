@@ -214,6 +214,8 @@ markers there under rules stock blocks break    1,284                1,284
 ``6_final.def`` lines that differ               (reference)          165 joint ends
 ``6_final.v``                                   (reference)          identical
 ``make check-floorplan``                        not run here         0 FAIL
+sign-off drc, seed 15 (the same 107 windows)    FAIL, M8.L.1 11      PASS
+stock-rule markers, seed 15                     42,038               42,038
 =============================================== ==================== ====================
 
 The 165 lines are the joints' east ends, moved from 183410 to 183438 in
@@ -221,8 +223,10 @@ DEF units. No via, cell or signal wire changed, and the floorplan stage
 without the fix reproduced r11's floorplan exactly. The hand-off LEF holds
 the M9 straps as pins and M8 as a whole obstruction, so it does not change.
 
-Not checked: the sign-off drc check on the rebuilt layout, and a whole
-sign-off run of it. The views were not rebuilt from it.
+The draw of seed 15 on the rebuilt layout cut the same 107 windows,
+(18,18) among them. Not checked: the other 17 marker windows by the
+sign-off command on either layout, and a whole sign-off run of the rebuilt
+layout. The views were not rebuilt from it.
 
 Not run
 =======
