@@ -335,7 +335,7 @@ test-equivalence: $(CI_DB)
 ci-flow: ci-checks early
 
 # Each project check fails on its deliberately bad input
-ci-tests: test-ci-checks test-check-floorplan test-equivalence test-check-bumps
+ci-tests: test-ci-checks test-check-floorplan test-equivalence test-check-bumps test-router-markers
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -286,7 +286,7 @@ SIGNOFF_OUT     := build/signoff/$(DESIGN)
 SIGNOFF_LOGS    := build/signoff/logs
 SIGNOFF_RUNS    := 1125 1250 eco-1125 eco-1250
 SIGNOFF_JOBS    ?= 3
-SIGNOFF_STEPS   := layout eco-trial runs equivalence clock-1125 clock-1250 cells spares scan scan-eco reset views-1125 views-1250 records
+SIGNOFF_STEPS   := layout router eco-trial runs equivalence clock-1125 clock-1250 cells spares scan scan-eco reset views-1125 views-1250 records
 SIGNOFF_RECORD  ?=
 SIGNOFF_RELEASE ?=
 run_name         = $(DESIGN)$(if $(findstring 1250,$(1)),_1250)$(if $(findstring eco,$(1)),_eco_trial)
@@ -332,6 +332,8 @@ signoff-step-runs:
 	  done; \
 	done; \
 	test $$failed -eq 0
+signoff-step-router:
+	$(MAKE) --no-print-directory check-router-markers
 signoff-step-equivalence:
 	$(MAKE) --no-print-directory equivalence-final
 signoff-step-clock-%:
@@ -357,7 +359,7 @@ signoff-step-records:
 	  echo "not a recorded run: the excerpts stay in $(RECORDS)"; \
 	fi
 
-.PHONY: signoff signoff-step-layout signoff-step-eco-trial signoff-step-runs signoff-step-equivalence signoff-step-cells signoff-step-spares \
+.PHONY: signoff signoff-step-layout signoff-step-router signoff-step-eco-trial signoff-step-runs signoff-step-equivalence signoff-step-cells signoff-step-spares \
         signoff-step-scan signoff-step-scan-eco signoff-step-reset signoff-step-records
 
 # The sign-off command records figures only in a run of its own, and a
@@ -381,6 +383,29 @@ signoff:
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# Router markers
+# ------------------------------------------------------------------------------
+# The sign-off deck runs on a sample of windows, and its routing check did
+# not count the router's 165 minimum-step markers of run r11, which were
+# real. Any marker that the route or the ECO leaves fails here.
+ROUTER_DRC_REPORTS := $(REPORTS)/5_route_drc.rpt $(REPORTS)/5_2_eco_drc.rpt
+
+check-router-markers:
+	python3 scripts/router_markers.py $(ROUTER_DRC_REPORTS)
+
+test-router-markers:
+	@mkdir -p build/tests
+	@printf 'violation type: Min Step\n\tsrcs: net:VDD\n\tbbox = (183.4100, 107.8380) - (183.4380, 107.8380) on Layer M8\n' \
+	  > build/tests/router_marker.rpt
+	@if python3 scripts/router_markers.py build/tests/router_marker.rpt > build/tests/router_marker.log 2>&1; then \
+	  echo "check-router-markers passed a report with a marker"; exit 1; \
+	fi
+	@grep '^FAIL' build/tests/router_marker.log
+	@echo "check-router-markers fails the report with a marker, as it must"
+
+.PHONY: check-router-markers test-router-markers
 
 # ------------------------------------------------------------------------------
 # DRC draws
