@@ -177,10 +177,12 @@ on its 15 cores). Its longest steps were the function sign-off checks
 steps together held at most 9.3 GB.
 
 `make signoff` builds the routed layout with its spare islands, its ECO
-stage, GDS, timing views and abstract, then the metal-only ECO of the trial
-change on that layout (`eco/`, into `build/eco_trial`, its mapping repeated
-under two hash seeds), and runs `signoff
-run` whole, two at a time, on the base's GDS for each grade
+stage, GDS, timing views and abstract, fails on any marker that the router
+left, then builds the metal-only ECO of the trial change on that layout
+(`eco/`, into `build/eco_trial`, its mapping repeated under two hash seeds,
+its scan splice, and the splice test that moves a spare flop into a chain
+and back), and runs `signoff run` whole, `SIGNOFF_PARALLEL` at a time (two
+unless set, `SIGNOFF_STAGGER` seconds apart), on the base's GDS for each grade
 (`signoff/ndola_dnr.toml`, `signoff/ndola_dnr_1250.toml`) and on the
 trial's GDS for each grade (`signoff/ndola_dnr_eco_trial.toml`,
 `signoff/ndola_dnr_1250_eco_trial.toml`), each into its own folder under
@@ -188,7 +190,8 @@ trial's GDS for each grade (`signoff/ndola_dnr_eco_trial.toml`,
 not measure: clock insertion delay and skew with the macro clock pins under
 each grade's constraints, utilization and the SLVT share, the spare report,
 the scan shift simulation of the base's and the trial's final netlists
-through all eight chains, the four-state reset simulation and the check of
+through all eight chains, with the check that no unused spare flop feeds a
+functional flop, the four-state reset simulation and the check of
 the hand-off views against each grade's flat timing. `SIGNOFF_RECORD=1`
 writes the runs' figures to `runs/signoff.csv` and copies the layout and
 spare pictures and the SRAM, worst-path, ECO, spare and trial excerpts to
