@@ -50,11 +50,36 @@ with_output_to_variable setup_text {
     -no_output_delay -loops -generated_clocks
 }
 # Spare flops stop in the functional mode, so their pins and the scan input
-# behind each of them go untimed there. They are timed in shift, where this
-# check allows no gap, so only those pins are let through, and only in func.
+# or scan_out port behind each of them go untimed there. They are timed in
+# shift, where this check allows no gap, so only those pins are let through,
+# and only in func.
 proc spare_gap {pin} {
   if {[regexp {^spare_[0-9]+_dff_[0-9]+/} $pin]} {
     return 1
+  }
+
+  # A chain's scan_out follows its spare tail, through tail buffers
+  if {[regexp {^scan_out\[[0-9]+\]$} $pin]} {
+    set net [[$::block findBTerm $pin] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+      set driver "NULL"
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL"} {
+        return 0
+      }
+      if {[regexp {^spare_[0-9]+_dff_[0-9]+$} [$driver getName]]} {
+        return 1
+      }
+      if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+        return 0
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    return 0
   }
   if {![regexp {^(.*)/SI$} $pin -> name]} {
     return 0
