@@ -2,51 +2,51 @@ name,figure,value
 ndola_dnr,bench_cycles_per_64_pixels,85
 ndola_dnr,bench_window_end_ns,23188.8
 ndola_dnr,bench_window_start_ns,8696.6
-ndola_dnr,cell_area_um2,15749.2
+ndola_dnr,cell_area_um2,15709.1
 ndola_dnr,core_area_um2,49336.6
 ndola_dnr,die_area_um2,51314.1
 ndola_dnr,excepted_endpoints,786
 ndola_dnr,exceptions,16
-ndola_dnr,hold_slack_ns,0.010124
+ndola_dnr,hold_slack_ns,0.010113
 ndola_dnr,max_delays_ns,0.8888
 ndola_dnr,period_ns,0.8888
-ndola_dnr,power_mw,91.6093
-ndola_dnr,setup_slack_ns,0.100485
+ndola_dnr,power_mw,91.6756
+ndola_dnr,setup_slack_ns,0.10589
 ndola_dnr,synth_cells,79471
-ndola_dnr,timed_endpoints,93619
-ndola_dnr,wire_length_um,641691
+ndola_dnr,timed_endpoints,93731
+ndola_dnr,wire_length_um,635754
 ndola_dnr_1250,bench_cycles_per_64_pixels,85
 ndola_dnr_1250,bench_window_end_ns,20899.6
 ndola_dnr_1250,bench_window_start_ns,7843.6
-ndola_dnr_1250,cell_area_um2,15749.2
+ndola_dnr_1250,cell_area_um2,15709.1
 ndola_dnr_1250,core_area_um2,49336.6
 ndola_dnr_1250,die_area_um2,51314.1
 ndola_dnr_1250,excepted_endpoints,786
 ndola_dnr_1250,exceptions,16
-ndola_dnr_1250,hold_slack_ns,0.010124
+ndola_dnr_1250,hold_slack_ns,0.010113
 ndola_dnr_1250,max_delays_ns,0.8
 ndola_dnr_1250,period_ns,0.8
-ndola_dnr_1250,power_mw,101.575
-ndola_dnr_1250,setup_slack_ns,0.011685
+ndola_dnr_1250,power_mw,101.648
+ndola_dnr_1250,setup_slack_ns,0.01709
 ndola_dnr_1250,synth_cells,79471
-ndola_dnr_1250,timed_endpoints,93619
-ndola_dnr_1250,wire_length_um,641691
+ndola_dnr_1250,timed_endpoints,93731
+ndola_dnr_1250,wire_length_um,635754
 ndola_dnr_1250_eco_trial,bench_cycles_per_64_pixels,85
 ndola_dnr_1250_eco_trial,bench_window_end_ns,20899.6
 ndola_dnr_1250_eco_trial,bench_window_start_ns,7843.6
-ndola_dnr_1250_eco_trial,cell_area_um2,15749.2
+ndola_dnr_1250_eco_trial,cell_area_um2,15709.1
 ndola_dnr_1250_eco_trial,core_area_um2,49336.6
 ndola_dnr_1250_eco_trial,die_area_um2,51314.1
 ndola_dnr_1250_eco_trial,excepted_endpoints,786
 ndola_dnr_1250_eco_trial,exceptions,16
-ndola_dnr_1250_eco_trial,hold_slack_ns,0.010124
+ndola_dnr_1250_eco_trial,hold_slack_ns,0.010113
 ndola_dnr_1250_eco_trial,max_delays_ns,0.8
 ndola_dnr_1250_eco_trial,period_ns,0.8
-ndola_dnr_1250_eco_trial,power_mw,101.575
-ndola_dnr_1250_eco_trial,setup_slack_ns,0.011685
+ndola_dnr_1250_eco_trial,power_mw,101.648
+ndola_dnr_1250_eco_trial,setup_slack_ns,0.01709
 ndola_dnr_1250_eco_trial,synth_cells,78703
-ndola_dnr_1250_eco_trial,timed_endpoints,93629
-ndola_dnr_1250_eco_trial,wire_length_um,642275
+ndola_dnr_1250_eco_trial,timed_endpoints,93740
+ndola_dnr_1250_eco_trial,wire_length_um,636339
 ndola_dnr_eco_trial,bench_cycles_per_64_pixels,85
 ndola_dnr_eco_trial,bench_window_end_ns,23188.8
 ndola_dnr_eco_trial,bench_window_start_ns,8696.6
