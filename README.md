@@ -69,19 +69,16 @@ and are estimates.
 
 ## Status
 
-Release 1.1 is signed off at both grades (runs r08 and r09). Release 1.2
-is not yet signed off. In run r11 the whole sign-off run of each grade on
-the base passed 28 checks and ended SIGNOFF OPEN on the equivalence check,
-which leaves 119 of the 224 spare flops undecided: exactly those whose
-output reaches a functional flop's scan input, which scan_en at 0 does not
-select. The trial's whole runs at both grades ended the same way, with
-only the trial's 117 unused spare flops undecided. The item is listed in
-`signoff/pending` as a tool item, and `make equivalence-final` stands in
-for the base (the final netlist, spares included, proved equal to the RTL
-with scan_en at 0, run by `make signoff`). Against the trial, whose
-reference netlist is now the patched RTL synthesized with the base's
-libraries, the sign-off check decides every other register, the trial's
-new one included.
+Run r12 (commit `58d2982`, [runs/r12_record.rst](runs/r12_record.rst))
+moved the spare flops to the tails of the scan chains and added the ECO's
+scan splice. The base's whole runs at 1.125 GHz and 1.25 GHz and the
+trial's at 1.25 GHz each printed SIGNOFF PASS with 29 checks, the
+equivalence check among them, and `signoff/pending` is empty. Setup at
+1.25 GHz is +17.1 ps and hold +10.1 ps; the table below still gives run
+r11's figures. Open: the trial's recorded run at 1.125 GHz (stopped for
+lack of memory), the project's spare report on this layout
+(`spare_45_icg_0/ENA is not on the net of its SE`), and the release run
+with the release bars.
 
 Closed: specification, reference model, RTL at full size (four levels, 72
 tensor multipliers, eight macros), top-level testbench with coverage and
