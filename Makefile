@@ -227,8 +227,9 @@ spare-report: $(SPARE_DB)
 	@tail -n 1 $(SPARE_TXT)
 
 # One island loses its XOR, a NAND is unfixed, an inverter loses dont_touch
-# and a tie, a flop leaves its chain, a clock gate leaves scan_en and a
-# revision pair is parted
+# and a tie, a flop leaves its chain, a clock gate's test enable leaves
+# scan_en, one gate's enable goes to its island's low tie and another's to a
+# functional gate's output, and a revision pair is parted
 SPARE_BAD_DB := $(BUILD)/tests/bad_spares.odb
 
 $(SPARE_BAD_DB): $(SPARE_DB) tests/cases/bad_spares.tcl
@@ -243,9 +244,11 @@ test-spare-report: $(SPARE_BAD_DB)
 	@grep '^FAIL' $(BUILD)/tests/bad_spares.log
 	@for pattern in 'island 03 holds 0 xor2' 'spare_10_nand2_1 is .*, not fixed' 'spare_12_inv_0 lacks dont_touch' \
 	    'spare_12_inv_1/A is not tied low' 'spare_20_buf_0/Y drives' 'spare_07_dff_2 is on no scan chain' \
-	    'spare_30_icg_0/SE is not on scan_en' 'revision bit 5: the ties do not abut'; do \
+	    'spare_30_icg_0/SE is not on scan_en' 'spare_31_icg_0/ENA is not on scan_en' 'spare_32_icg_0/ENA is not on scan_en' \
+	    'revision bit 5: the ties do not abut'; do \
 	  grep -q "^FAIL .*$$pattern" $(BUILD)/tests/bad_spares.log || { echo "spare_report missed: $$pattern"; exit 1; }; \
 	done
+	@grep -q '^ *3  not both on scan_en' $(BUILD)/tests/bad_spares.txt || { echo "spare_report's gate table missed the three gates off scan_en"; exit 1; }
 	@echo "spare_report fails the broken spares, as it must"
 
 $(SPARE_PNG): $(SPARE_DEF) scripts/spare_image.tcl

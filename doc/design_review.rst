@@ -429,8 +429,12 @@ section 13.
      - moderate
      - The spare flops are stitched into the chains, 220 on chains 0 to 6
        and 4 on chain 7. Each spare clock gate has SE and its functional
-       enable ENA on the same ``scan_en`` net, so the spare flops stop in
-       the functional mode and shift in scan. ENA is not on a TIELO cell,
+       enable ENA on ``scan_en`` through buffers alone, so the spare flops
+       stop in the functional mode and shift in scan. The global route
+       stage's design repair may split the fan-out of ``scan_en`` between
+       the two pins: at run r12 one gate (``spare_45_icg_0``) has them on
+       two buffered branches, and the spare report traces each pin to the
+       port. ENA is not on a TIELO cell,
        because the timer then stops the clock at the gate even with SE
        high, and the constrained check of the sign-off command found 120
        scan inputs behind spare flops timed in no mode. With ENA on

@@ -95,6 +95,7 @@ if {[dict size $islands] == 0} {
 
 set lines {}
 set totals [dict create]
+set enable_kinds [dict create]
 set island_rows {}
 foreach island [lsort [dict keys $islands]] {
   set members [dict get $islands $island]
@@ -162,11 +163,23 @@ foreach island [lsort [dict keys $islands]] {
         }
       }
       icg {
-        if {[buffered_port [$inst findITerm SE]] ne "scan_en"} {
-          fail "$name/SE is not on scan_en"
+        # Enable and test enable both on scan_en, through buffers alone, so
+        # that the island's flops stop in the functional mode and shift in
+        # scan. Repair may split scan_en's fan-out between the two pins, so
+        # one net for both is not asked; each pin is traced to the port.
+        set on_port 1
+        foreach pin {SE ENA} {
+          if {[buffered_port [$inst findITerm $pin]] ne "scan_en"} {
+            fail "$name/$pin is not on scan_en"
+            set on_port 0
+          }
         }
-        if {[[$inst findITerm ENA] getNet] ne [[$inst findITerm SE] getNet]} {
-          fail "$name/ENA is not on the net of its SE"
+        if {!$on_port} {
+          dict incr enable_kinds "not both on scan_en (FAIL above)"
+        } elseif {[[$inst findITerm ENA] getNet] eq [[$inst findITerm SE] getNet]} {
+          dict incr enable_kinds "ENA and SE on one net, buffered from scan_en"
+        } else {
+          dict incr enable_kinds "ENA and SE on two nets, each buffered from scan_en"
         }
         set clock [clock_of [$inst findITerm CLK]]
         if {$clock eq "none"} {
@@ -295,6 +308,15 @@ foreach kind [dict keys $expected] {
 lappend lines ""
 lappend lines [format "  %-6s %8s  %s" Kind "um" "Farthest cell ([llength $cells] placed cells)"]
 lappend lines {*}$reach_rows
+lappend lines ""
+lappend lines "Spare clock gates by the nets of their enable (ENA) and test enable (SE)"
+lappend lines ""
+set gates 0
+dict for {kind number} $enable_kinds {
+  lappend lines [format "  %5d  %s" $number $kind]
+  incr gates $number
+}
+lappend lines [format "  %5d  %s" $gates "in all"]
 lappend lines ""
 lappend lines "Revision tie pairs (west edge and row of the pair in um, and the tie that is connected)"
 lappend lines ""

@@ -59,6 +59,42 @@ set gate [inst spare_30_icg_0]
 loosen $gate SE { [$gate findITerm SE] connect [odb::dbNet_create $block spare_30_stray] }
 $gate setDoNotTouch 1
 
+# Island 31's clock gate takes its enable from the island's low tie, and
+# island 32's from a functional gate's output
+set gate [inst spare_31_icg_0]
+set tie_net ""
+foreach net [$block getNets] {
+  if {[string match spare_31_low_* [$net getName]]} {
+    set tie_net $net
+    break
+  }
+}
+if {$tie_net eq ""} {
+  error "no low tie net on island 31"
+}
+loosen $gate ENA {
+  $tie_net setDoNotTouch 0
+  [$gate findITerm ENA] connect $tie_net
+  $tie_net setDoNotTouch 1
+}
+$gate setDoNotTouch 1
+
+set functional ""
+foreach cand [$block getInsts] {
+  if {[string match spare_* [$cand getName]] || ![string match NAND2* [[$cand getMaster] getName]]} continue
+  set net [[$cand findITerm Y] getNet]
+  if {$net ne "NULL"} {
+    set functional $net
+    break
+  }
+}
+if {$functional eq ""} {
+  error "no functional NAND2 output found"
+}
+set gate [inst spare_32_icg_0]
+loosen $gate ENA { [$gate findITerm ENA] connect $functional }
+$gate setDoNotTouch 1
+
 # Bit 5's low tie moves one site east
 foreach inst [$block getInsts] {
   if {[regexp {gen_bit\\?\[5\\?\]\.u_tie_low$} [$inst getName]]} {
