@@ -308,15 +308,21 @@ signoff-step-run-%:
 	$(SIGNOFF_EXE) run $(call grade_config,$*) --out $(call grade_out,$*) -j $(SIGNOFF_JOBS) \
 	  $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--release)
 
-# The runs go SIGNOFF_PARALLEL at a time. Each whole run holds up to about
-# 20 GB, so four side by side ran out of memory in 47 GB, and two did not.
-# Runs of a group start SIGNOFF_STAGGER seconds apart, so that their largest
-# checks do not meet.
-SIGNOFF_PARALLEL ?= 2
-SIGNOFF_STAGGER  ?= 0
+# The runs go SIGNOFF_PARALLEL at a time, and never more than three. On the
+# 47 GB build machine three whole runs side by side fit (run r12), while a
+# fourth beside them was stopped by the kernel for lack of memory twice, the
+# second time with the runs started ten minutes apart; a larger value
+# therefore stops make before any run starts. Runs of a group start
+# SIGNOFF_STAGGER seconds apart, so that their largest checks do not meet.
+SIGNOFF_PARALLEL ?= 3
+SIGNOFF_STAGGER  ?= 600
+SIGNOFF_MAX_PARALLEL := 3
 
 signoff-step-runs:
 	@mkdir -p $(SIGNOFF_LOGS)
+	@if ! [ "$(SIGNOFF_PARALLEL)" -ge 1 -a "$(SIGNOFF_PARALLEL)" -le $(SIGNOFF_MAX_PARALLEL) ] 2>/dev/null; then \
+	  echo "signoff: SIGNOFF_PARALLEL=$(SIGNOFF_PARALLEL); 1 to $(SIGNOFF_MAX_PARALLEL) whole runs fit in memory side by side"; exit 1; \
+	fi
 	@failed=0; set -- $(SIGNOFF_RUNS); \
 	while [ $$# -gt 0 ]; do \
 	  group=""; pids=""; count=0; \

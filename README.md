@@ -178,8 +178,10 @@ stage, GDS, timing views and abstract, fails on any marker that the router
 left, then builds the metal-only ECO of the trial change on that layout
 (`eco/`, into `build/eco_trial`, its mapping repeated under two hash seeds,
 its scan splice, and the splice test that moves a spare flop into a chain
-and back), and runs `signoff run` whole, `SIGNOFF_PARALLEL` at a time (two
-unless set, `SIGNOFF_STAGGER` seconds apart), on the base's GDS for each grade
+and back), and runs `signoff run` whole, `SIGNOFF_PARALLEL` at a time (three
+unless set, and never more, since a fourth whole run beside three was
+stopped for lack of memory on the 47 GB build machine; `SIGNOFF_STAGGER`
+seconds apart, 600 unless set), on the base's GDS for each grade
 (`signoff/ndola_dnr.toml`, `signoff/ndola_dnr_1250.toml`) and on the
 trial's GDS for each grade (`signoff/ndola_dnr_eco_trial.toml`,
 `signoff/ndola_dnr_1250_eco_trial.toml`), each into its own folder under
