@@ -147,3 +147,25 @@ and estimated wires.
      - 93,057 placed (1,568 spares)
      - 15,749 placed
      - `r11_record.rst`
+   * - r12
+     - 58d2982
+     - GDS with the spare flops as chain tails and the trial's scan splice, from a clean checkout; whole runs with ``--record``: base at both grades PASS (29 checks), trial at 1.25 GHz PASS (29 checks; frozen: 0 cells added, 73 nets rerouted against 76); trial at 1.125 GHz stopped for lack of memory
+     - 0 (worst +105.9 ps at 888.8 ps, +17.1 ps at 800 ps)
+     - 0
+     - +10.1 ps
+     - 1 track on 1 edge (global route log)
+     - 0 router violations and no router marker, deck clean on its drawn windows
+     - 92,207 placed (1,568 spares)
+     - 15,709 placed
+     - `r12_record.rst`
+   * - r13
+     - bd7a892
+     - The layout of r12 again from a clean checkout (DEF and netlist equal); trial at 1.125 GHz whole with ``--record`` (PASS, 29 checks; frozen: 0 cells added, 73 nets rerouted against 76); project's own checks; base ir, power and placement checks of both grades again
+     - as r12 (same layout)
+     - 0
+     - +10.1 ps
+     - as r12 (same layout)
+     - as r12 (same layout)
+     - 92,207 placed (1,568 spares)
+     - 15,709 placed
+     - `r13_record.rst`

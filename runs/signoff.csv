@@ -50,16 +50,16 @@ ndola_dnr_1250_eco_trial,wire_length_um,636339
 ndola_dnr_eco_trial,bench_cycles_per_64_pixels,85
 ndola_dnr_eco_trial,bench_window_end_ns,23188.8
 ndola_dnr_eco_trial,bench_window_start_ns,8696.6
-ndola_dnr_eco_trial,cell_area_um2,15749.2
+ndola_dnr_eco_trial,cell_area_um2,15709.1
 ndola_dnr_eco_trial,core_area_um2,49336.6
 ndola_dnr_eco_trial,die_area_um2,51314.1
 ndola_dnr_eco_trial,excepted_endpoints,786
 ndola_dnr_eco_trial,exceptions,16
-ndola_dnr_eco_trial,hold_slack_ns,0.010124
+ndola_dnr_eco_trial,hold_slack_ns,0.010113
 ndola_dnr_eco_trial,max_delays_ns,0.8888
 ndola_dnr_eco_trial,period_ns,0.8888
-ndola_dnr_eco_trial,power_mw,91.6097
-ndola_dnr_eco_trial,setup_slack_ns,0.100485
+ndola_dnr_eco_trial,power_mw,91.6759
+ndola_dnr_eco_trial,setup_slack_ns,0.10589
 ndola_dnr_eco_trial,synth_cells,78703
-ndola_dnr_eco_trial,timed_endpoints,93629
-ndola_dnr_eco_trial,wire_length_um,642275
+ndola_dnr_eco_trial,timed_endpoints,93740
+ndola_dnr_eco_trial,wire_length_um,636339
