@@ -514,7 +514,7 @@ described in the Ndola-DNR block specification, sections 13.2 and 13.4.
        keeps the delay of the link that fed the spare.
      - splice report of the trial (``build/eco_trial/reports/eco_splice.rpt``:
        +23.1, +50.8 and +20.2 ps on placement estimates), shift hold of
-       the trial's whole runs in run r12
+       the trial's whole runs in runs r12 and r13
    * - EB-7
      - The tail's last link to ``scan_out`` is a die-height net, and a
        nearest-neighbour tail holds up to 13 islands.
@@ -526,8 +526,8 @@ described in the Ndola-DNR block specification, sections 13.2 and 13.4.
        from there through the chain's islands to its ``scan_out``. Links
        over 35 um get RVT BUFx2 buffers in the base (45 on the tails).
      - the scan report's tail table (``runs/scan_chains.txt``: 3,145 um of
-       tail links, 45 tail buffers), the electrical check of both grades
-       in run r12
+       tail links, 45 tail buffers), the electrical check of the base at both
+       grades in run r12 and of the trial at 1.125 GHz in run r13
    * - EB-8
      - Rejoining the tail neighbours can leave a long x1 net when the used
        spare is its chain's only spare in its island or the last of the
@@ -539,7 +539,7 @@ described in the Ndola-DNR block specification, sections 13.2 and 13.4.
        spare buffer of the island.
      - trial's splice report (spare_03_dff_0 between spare_03_dff_1 and
        spare_03_dff_3, rejoined over 1.6 um), the trial's electrical items
-       in run r12
+       in runs r12 and r13
    * - EB-9
      - A goal on rerouted nets set from the run that it judges can never
        fail.
@@ -549,7 +549,7 @@ described in the Ndola-DNR block specification, sections 13.2 and 13.4.
        them, without the splice) plus 8 for the splice of the one new
        register, with the reason in the configuration's comment: 76.
      - goals of both trial configurations (73 rerouted in the trial's
-       ``--only equiv,frozen,goals`` runs, and in run r12)
+       ``--only equiv,frozen,goals`` runs, and in runs r12 and r13)
    * - EB-10
      - A later ECO that frees a spare flop leaves it between two
        functional flops, and its unknown state feeds the next one's scan

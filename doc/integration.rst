@@ -700,10 +700,12 @@ top do not change.
 
 The flow was run on a trial change that is never part of a release (STATUS
 bit 11, COMMIT_DONE). It used 25 spares of three islands with 215 edits,
-and its layout stage routed 77 nets again in 16 s, as given in the Ndola-DNR
-block specification, section 13.5. In run r11 the sign-off command kept
-base_layers, pins and outline on it with no cell added and 76 nets
-rerouted, at both grades.
+spliced its new register's spare flop into chain 7 with 6 more, and its
+layout stage routed 74 nets again in 23 s, as given in the Ndola-DNR block
+specification, section 13.5. The sign-off command kept base_layers, pins
+and outline on it with no cell added and 73 nets rerouted against the
+limit of 76, and printed SIGNOFF PASS with 29 checks at both grades (run
+r12 at 1.25 GHz, run r13 at 1.125 GHz).
 
 13.3 Returned views
 -------------------
@@ -740,7 +742,8 @@ revisions of the block apart.
 The block holds 56 islands of 28 spare cells, 1,568 cells in all, on a grid
 of 27 um pitch with further islands beside the macros and the port groups.
 The islands by row of the grid are given in the following table, from the
-spare report of the layout of run r10. The spare report and
+spare report of the layout of run r13, whose islands stand where run r10
+placed them. The spare report and
 picture of the release layout are ``runs/spares.txt`` and
 ``runs/spares.png``.
 

@@ -12,17 +12,16 @@ Release 1.2 of ``ndola_dnr`` keeps the function, both speed grades and the
 outline of release 1.1, and prepares the block for a change in metal alone.
 It adds 56 islands of spare cells, a revision field in the ID register that
 a metal-only revision changes, and a metal-only ECO stage, which was run on
-a trial change that is not part of the release. The candidate is
-commit ``7553f16``, which completes the records of run r11. In run r11,
-``make signoff`` from a clean checkout of commit ``40e3b5d`` with an empty
-build folder built the layout, the trial and the project's checks, and each
-of the four configurations was then run whole with ``--record`` on that
-build. Both grades of the base passed 28 checks and ended SIGNOFF OPEN on
-the equivalence check, which leaves the spare flops undecided and is listed
-as a tool item in ``signoff/pending`` (section 1.4). The release run with
-the release bars has not been run for release 1.2: the sign-off command
-refuses ``--record`` with ``--release``, and a run of its own after the
-recorded runs did not fit in the time left.
+a trial change that is not part of the release. Its figures come from two
+recorded runs on one layout, which commits ``58d2982`` and ``bd7a892``
+build alike. In run r12 (commit ``58d2982``) the base at
+1.125 GHz and at 1.25 GHz and the trial at 1.25 GHz each printed SIGNOFF
+PASS with 29 checks, the equivalence check among them. In run r13, ``make
+signoff`` from a clean checkout of commit ``bd7a892`` with an empty build
+folder rebuilt the layout, equal to run r12's in DEF and netlist, ran the
+trial at 1.125 GHz whole with ``--record``, which printed SIGNOFF PASS with
+29 checks, and the project's own checks, which all passed. Release 1.2 is not signed off yet: its release run
+with the release bars has not been run, and no release commit is named.
 
 1.2 Changes from release 1.1
 ----------------------------
@@ -35,9 +34,21 @@ recorded runs did not fit in the time left.
 - A layout stage after global placement fixes 56 islands of 28 spare cells
   (1,568 cells) on a 27 um grid and beside the macros and ports, and places
   the revision pairs near the AHB-Lite slave (specification, section 13).
-- The spare flops are on the scan chains, and each spare clock gate has
-  its enables on ``scan_en``. The ECO stage repairs the hold of the scan
-  links out of spare flops with ``scan_en`` free.
+- The spare flops are on the scan chains, as one tail after each chain's
+  last functional flop, so that an unused spare's output reaches only the
+  next spare's scan input or the chain's ``scan_out``. The tails hold the
+  224 spare flops with 3,145 um of links, 45 tail buffers and 3 hold
+  buffers, and the chains keep 3,077 or 3,078 flops on ``clk_core``. Each
+  spare clock gate has its enables on ``scan_en`` through buffers alone.
+  The ECO stage repairs the hold of the scan links out of spare flops with
+  ``scan_en`` free.
+- The ECO stage splices each spare flop that a change uses into the
+  functional part of its chain at the nearest link that keeps shift hold
+  at both corners, and rejoins its tail neighbours (``make eco-splice``,
+  ``make test-scan-splice``).
+- The supply mesh's M8 joints beside the fused level-0 store reach the
+  core's edge, which removes the router's 165 minimum-step markers there,
+  and ``make signoff`` fails on any marker that the router leaves.
 - ``make eco-trial`` applies a change under ``eco/`` to a copy of the RTL
   and testbench, maps the changed gates onto spares and routes only the
   changed nets. Each grade has an ECO configuration that keeps
@@ -51,41 +62,53 @@ recorded runs did not fit in the time left.
   cells sorted, so that the trial repeats under any string-hash seed, and
   ``make test-eco-repeat`` checks that under two seeds.
 - ``make signoff`` stops when ``SIGNOFF_RECORD`` and ``SIGNOFF_RELEASE``
-  are both set, since the sign-off command refuses the pair.
+  are both set, since the sign-off command refuses the pair. It runs at
+  most three whole sign-off runs side by side, since a fourth beside three
+  ran out of the build machine's 47 GB.
+- The spare report traces the enable and test enable of each spare clock
+  gate to ``scan_en`` through buffers, and counts the gates by the nets of
+  their enables.
 
 1.3 Figures
 -----------
 
 The figures of the base are given in the following table beside those of
-release 1.1, from runs r11 and r08. Timing, power and static drop rest on
-the typical-only SRAM views and are estimates.
+release 1.1. Release 1.1's figures come from run r08, and each row names
+the run of release 1.2's figures (r12 or r13, on one layout). Timing, power
+and static drop rest on the typical-only SRAM views and are estimates.
 
 ================================ =============== =============== =============== =============== ===========================
 Figure                           1.1, 1.125 GHz  1.1, 1.25 GHz   1.2, 1.125 GHz  1.2, 1.25 GHz   Limit or target
 ================================ =============== =============== =============== =============== ===========================
-verdict                          PASS            PASS            OPEN: 28        OPEN: 28        SIGNOFF PASS
-                                                                 passed, equiv   passed, equiv
-setup slack, slow corner         +100.8 ps       +12.0 ps        +100.5 ps       +11.7 ps        >= 0, 1.1's within 3 ps
-hold slack, fast corner          +9.8 ps         +9.8 ps         +10.1 ps        +10.1 ps        >= 0, 1.1's within 3 ps
-clock insertion, skew            310.2, 31.5 ps  same            317.6, 32.2 ps  same            <= 350 ps, <= 80 ps
-static drop VDD / VSS            1.27%, 1.55%    1.41%, 1.72%    1.30%, 1.55%    1.44%, 1.72%    <= 2% per rail
-power, workload, typical         91.5 mW         101.4 mW        91.6 mW         101.6 mW        estimate
-leakage, typical corner          not recorded    not recorded    1.08 mW         1.08 mW         estimate
-cells after synthesis / placed   79,076 / 90,332 same            79,471 / 93,057 same            100,000 ceiling
+verdict (r12)                    PASS            PASS            PASS, 29        PASS, 29        SIGNOFF PASS
+setup slack, slow corner (r12)   +100.8 ps       +12.0 ps        +105.9 ps       +17.1 ps        >= 0, 1.1's within 3 ps
+hold slack, fast corner (r12)    +9.8 ps         +9.8 ps         +10.1 ps        +10.1 ps        >= 0, 1.1's within 3 ps
+clock insertion, skew (r13)      310.2, 31.5 ps  same            320.3, 34.6 ps  same            <= 350 ps, <= 80 ps
+static drop VDD / VSS (r13)      1.27%, 1.55%    1.41%, 1.72%    1.31%, 1.55%    1.46%, 1.72%    <= 2% per rail
+power, workload, typical (r12)   91.5 mW         101.4 mW        91.7 mW         101.6 mW        estimate
+leakage, typical corner (r13)    not recorded    not recorded    1.08 mW         same            estimate
+cells after synthesis / placed   79,076 / 90,332 same            79,471 / 92,207 same            100,000 ceiling
 spare cells                      none            none            1,568           same            about 1,400
-utilization, SLVT share          52.7%, 0.4%     same            53.4%, 0.3%     same            SLVT <= 25%
-scan, reset                      8 of 8, 30      same            8 of 8, 30      same            all pass
+utilization, SLVT share (r13)    52.7%, 0.4%     same            53.3%, 0.4%     same            SLVT <= 25%
+scan, reset (r13)                8 of 8, 30      same            8 of 8, 30      same            all pass
 ================================ =============== =============== =============== =============== ===========================
 
-The trial's ECO on the base used 25 spares of three islands with 215 edits.
-Sign-off kept base_layers, pins and outline with no cell added, moved or
-resized, and counted 76 nets rerouted against the limit of 76 at both
-grades (75 in run r10, whose mapping took another spare flop of island 03).
-One cell counts as removed, the TIELO cell of revision bit 0, which keeps
-its place but has no connection left. The trial's whole runs at
-both grades ended SIGNOFF OPEN with 28 checks passed, frozen and goals among
-them, and the equivalence check open on the trial's 117 unused spare flops
-alone.
+Setup is 5.1 ps better at both grades than in release 1.1, and hold is
+0.3 ps better. The latest clock sink, the SRAM clock pin of the level-2/3
+row store, is 10.1 ps later than release 1.1's, because the tree was built
+again over the placement that the islands changed, with 56 more clock
+gates and 224 more flops.
+
+The trial's ECO on the base used 25 spares of three islands with 215
+functional edits, and its scan splice added 6 edits, which took the new
+register's spare flop out of its chain's tail and into the functional part
+of chain 7. Sign-off kept base_layers, pins and outline with no cell added,
+moved or resized, and counted 73 nets rerouted against the limit of 76,
+which was set before the runs, at both grades. One cell counts as removed,
+the TIELO cell of revision bit 0, which keeps its place but has no
+connection left. The trial's whole runs printed SIGNOFF PASS with 29 checks
+at both grades (1.25 GHz in run r12, 1.125 GHz in run r13), frozen, goals
+and equiv among them.
 
 1.4 Open items
 --------------
@@ -94,18 +117,10 @@ The open items of release 1.1 (section 2.4) stay open, except mutant 94,
 which is now killed at module level but still survives the sign-off
 mutants check. The following items are added.
 
-- The sign-off equivalence check leaves 119 of the 224 spare flops of the
-  base undecided: exactly those whose output reaches a functional flop's
-  scan input, which scan_en at 0 does not select (``signoff/pending``).
-  signoff 1.6d leaves the same; ENA on the island's low tie leaves the same
-  and fails the constrained check, and ENA on the high tie would clock the
-  spares in the functional mode. ``make equivalence-final`` proves the
-  base's final netlist equal to the RTL with scan_en at 0. Against the
-  trial, the check leaves only its 117 unused spare flops undecided.
 - The release run with the release bars has not been run for release 1.2.
-- The trial left seven spare nets over 35 um by estimate without a spare
-  buffer. It is on ``clk_fab``, with more than 800 ps of setup slack on
-  the changed nets.
+- The trial left seven changed nets over 35 um by half-perimeter (13 of 67
+  once routed) without a spare buffer. It is on ``clk_fab``, with +646.5 ps
+  of setup slack on the changed nets at the slow corner (run r13).
 - The islands leave cells up to 28.8 um from a spare of a kind, against
   the plan's 20 um, because of the channels beside the macros.
 

@@ -2173,33 +2173,34 @@ builder. Spare cells are named by island, kind and index
 west to east.
 
 The following table gives the base layout of release 1.2 beside release 1.1,
-from the sign-off runs r11 and r08 and the project's clock and cell checks.
-Run r11 built the layout from a clean checkout, and its figures equal those
-of run r10.
-Slack, power and insertion rest on the typical-only SRAM views and are
-estimates.
+from the sign-off runs r12 and r08, the sign-off ir, power and placement
+checks that run r13 ran again on the layout of run r12, and the project's
+clock and cell checks of run r13. Slack, power, drop and insertion rest on
+the typical-only SRAM views and are estimates.
 
 ================================== ==================== ======================
-Figure                             1.1 (run r08)        1.2 (run r11)
+Figure                             1.1 (run r08)        1.2 (runs r12, r13)
 ================================== ==================== ======================
-setup slack, slow corner, 800 ps   +12.0 ps             +11.7 ps
-setup slack, slow corner, 888.8 ps +100.8 ps            +100.5 ps
-hold slack, fast corner            +9.8 ps              +10.1 ps
-clock insertion with macro pins    310.2 ps             317.6 ps
-skew with macro pins               31.5 ps              32.2 ps
-power, workload, 1.25 GHz          101.4 mW             101.6 mW
-power, workload, 1.125 GHz         91.5 mW              91.6 mW
-leakage, typical corner            not recorded         1.08 mW
-utilization                        52.7%                53.4%
-cells after synthesis              79,076               79,471
-cells placed                       90,332               93,057
-cell area, placed                  15,416 um2           15,749 um2
-SLVT share                         0.4%                 0.3%
+setup slack, slow corner, 800 ps   +12.0 ps             +17.1 ps (r12)
+setup slack, slow corner, 888.8 ps +100.8 ps            +105.9 ps (r12)
+hold slack, fast corner            +9.8 ps              +10.1 ps (r12)
+clock insertion with macro pins    310.2 ps             320.3 ps (r13)
+skew with macro pins               31.5 ps              34.6 ps (r13)
+power, workload, 1.25 GHz          101.4 mW             101.6 mW (r12)
+power, workload, 1.125 GHz         91.5 mW              91.7 mW (r12)
+static drop VDD / VSS, 1.125 GHz   1.27% / 1.55%        1.31% / 1.55% (r13)
+static drop VDD / VSS, 1.25 GHz    1.41% / 1.72%        1.46% / 1.72% (r13)
+leakage, typical corner            not recorded         1.08 mW (r13)
+utilization                        52.7%                53.3% (r13)
+cells after synthesis              79,076               79,471 (r13)
+cells placed                       90,332               92,207 (r13)
+cell area, placed                  15,416 um2           15,709 um2 (r13)
+SLVT share                         0.4%                 0.4% (r13)
 ================================== ==================== ======================
 
-Setup and hold stay within 3 ps of release 1.1. The latest clock sink is
-7.4 ps later, because the tree was built again over the placement that the
-islands changed, with 56 more clock gates and 224 more flops.
+Setup and hold are no worse than in release 1.1. The latest clock sink is
+10.1 ps later, because the tree was built again over the placement that
+the islands changed, with 56 more clock gates and 224 more flops.
 
 13.2 Spare flops and scan
 -------------------------
@@ -2232,12 +2233,20 @@ slab, through the chain's islands to its ``scan_out``, and every tail link
 over 35 um gets an RVT BUFx2 buffer. The chains keep equal lengths, 3,077
 or 3,078 flops on ``clk_core``, since a chain with fewer spares takes more
 functional flops. The scan report (``runs/scan_chains.txt``) gives each
-chain's functional part and tail with the tail's wire and buffers, and the
+chain's functional part and tail with the tail's wire and buffers: on the
+layout of runs r12 and r13 the tails hold 3,145 um of links by Manhattan
+length, 45 tail buffers and 3 hold buffers. The
 project's scan check fails when an unused spare's output reaches any pin
 but another unused spare's scan input or a ``scan_out`` port.
 
 Each spare clock gate has its test enable SE and its functional enable ENA
-on the same ``scan_en`` net, and the D input of each spare flop is tied low.
+on ``scan_en`` through buffers alone, and the D input of each spare flop is
+tied low. The design repair of the global route stage may split the fan-out
+of ``scan_en`` between the two pins of one gate. On the layout of run r12
+it did so once: ``spare_45_icg_0`` has ENA on ``scan_en_buffer_1025`` and SE
+one buffer further on, behind ``load_slew13915``. The spare report traces
+each pin of each gate to the port and counts the gates by the nets of their
+enables (55 with both pins on one net, 1 on two buffered branches).
 The spare flops therefore stop in the functional mode and shift in scan. ENA
 is not tied by a TIELO cell, because the timer then stops the clock at the
 gate even with SE high. In that form the constrained check of the sign-off
@@ -2338,7 +2347,7 @@ resized or removed.
        of the nets whose wires cover a joined spare pin on M1 or M2 (design
        review, finding EB-5), ends incremental routing, routes in detail and
        writes the DEF, the netlist and the database
-     - 77 nets routed again, 0 router markers on signal nets, 17 s
+     - 74 nets routed again, 0 router markers, 23 s (run r13)
    * - ``eco-trial-gds``
      - streams the GDS of the edited layout
      - ``build/eco_trial/6_final.gds``
@@ -2384,7 +2393,8 @@ The trial adds STATUS bit 11, COMMIT_DONE, on ``clk_fab``. It is set by a
 COMMIT that gets the OKAY response and cleared by writing 1 to it, and the
 trial's ID reads 0x4E440103. The trial is never part of a release. Its
 figures are given in the following table, from the trial's ECO report of
-run r11 (``runs/eco_trial.txt``, ``make eco-trial-excerpt``).
+run r13 (``runs/eco_trial.txt``, ``make eco-trial-excerpt``), on the layout
+of runs r12 and r13.
 
 ============================================ ===============================================
 Figure                                       Trial
@@ -2394,31 +2404,41 @@ changed points                               2, the new register
                                              ``ahb_hrdata[11]``
 islands within 35 um of the change           4, around the change at (87.5, 14.6) um
 gates mapped                                 23
-spares used                                  25: 9 NAND2x1, 5 NOR2x1, 5 AOI22x1, 4 INVx1,
+spares used by the change                    25: 9 NAND2x1, 5 NOR2x1, 5 AOI22x1, 4 INVx1,
                                              1 SDFHx1, 1 ICGx1
 islands used                                 02 (3 spares), 03 (15), 09 (7)
 base nets reused                             25
-edits                                        215: 23 nets created, 85 pins disconnected,
+functional edits                             215: 23 nets created, 85 pins disconnected,
                                              107 pins connected
+scan splice                                  spare_03_dff_0 ahead of
+                                             ``u_config_fabric.committed_energy_table[70]``,
+                                             its tail neighbours spare_03_dff_1 and
+                                             spare_03_dff_3 joined: 6 edits
+edits in all                                 221: 23 nets created, 88 pins disconnected,
+                                             110 pins connected
 dead gates tied                              5
 revision                                     bit 0 moved from its TIELO to its TIEHI cell
-changed nets over 35 um                      7 by half-perimeter, 12 of 65 routed
-worst slack on the changed nets, slow corner +834.0 ps setup, +58.3 ps hold
-nets routed again                            77: 65 changed by the edits, 12 covering a
+changed nets over 35 um                      7 by half-perimeter, 13 of 67 routed
+worst slack on the changed nets, slow corner +646.5 ps setup, +56.9 ps hold
+nets routed again                            74: 67 changed by the edits, 7 covering a
                                              joined spare pin
-router markers                               0 on signal nets, 165 on supply nets alone
-ECO stage time                               16 s, of which 3 s in detailed routing
+router markers                               0
+ECO stage time                               23 s, of which 3 s in detailed routing
 ============================================ ===============================================
 
-The nets over 35 um were left without a spare buffer. They carry
-``clk_fab`` paths at 2.5 ns, where the changed nets keep +834.0 ps of setup at
-the slow corner. A change on ``clk_core`` would need the buffer of section
-13.1 on each of them. The 165 markers on supply nets are the router's
-minimum-step markers on the M8 ties of the base mesh. Slack rests on the
-typical-only SRAM views and is an estimate.
+The nets over 35 um were left without a spare buffer. By half-perimeter
+they are the new register's scan output (``spare_03_dff_0_scan_qn``, 48.8
+um), one new net (``eco_10``, 49.4 um) and five base nets that the change
+reuses. Routed, six more base nets pass 35 um, among them a branch of
+``scan_en`` (``net12656``, 123.4 um) that lost the clock gate's ENA, which
+is untimed in the functional mode. They carry ``clk_fab`` paths at
+2.5 ns, where the changed nets keep +646.5 ps of setup at the slow corner. A
+change on ``clk_core`` would need the buffer of section 13.1 on each of
+them. Slack rests on the typical-only SRAM views and is an estimate.
 
-The sign-off command judged the trial's layout in run r11, with a whole
-run at each grade and the figures in the following table.
+The sign-off command judged the trial's layout in whole runs with
+``--record``, at 1.25 GHz in run r12 and at 1.125 GHz in run r13, with the
+figures in the following table.
 
 ================================ ========= ================================
 Figure                           Limit     Trial
@@ -2427,19 +2447,21 @@ cells_added                      0         0
 cells_moved                                0
 cells_resized                              0
 cells_removed                              1
-nets_rerouted                    76        76
+nets_rerouted                    76        73
 router markers                             0
-run at 1.125 GHz                           OPEN: 28 passed, equiv open
-run at 1.25 GHz                            OPEN: 28 passed, equiv open
+setup, slow corner, 1.125 GHz    >= 0      +105.9 ps (r13)
+setup, slow corner, 1.25 GHz     >= 0      +17.1 ps (r12)
+hold, fast corner                >= 0      +10.1 ps (r12, r13)
+run at 1.125 GHz                           SIGNOFF PASS, 29 checks (r13)
+run at 1.25 GHz                            SIGNOFF PASS, 29 checks (r12)
 ================================ ========= ================================
 
 The removed cell is the TIELO cell of revision bit 0, which stays in place
 but has no connection left, so sign-off counts it as removed. The layout
-stage destroyed the wires of 77 nets, of which sign-off counted 76 as
-rerouted in run r11 and 75 in run r10, whose mapping took spare_03_dff_2
-for the new register where the sorted mapping takes spare_03_dff_0. The
-limit of 76 is the count of the trial that the flow now builds. Against the
-patched RTL synthesized with the base's libraries, the equivalence check
-leaves only the trial's 117 unused spare flops undecided, the item of
-``signoff/pending`` that the base shares; every other register of the
-trial, the new one included, is decided.
+stage destroyed the wires of 74 nets, of which sign-off counted 73 as
+rerouted at both grades. The limit of 76 was set before those runs, from
+the trial's functional edits alone (68 nets as sign-off counts them) and 8
+for the splice of its one new register (section 13.4). Against the patched
+RTL synthesized with the base's libraries, the equivalence check proves all
+21,776 registers' next states and all 54 outputs equal at both grades, and
+``signoff/pending`` is empty.

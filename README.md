@@ -9,21 +9,24 @@ flat ASAP7 block, `ndola_dnr`, with eight SRAM macros and a 32-bit AHB-Lite
 control port on the 400 MHz `clk_fab`. One layout serves two speed grades,
 1.125 GHz and 1.25 GHz on `clk_core`.
 
-![Routed layout of run r11](runs/layout.png)
+![Routed layout of run r13](runs/layout.png)
 
 Release 1.2 prepares the block for a change in metal alone: 56 islands of
 spare cells ([runs/spares.png](runs/spares.png)), a revision field in the ID
 register that a metal-only revision changes, and a metal-only ECO stage,
 shown on a trial change that is never part of a release (`eco/`,
-[runs/eco_trial.txt](runs/eco_trial.txt)). Its candidate is
-commit `7553f16`, which completes the records of run r11, and the figures below
-come from run r11: `make signoff` from a clean checkout of commit `40e3b5d`
-with an empty build folder built the layout, the trial and the project's
-checks, and each of the four configurations was then run whole with
-`--record` on that build ([runs/r11_record.rst](runs/r11_record.rst)).
-Release 1.2 is not signed off: the sign-off equivalence check leaves the
-spare flops undecided (a tool item in `signoff/pending`), so each run ends
-SIGNOFF OPEN, and the release run with the release bars has not been run.
+[runs/eco_trial.txt](runs/eco_trial.txt)). The figures below come from
+runs r12 and r13 on one layout, the one that commit `58d2982` builds and
+that commit `bd7a892` builds unchanged (the DEF and netlist of run r13's
+clean checkout are equal to run r12's, and its GDS reads the same). In run r12
+([runs/r12_record.rst](runs/r12_record.rst)) the base at both grades and
+the trial at 1.25 GHz each printed SIGNOFF PASS with 29 checks and
+`--record`; in run r13 ([runs/r13_record.rst](runs/r13_record.rst)),
+`make signoff` from a clean checkout of commit `bd7a892` with an empty
+build folder ran the trial at 1.125 GHz whole with `--record` and the
+project's own checks, and the base's drop and leakage were taken again on
+the same layout. Release 1.2 is not signed off yet: the release run with the
+release bars has not been run, so no release commit is named.
 Release 1.1 is commit `a7f6496` (runs r08 and r09), and
 release 1.0 is commit `fcca79e` (run r07). See the
 [release notes](doc/release_notes.rst).
@@ -38,47 +41,48 @@ revision field behind kept tie-cell pairs for release 1.2.
 
 ## Targets and results
 
-Figures of release 1.2 come from run r11 on the layout that a clean checkout
-of commit `40e3b5d` builds, the same as that of run r10 (commit `d8217f5`)
-figure for figure, beside release 1.1 (run r08, commit `9cb3e5a`). Timing, power and static
-drop rest on the typical-only SRAM views, derated 1.50 late and 0.50 early,
-and are estimates.
+Figures of release 1.2 come from runs r12 (commit `58d2982`) and r13
+(commit `bd7a892`) on the same layout, beside release 1.1 (run r08, commit
+`9cb3e5a`). Timing, power and static drop rest on the typical-only SRAM
+views, derated 1.50 late and 0.50 early, and are estimates.
 
-| Target | Specification | 1.1, 1.125 GHz (r08) | 1.1, 1.25 GHz (r08) | 1.2, 1.125 GHz (r11) | 1.2, 1.25 GHz (r11) | Source |
+| Target | Specification | 1.1, 1.125 GHz (r08) | 1.1, 1.25 GHz (r08) | 1.2, 1.125 GHz | 1.2, 1.25 GHz | Source |
 |---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | OPEN: 28 passed, equiv open (spare flops undecided) | OPEN: 28 passed, equiv open (spare flops undecided) | `signoff run` |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | PASS, 29 checks (r12) | PASS, 29 checks (r12) | `signoff run` |
 | clk_core period | 888.8 ps, 800 ps | 888.8 ps | 800 ps | 888.8 ps | 800 ps | configuration |
-| Setup, slow corner | >= 0 | +100.8 ps | +12.0 ps | +100.5 ps | +11.7 ps | sign-off slack |
-| Hold, fast corner | >= 0 | +9.8 ps | +9.8 ps | +10.1 ps | +10.1 ps | sign-off slack |
-| Throughput | <= 85 cycles per 64 pixels | 85.00 | 85.00 | 85.00 | 85.00 | testbench `test=workload` |
-| Standard cells | 100,000 ceiling | 79,076 synthesized, 90,332 placed | same layout | 79,471 / 93,057 | same layout | sign-off size, placement |
-| Spare cells | about 50 islands, about 1,400 cells | none | none | 56 islands, 1,568 cells | same layout | `make spare-report` |
-| Die area | <= 51,314.2 um2, frozen | 51,314.1 um2 | same | 51,314.1 um2 | same | sign-off goals |
-| Utilization after routing | | 52.7% | same | 53.4% | same | sign-off placement, cell check |
-| SLVT share | <= 25% of cells | 0.4% | same | 0.3% | same | cell check |
-| Clock insertion, skew | <= 350 ps, <= 80 ps | 310.2 ps, 31.5 ps | same | 317.6 ps, 32.2 ps | same | clock check |
-| Static IR drop, VDD and VSS | <= 2% per rail | 1.27%, 1.55% | 1.41%, 1.72% | 1.30%, 1.55% | 1.44%, 1.72% | sign-off ir |
-| Power, workload, typical corner | estimate | 91.5 mW | 101.4 mW | 91.6 mW | 101.6 mW | sign-off power |
-| Leakage, typical corner | estimate | not recorded | not recorded | 1.08 mW | 1.08 mW | sign-off power |
-| Signal and supply layers | M1 to M7, M8 and M9 | as specified | same | as specified | same | sign-off routing |
-| DRC | no violation | no judged marker | same | no judged marker | same | sign-off drc |
-| Coverage, mutants | 90%, 26 of 30, 14 of 20 | 99.4%, 99.3%; 28/30, 18/20 | same | 99.4%, 99.3%; 28/30, 18/20 | same | sign-off coverage, mutants |
-| Scan, reset | every chain shifts, no unknown after reset | 8 of 8, 30 checks | same | 8 of 8 with 224 spares, 30 checks | same | scan and reset checks |
-| Hand-off views | committed views equal the built ones | not committed | not committed | views/ | equal (rebuilt check) | sign-off rebuilt |
-| Metal-only trial | no cell added, nets rerouted at most the trial's count | | | 0 added, 76 rerouted (limit 76), frozen pass; whole run OPEN: 28 passed, equiv open (117 unused spare flops) | 0 added, 76 rerouted (limit 76), frozen pass; whole run OPEN: 28 passed, equiv open (117 unused spare flops) | sign-off frozen, goals |
+| Setup, slow corner | >= 0 | +100.8 ps | +12.0 ps | +105.9 ps (r12) | +17.1 ps (r12) | sign-off slack |
+| Hold, fast corner | >= 0 | +9.8 ps | +9.8 ps | +10.1 ps (r12) | +10.1 ps (r12) | sign-off slack |
+| Throughput | <= 85 cycles per 64 pixels | 85.00 | 85.00 | 85.00 (r12) | 85.00 (r12) | testbench `test=workload` |
+| Standard cells | 100,000 ceiling | 79,076 synthesized, 90,332 placed | same layout | 79,471 / 92,207 (r13) | same layout | sign-off size, placement |
+| Spare cells | about 50 islands, about 1,400 cells | none | none | 56 islands, 1,568 cells (r13) | same layout | `make spare-report` |
+| Die area | <= 51,314.2 um2, frozen | 51,314.1 um2 | same | 51,314.1 um2 (r12) | same | sign-off goals |
+| Utilization after routing | | 52.7% | same | 53.3% (r13) | same | sign-off placement, cell check |
+| SLVT share | <= 25% of cells | 0.4% | same | 0.4% (r13) | same | cell check |
+| Clock insertion, skew | <= 350 ps, <= 80 ps | 310.2 ps, 31.5 ps | same | 320.3 ps, 34.6 ps (r13) | same | clock check |
+| Static IR drop, VDD and VSS | <= 2% per rail | 1.27%, 1.55% | 1.41%, 1.72% | 1.31%, 1.55% (r13) | 1.46%, 1.72% (r13) | sign-off ir |
+| Power, workload, typical corner | estimate | 91.5 mW | 101.4 mW | 91.7 mW (r12) | 101.6 mW (r12) | sign-off power |
+| Leakage, typical corner | estimate | not recorded | not recorded | 1.08 mW (r13) | same layout | sign-off power |
+| Signal and supply layers | M1 to M7, M8 and M9 | as specified | same | as specified (r12) | same | sign-off routing |
+| DRC | no violation | no judged marker | same | no judged marker, no router marker (r12) | same | sign-off drc, router-marker check |
+| Coverage, mutants | 90%, 26 of 30, 14 of 20 | 99.4%, 99.3%; 28/30, 18/20 | same | pass (r12); 99.4%, 99.3%; 28/30, 18/20 in r11 on the same RTL and bench | same | sign-off coverage, mutants |
+| Scan, reset | every chain shifts, no unknown after reset | 8 of 8, 30 checks | same | 8 of 8 with 224 spares as tails, 30 checks (r13) | same | scan and reset checks |
+| Hand-off views | committed views equal the built ones | not committed | not committed | equal (r12) | equal (r12) | sign-off rebuilt |
+| Metal-only trial | no cell added, nets rerouted at most 76 | | | 0 added, 73 rerouted, frozen pass; PASS, 29 checks (r13) | 0 added, 73 rerouted, frozen pass; PASS, 29 checks (r12) | sign-off frozen, goals |
 
 ## Status
 
-Run r12 (commit `58d2982`, [runs/r12_record.rst](runs/r12_record.rst))
-moved the spare flops to the tails of the scan chains and added the ECO's
-scan splice. The base's whole runs at 1.125 GHz and 1.25 GHz and the
-trial's at 1.25 GHz each printed SIGNOFF PASS with 29 checks, the
-equivalence check among them, and `signoff/pending` is empty. Setup at
-1.25 GHz is +17.1 ps and hold +10.1 ps; the table below still gives run
-r11's figures. Open: the trial's recorded run at 1.125 GHz (stopped for
-lack of memory), the project's spare report on this layout
-(`spare_45_icg_0/ENA is not on the net of its SE`), and the release run
-with the release bars.
+Run r12 (commit `58d2982`) moved the spare flops to the tails of the scan
+chains and added the ECO's scan splice: the base at both grades and the
+trial at 1.25 GHz each printed SIGNOFF PASS with 29 checks, the equivalence
+check among them, and `signoff/pending` is empty. Run r13 (commit
+`bd7a892`) recorded the trial at 1.125 GHz from a clean checkout: SIGNOFF PASS with
+29 checks, 0 cells added and 73 nets rerouted against the limit of 76, so
+`runs/signoff.csv` holds all four configurations on this layout. The spare
+report passes on this layout since its rule traces each spare clock gate's
+ENA and SE to `scan_en` through buffers: the global route stage's design
+repair had put one gate's SE a buffer further from the port than its ENA,
+which the report's old rule (one net for both) had failed. Open: the
+release run with the release bars.
 
 Closed: specification, reference model, RTL at full size (four levels, 72
 tensor multipliers, eight macros), top-level testbench with coverage and
@@ -87,15 +91,15 @@ clock tree, supply mesh, routing, the ECO stage on the routed database,
 GDS and the hand-off views with their check and their committed copies,
 spare islands with their report and picture, the revision field, the
 metal-only ECO stage and its trial, the analyses of `runs/`, the
-integration notes and the design review findings up to EB-5.
+integration notes and the design review findings up to EB-10.
 
 Open:
 
-- Release 1.2 is not signed off: the equivalence item above, and no
-  release run with the release bars. The sign-off command refuses
-  `--record` with `--release`, so a release run needs a run of its own
-  after the recorded runs (about 2 h 20 min for each pair of
-  configurations), which did not fit in the time left.
+- Release 1.2 is not signed off: the release run with the release bars
+  (`make signoff SIGNOFF_RELEASE=1` from a clean checkout with an empty
+  build folder, about five hours for the four configurations, three side
+  by side and then one) has not been run. The sign-off command refuses
+  `--record` with `--release`, so it runs after the recorded runs.
 - Mutant 94 (`dnr_scheduler`, level-1 live FIFO credit stuck at 1) is
   killed at module level by `make live-credit`, but survives the sign-off
   mutants check, whose top-level testbench never makes the credit bind.
@@ -111,12 +115,13 @@ Open:
   no device-level LVS deck, so LVS traces metal to the cells' pins only.
 - The IR analysis is fed at an assumed bump grid (each rail every 50 um,
   16 um pads) until the SoC gives its bump map.
-- The 1.25 GHz grade has +11.7 ps of setup slack at the slow corner (a
-  tensor product to its partial sum) and +10.1 ps of hold at the fast
-  corner. The latest clock sink is at 317.6 ps, 7.4 ps later than in
-  release 1.1 (run records r10 and r11).
-- The trial's ECO left seven spare nets over 35 um by estimate without a
-  spare buffer, and the islands leave cells up to 28.8 um from a spare of a
+- The 1.25 GHz grade has +17.1 ps of setup slack at the slow corner and
+  +10.1 ps of hold at the fast corner (run r12); the flow's own report
+  gives a tensor product to its partial sum as the worst setup path. The
+  latest clock sink is the level-2/3 row store's SRAM clock pin at
+  320.3 ps, 10.1 ps later than in release 1.1 (run r13's clock check).
+- The trial's ECO left seven changed nets over 35 um by half-perimeter
+  (13 of 67 once routed) without a spare buffer, and the islands leave cells up to 28.8 um from a spare of a
   kind, against the plan's 20 um.
 - The clock trunk from the SW corner takes about 132 ps of the four root
   levels at the slow corner, over its 85 ps share of the insertion budget.
@@ -181,7 +186,8 @@ its scan splice, and the splice test that moves a spare flop into a chain
 and back), and runs `signoff run` whole, `SIGNOFF_PARALLEL` at a time (three
 unless set, and never more, since a fourth whole run beside three was
 stopped for lack of memory on the 47 GB build machine; `SIGNOFF_STAGGER`
-seconds apart, 600 unless set), on the base's GDS for each grade
+seconds apart, 600 unless set; `SIGNOFF_RUNS` picks some of `1125 1250
+eco-1125 eco-1250`), on the base's GDS for each grade
 (`signoff/ndola_dnr.toml`, `signoff/ndola_dnr_1250.toml`) and on the
 trial's GDS for each grade (`signoff/ndola_dnr_eco_trial.toml`,
 `signoff/ndola_dnr_1250_eco_trial.toml`), each into its own folder under
