@@ -176,19 +176,20 @@ in section 8.
 With the input always valid and the sink always ready, the block accepts
 64 pixels in 85 ``clk_core`` cycles on average (847 Mpixel/s at 1.125 GHz,
 941 Mpixel/s at 1.25 GHz). The rate
-varies with the input row. Odd rows are accepted at one pixel a cycle, and
-the busiest even rows at 8 pixels in 15 cycles. A source must therefore
-hold pixels in a FIFO of its own or accept the stalls of
-``s_axis_tready``. A 512 x 2160 stripe takes 1,474,338 cycles (1.31 ms at 1.125 GHz, 1.18 ms at 1.25 GHz)
+varies with the input row. Odd rows are accepted at nearly one pixel a
+cycle, 512 pixels in 519 to 529 cycles, and the busiest even rows at 8
+pixels in 15 cycles. A source must therefore hold pixels in a FIFO of its
+own or accept the stalls of ``s_axis_tready``. A 512 x 2160 stripe takes 1,474,338 cycles (1.31 ms at 1.125 GHz, 1.18 ms at 1.25 GHz)
 from its first pixel to the end of its drain.
 
 The output follows the input about 12 rows behind. The sink
 may hold ``m_axis_tready`` low at any time and for any length. The block
 then fills its 8-entry output FIFO and its fused level-0 store of 12 rows,
-and lowers ``s_axis_tready``. No data is lost, and the output resumes at
-one pixel a cycle when the sink is ready. Both streams follow AXI4-Stream,
-and the master holds TDATA, TUSER and TLAST stable while TVALID is 1 and
-TREADY is 0.
+and lowers ``s_axis_tready``. No data is lost. When the sink is ready
+again, the output runs at one pixel a cycle while the block holds output
+rows that need no further input rows, and then follows the input. Both
+streams follow AXI4-Stream, and the master holds TDATA, TUSER and TLAST
+stable while TVALID is 1 and TREADY is 0.
 
 4.3 Stripe framing and drain
 ----------------------------
@@ -202,7 +203,7 @@ After the last input pixel of a stripe the block holds ``s_axis_tready``
 low while it runs the mirrored bottom rows and writes the last output
 rows. This drain lasts 6,756 cycles for a 512 x 2160 stripe. The next
 stripe's TUSER pixel is accepted after the drain, and after a copy of the
-configuration if a new set was committed.
+configuration if a new set was committed in time (section 5.2).
 
 4.4 Stripe overlap
 ------------------
@@ -307,11 +308,13 @@ only through a commit. A set is programmed by the following steps.
 4. The core copies the committed set before the next stripe start, and
    PENDING returns to 0. The set is used from that stripe on.
 
-A set committed during a stripe applies from the next stripe. To make
-sure that a given stripe uses a new set, commit it during the previous
-stripe, or wait for PENDING to be 0 before the stripe's TUSER pixel is
-offered. A stripe start that arrives within a few cycles of a commit can
-still run on the old set. Every stripe runs on one whole set.
+A set committed during a stripe, before its last input pixel, applies from
+the next stripe. To make sure that a set committed later applies to a given
+stripe, wait for PENDING to be 0 before the stripe's TUSER pixel is
+offered. A TUSER pixel taken less than four ``clk_core`` cycles after the
+``clk_fab`` edge that ends the COMMIT's data phase can still start its
+stripe on the old set, and a later one waits for the copy. Every stripe
+runs on one whole set.
 
 STATUS.STRIPE_DONE and STRIPE_COUNT report finished stripes, and ACTIVE
 shows a stripe in progress. LOADED and ACTIVE lag the core by two to three

@@ -11,7 +11,8 @@ is registered inside the block unless the table says otherwise.
 ================== ===== ====== =========== ===========================================
 Port               Dir   Width  Clock       Function
 ================== ===== ====== =========== ===========================================
-clk_core           in    1                  core clock, 888.8 ps
+clk_core           in    1                  core clock, 888.8 ps, or 800 ps in the
+                                            1.25 GHz grade
 clk_fab            in    1                  fabric clock, 2.5 ns
 rst_core_n         in    1      async       core reset, asserted low
 rst_fab_n          in    1      clk_fab     fabric reset, asserted low, released
@@ -42,6 +43,10 @@ scan_in            in    8      both        scan chain inputs (chain 7 on clk_fa
 scan_out           out   8      both        scan chain outputs
 ================== ===== ====== =========== ===========================================
 
+In the functional mode each clock runs at the period given in the table,
+``clk_core`` at the period of the block's speed grade. Other periods are not
+supported.
+
 ``s_axis_tready`` and ``m_axis_tvalid`` are ANDed at the port with the
 synchronized core reset, whose flops clear as ``rst_core_n`` falls, so no
 transfer completes in the cycle in which a core reset is asserted, even by a
@@ -55,9 +60,11 @@ Both streams follow AXI4-Stream. A transfer completes on a rising edge of
 TVALID before raising TREADY, and the master holds TDATA, TUSER and TLAST
 stable while TVALID is 1 and TREADY is 0.
 
-The input is accepted at up to one pixel a cycle. On average 64 pixels
-are accepted in 85 cycles over a stripe: odd level-0 rows are accepted at
-every cycle and the busiest even rows at about 8 pixels in 15 cycles.
+The input is accepted at up to one pixel a cycle. With the input always
+valid and the sink always ready, 64 pixels are accepted in 85 cycles on
+average over a stripe. Odd input rows stall briefly inside the row and are
+accepted at nearly one pixel a cycle, 512 pixels in 519 to 529 cycles. The
+busiest even rows are accepted at about 8 pixels in 15 cycles.
 ``s_axis_tready`` is low while the configuration is copied, while the
 previous stripe drains, and while the fused level-0 store is full because
 the output is held back.
@@ -72,7 +79,8 @@ Pixels offered while the block expects a stripe start and whose TUSER is
 The register file is on ``clk_fab``. Only 32-bit aligned word transfers
 (HSIZE = 2) are supported. The slave inserts no wait state, except the
 first cycle of a two-cycle ERROR response. An ERROR response changes
-nothing. The registers are listed in the following table.
+nothing other than COMMIT_ERROR, which a refused COMMIT sets (section 4).
+The registers are listed in the following table.
 
 ======= ================ ====== ============ ================================================
 Offset  Name             Access Reset        Fields
@@ -80,7 +88,7 @@ Offset  Name             Access Reset        Fields
 0x000   ID               RO     0x4E440102   [31:16] block code 0x4E44, [15:8] major
                                              and [7:0] minor revision
 0x004   CONTROL          WO     0            [0] COMMIT: load the shadow set into the
-                                             committed set
+                                             committed set. Reads as 0
 0x008   STATUS           RO/W1C 0            [0] PENDING, [1] LOADED, [2] ACTIVE,
                                              [8] LINE_ERROR, [9] STRIPE_DONE,
                                              [10] COMMIT_ERROR
@@ -121,7 +129,8 @@ ACTIVE        the core is inside a stripe (from the TUSER pixel to the end of
 LINE_ERROR    sticky, a line had TLAST on the wrong column or a TUSER inside a
               stripe; write 1 to clear
 STRIPE_DONE   sticky, a stripe has drained completely; write 1 to clear
-COMMIT_ERROR  sticky, a COMMIT got the ERROR response; write 1 to clear
+COMMIT_ERROR  sticky, a word write to CONTROL with bit 0 set got the ERROR
+              response while a copy was running; write 1 to clear
 ============= =====================================================================
 
 LOADED and ACTIVE pass two-flop synchronizers, so they lag the core by
@@ -166,7 +175,13 @@ TUSER pixel offered while a copy is pending     held off by s_axis_tready until 
                                                 and the core copies the reset values
 AHB read of STATUS with a W1C write in the      the read returns the value before the
 previous cycle                                  write's clear
+AHB read of a shadow register with a write to   the read returns the written value
+the same register in the previous cycle
 =============================================== ==========================================
+
+A TUSER pixel taken in the first ``clk_core`` cycles after a COMMIT, before
+the core sees the new mark, can still start its stripe on the old set
+(Ndola-DNR integration notes, section 5.2).
 
 Every AHB transfer completes within two ``clk_fab`` cycles, whatever the
 pixel path does.

@@ -45,7 +45,9 @@ clk_fab     2.5 ns       10 ns           AHB-Lite slave and register file
 =========== ============ =============== =========================================
 
 The two clocks are asynchronous. In the functional mode (``func``)
-``test_mode`` and ``scan_en`` are 0. In the scan shift mode (``shift``)
+``test_mode`` and ``scan_en`` are 0, and each clock runs at its period in the
+table, ``clk_core`` at the period of its speed grade. Other periods are not
+supported. In the scan shift mode (``shift``)
 both are 1 and each clock runs at 10 ns from its own port. Chains 0 to 6
 hold the ``clk_core`` registers and chain 7 the ``clk_fab`` registers, so
 no chain crosses a clock domain.
@@ -362,8 +364,9 @@ received, so the output keeps its 512 x H raster.
 --------------------------
 
 Before the first pixel of a stripe is accepted, the configuration set of
-section 8 is copied into the core if a new set has been committed or the
-core has none since its reset. Each stripe runs entirely on one set.
+section 8 is copied into the core if the core has none since its reset or
+sees the new mark of a committed set (section 8.2). Each stripe runs
+entirely on one set.
 
 Above its top row, every level takes the stripe's own rows 0 to 2, which
 the windows mirror and the reduce extends (section 4.2), and predictions
@@ -623,14 +626,16 @@ carries 512 level-0, 256 level-1, 128 level-2 and 64 level-3 windows. That
 is 960 slots, or the pattern 8 : 4 : 2 : 1 in 15 cycles, and such a row
 accepts 8 pixels in 15 cycles. These are the input rows 8m + 6, which hold
 a level-2 pass on an even centre and a level-3 pass. Odd input rows carry
-almost only level-0 windows and accept one pixel a cycle. A group of eight
-input rows holds 4096 + 1024 + 256 + 64 = 5440 windows, which is 85 slots
-per 64 pixels.
+almost only level-0 windows. They stall briefly inside the row and are
+accepted at nearly one pixel a cycle, 512 pixels in 519 to 529 cycles. A
+group of eight input rows holds 4096 + 1024 + 256 + 64 = 5440 windows,
+which is 85 slots per 64 pixels.
 
 The rows of one period, measured in the identity testbench of the core
 (512 x 64 stripe, rows 16 to 32), are given in the following table. The
-coarse passes do not start and end with the input rows, so a few windows
-of a pass fall into the next input row.
+cycles of a row run from its first pixel to the first pixel of the next
+row. The coarse passes do not start and end with the input rows, so a few
+windows of a pass fall into the next input row.
 
 ============ ======= ========= ========= ========= =========
 Input row    Cycles  Level 0   Level 1   Level 2   Level 3
@@ -643,8 +648,9 @@ Input row    Cycles  Level 0   Level 1   Level 2   Level 3
 8 rows       5440    4096      1024      256       64
 ============ ======= ========= ========= ========= =========
 
-The rows 8m + 4, 8m + 5 and 8m + 7 make up the rest of the period. The
-throughput figures are given in the following table.
+Rows 8m + 5 and 8m + 7 take 519 and 529 cycles, and row 8m + 4 makes up
+the rest of the period. The throughput figures are given in the following
+table.
 
 ================================================= ===================================
 Figure                                            Value
@@ -655,6 +661,10 @@ cycles per 64 accepted pixels, rows 24 to 56 of   85.00
                                                   pixels, 1.31 ms)
 drain, last input pixel to end of drain           6,756 cycles
 ================================================= ===================================
+
+The first pixel and the last input pixel are measured at their handshakes.
+The drain ends in the first cycle in which ``s_axis_tready`` is high again,
+with no new set waiting to be copied.
 
 Everything that depends on the pass number alone (live row, window rows,
 last pass, seed rows, single-row rows, reduce border flags, mirrored row
@@ -1135,7 +1145,7 @@ data phase the committed set is loaded from the shadow set in one
 ``clk_fab`` cycle and the new mark is set. The response is decided in the
 address phase, before HWDATA is valid, so every CONTROL write while the
 copy grant is high gets the two-cycle ERROR response. COMMIT_ERROR is set
-only when such a refused write has bit 0 set.
+only when such a refused word write has bit 0 set.
 
 The core copies the committed set at a stripe boundary, when the core has
 no set since its reset or the new mark is set. The copy is a four-phase
@@ -1192,8 +1202,9 @@ grant after the load edge.
 After a core reset no request is raised for 15 ``clk_core`` cycles
 (13.3 ns). In that time the fabric side sees the aborted request fall, and
 a grant still on its way for it reaches the core's synchronizer, so a new
-request never rises on a high grant. The grant-low term of step 1 adds the
-same order for a slower ``clk_fab``.
+request never rises on a high grant. The hold-off is set for ``clk_fab``
+at its period of 2.5 ns (section 2), and the grant-low term of step 1 keeps
+the request low for as long as the core still sees a grant.
 
 The grant does not rise in a cycle whose address phase is a CONTROL
 write. Such a write was answered OKAY on a low grant, and its commit
@@ -1359,8 +1370,9 @@ table.
      - the shadow set, the committed set, STATUS and STRIPE_COUNT return
        to their reset values. The reset values are not marked new
    * - AHB slave
-     - HREADYOUT is 1 in reset, and a transfer whose address phase is in
-       the first ``clk_fab`` cycle after the release is accepted
+     - HREADYOUT is 1 in reset, and a transfer whose address phase is
+       sampled at the first ``clk_fab`` edge at which ``rst_fab_n`` is 1 is
+       accepted
    * - pixel path
      - runs on with its copy of the set, and the stripe in progress
        completes
@@ -1806,9 +1818,9 @@ listed in the following table.
        and a pulse between two clock edges, with an input pixel and an
        output beat offered, completes neither transfer
    * - fab_reset
-     - ``rst_fab_n`` alone in a stripe, a transfer in the first
-       ``clk_fab`` cycle after the release, reset values, and the stripes
-       before and after a new COMMIT
+     - ``rst_fab_n`` alone in a stripe, a transfer whose address phase is
+       sampled at the first ``clk_fab`` edge at which ``rst_fab_n`` is 1,
+       reset values, and the stripes before and after a new COMMIT
    * - backpressure
      - two stripes under sink stalls of 10% to 100% ready and input
        bubbles of up to 60%, changed at random, then a third with the sink
