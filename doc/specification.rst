@@ -1226,20 +1226,29 @@ PENDING         new mark or grant on clk_fab             none
 LOADED          level from the core copy                 synchronizer, 2 to 3 clk_fab late
 ACTIVE          level from the input stage (inside a     synchronizer, 2 to 3 clk_fab late
                 stripe, drain included)
-LINE_ERROR      event, held as a level of 16 clk_core    synchronizer, rising edge sets the
+LINE_ERROR      event, sent as a level of 16 clk_core    synchronizer, rising edge sets the
                 cycles                                   sticky bit
-STRIPE_DONE     event, held as a level of 16 clk_core    synchronizer, rising edge sets the
+STRIPE_DONE     event, sent as a level of 16 clk_core    synchronizer, rising edge sets the
                 cycles                                   sticky bit and counts
 COMMIT_ERROR    refused COMMIT on clk_fab                none
 =============== ======================================== ===================================
 
-An event is sent as a level of 16 ``clk_core`` cycles (14.2 ns, over five
-``clk_fab`` cycles) and the fabric side counts rising edges of the
-synchronized level. A toggle would return to 0 in a core reset and reach
-the fabric as a false event. A core reset only ends a level early, which
-the fabric sees as at most one event. Events closer than 16 cycles merge,
-which costs nothing, since stripes are far longer and LINE_ERROR is
-sticky. An event in the edge of its W1C clear stays set.
+An event is sent as a level of 16 ``clk_core`` cycles (12.8 ns at 800 ps)
+and the fabric side counts rising edges of the synchronized level. After
+each level the core holds the line low for at least 8 cycles (6.4 ns at
+800 ps), which is two ``clk_fab`` periods and 1.4 ns for the synchronizer's
+setup and the crossing's bound, so that the fabric sees every rising edge.
+An event that the core takes while its level is high, or before the low
+time has passed, is held pending and raises a new level as soon as the low
+time ends. Every event is therefore followed by a rising edge that comes
+after it, and a framing error that the core takes after a W1C clear of
+LINE_ERROR has taken effect sets LINE_ERROR again, however close it follows
+the error before it. Events that wait together give one level. Two
+STRIPE_DONE events are a stripe apart, so STRIPE_COUNT counts each drained
+stripe once. A toggle would return to 0 in a core reset and reach the
+fabric as a false event. A core reset clears the level and the pending
+event and starts the low time again, so a level cut by a reset is counted
+at most once. An event in the edge of its W1C clear stays set.
 
 8.4 Crossings
 -------------
@@ -1382,8 +1391,9 @@ table.
        If the core has finished its watch, it keeps the whole set it
        copied
    * - status
-     - an event that reached the core up to 16 ``clk_core`` cycles before
-       the release can be counted just after it
+     - an event that reached the core up to 40 ``clk_core`` cycles before
+       the release (a pending event waits up to 24 cycles for its level of
+       16) can be counted just after it
 
 Both resets must be applied at power-up. The core-side synchronizers of
 grant and new mark have no reset and take their value from the fabric

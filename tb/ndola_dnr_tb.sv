@@ -242,6 +242,10 @@ module ndola_dnr_tb;
   // rate, and its period total leaves about 17 for row 8m + 7.
   localparam int ODD_ROW_STALL_LIMIT = 32;
 
+  // accepted pixels whose TUSER or TLAST break the framing of the raster, with the time of their edge
+  realtime   framing_error_time [$];
+  int        framing_error_position [$];
+
   always @(posedge clk_core) begin
     if (checks_on && !rst_core_n && (s_axis_tready || m_axis_tvalid))
       fail("s_axis_tready or m_axis_tvalid high at a clock edge while rst_core_n is low");
@@ -276,6 +280,10 @@ module ndola_dnr_tb;
           fail($sformatf("bench: accepted pixel %0d of stripe %s is not the planned one", in_position, in_stripe.name));
         if (in_position % WIDTH == 0)
           in_stripe.row_cycle[in_position / WIDTH] = core_cycle;
+        if ((in_position != 0 && s_axis_tuser) || s_axis_tlast != (in_position % WIDTH == WIDTH - 1)) begin
+          framing_error_time.push_back($realtime);
+          framing_error_position.push_back(in_position);
+        end
         in_position++;
         if (in_position % WIDTH == 0) begin
           if (odd_row_stalls > ODD_ROW_STALL_LIMIT)
@@ -1388,6 +1396,324 @@ module ndola_dnr_tb;
     wait_core(20);
     expect_status_bit(STATUS_LINE_ERROR, 1'b0, "after a clean stripe");
     wait_quiet(200);
+
+    // Framing errors behind a W1C of LINE_ERROR
+    test_error_after_clear();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // error_after_clear: a framing error behind a W1C of LINE_ERROR sets it again
+  // --------------------------------------------------------------------------
+  // Two early TLASTs on an odd row, a gap of clk_core cycles apart, and a W1C of LINE_ERROR that takes
+  // effect between them. With 17 the W1C is the transfer right behind the first STATUS read that returns
+  // LINE_ERROR; with 15 that is too late, so the W1C is timed from the first error's accepting edge, and
+  // the read right behind it shows that it cleared the first error's bit. The first error is held back
+  // to set the phase of clk_core against clk_fab, which is swept over the phases that put the W1C
+  // between the errors.
+  int  clear_gaps [2]   = '{17, 15};
+  bit  clear_reacts [2] = '{1'b1, 1'b0};
+  int  clear_row        = 11;
+  int  clear_column     = 200;
+  int  clear_phases     = 3;
+  int  clear_hold_limit = 48;
+
+  // second error this long behind the edge at which the W1C takes effect
+  real clear_margin_min_ns = 0.2;
+  real clear_margin_max_ns = 4.0;
+
+  // For planning alone; the checks take the times of the ports. A framing error's status level rises one
+  // clk_core edge behind its accepting edge, and the sticky bit is set at the third clk_fab edge behind that.
+  localparam int ERROR_LEVEL_EDGES = 1;
+  localparam int STICKY_FAB_EDGES  = 3;
+
+  realtime core_period_ns = 0.0;
+  realtime fab_edge_ns    = 0.0;
+
+  // first clk_fab rising edge after t, and the last one at or before t
+  function automatic realtime fab_edge_after(realtime t);
+    return fab_edge_ns + real'($rtoi((t - fab_edge_ns) / fab_period_ns + 1.0e-6) + 1) * fab_period_ns;
+  endfunction
+
+  function automatic realtime fab_edge_at(realtime t);
+    return fab_edge_ns + real'($rtoi((t - fab_edge_ns) / fab_period_ns + 1.0e-6)) * fab_period_ns;
+  endfunction
+
+  // clk_fab edge at which the W1C takes effect, for a first error accepted at a and the second gap cycles
+  // later; 0 where no edge puts it between them
+  function automatic realtime planned_clear(realtime a, int gap, bit react);
+    realtime level;
+    realtime second;
+    realtime clear;
+    level = a + ERROR_LEVEL_EDGES * core_period_ns;
+    second = a + gap * core_period_ns;
+    if (react)
+      clear = fab_edge_after(level) + (STICKY_FAB_EDGES + 2) * fab_period_ns;
+    else
+      clear = fab_edge_at(second - clear_margin_min_ns);
+    if (clear < fab_edge_after(level) + STICKY_FAB_EDGES * fab_period_ns - 0.001
+        || second - clear < clear_margin_min_ns - 0.001 || second - clear > clear_margin_max_ns + 0.001)
+      return 0.0;
+    return clear;
+  endfunction
+
+  // STATUS poller: a read in every clk_fab cycle and one W1C of LINE_ERROR
+  bit          poll_react;
+  realtime     poll_clear_at;
+  int          poll_tail  = 24;
+  int          poll_limit = 400;
+  int          poll_write;
+  realtime     poll_clear_edge;
+  realtime     poll_first_set;
+  realtime     poll_set_again;
+  logic [31:0] poll_behind;
+
+  // With poll_react the first read that returns LINE_ERROR turns the transfer behind it into the W1C; it is
+  // already on the bus, so its HWRITE changes at the falling edge where the read data is sampled. Else the
+  // W1C takes effect at the clk_fab edge poll_clear_at, once that is set.
+  task automatic poll_status();
+    int          addr;
+    int          data;
+    int          cycles;
+    bit          write;
+    logic        ready;
+    logic        resp;
+    logic [31:0] rdata;
+    realtime     edge_time;
+    ahb_ops.delete();
+    poll_write = -1;
+    poll_clear_edge = 0.0;
+    poll_first_set = 0.0;
+    poll_set_again = 0.0;
+    poll_behind = 'x;
+    data = -1;
+    cycles = 0;
+    @(posedge clk_fab);
+    #(drive_skew);
+    ahb_push(1'b0, REG_STATUS, '0);
+    addr = 0;
+    ahb_address_phase(addr);
+    while (addr >= 0 || data >= 0) begin
+      @(negedge clk_fab);
+      ready = ahb_hreadyout;
+      resp = ahb_hresp;
+      rdata = ahb_hrdata;
+      if (poll_react && poll_write < 0 && addr >= 0 && data >= 0 && !ahb_ops[data].write && ready
+          && rdata[STATUS_LINE_ERROR]) begin
+        poll_write = addr;
+        ahb_ops[addr].write = 1'b1;
+        ahb_ops[addr].wdata = 32'h0000_0100;
+        ahb_address_phase(addr);
+      end
+      @(posedge clk_fab);
+      edge_time = $realtime;
+      #(drive_skew);
+      cycles++;
+      if (!ready) begin
+        fail("STATUS transfer with a wait state");
+        ahb_address_phase(ahb_ops.size());
+        break;
+      end
+      if (data >= 0) begin
+        ahb_ops[data].done = 1'b1;
+        ahb_ops[data].error = resp;
+        ahb_ops[data].rdata = rdata;
+        if (data == poll_write) begin
+          poll_clear_edge = edge_time;
+        end else if (poll_write >= 0 && data == poll_write + 1) begin
+          poll_behind = rdata;
+        end else if (rdata[STATUS_LINE_ERROR]) begin
+          if ((poll_write < 0 || data < poll_write) && poll_first_set == 0.0)
+            poll_first_set = edge_time;
+          if (poll_write >= 0 && data > poll_write + 1 && poll_set_again == 0.0)
+            poll_set_again = edge_time;
+        end
+      end
+      data = addr;
+      if (data >= 0)
+        ahb_hwdata = ahb_ops[data].wdata;
+      if (addr < 0)
+        continue;
+      if ((poll_write >= 0 && ahb_ops.size() > poll_write + poll_tail) || cycles > poll_limit) begin
+        addr = -1;
+        ahb_address_phase(ahb_ops.size());
+        continue;
+      end
+      // a transfer whose address is taken at the next edge ends at the one after it
+      write = !poll_react && poll_write < 0 && poll_clear_at > 0.0
+              && edge_time + 2.0 * fab_period_ns > poll_clear_at - 0.001;
+      if (write && edge_time + 2.0 * fab_period_ns > poll_clear_at + 0.001)
+        fail($sformatf("bench: the W1C planned for %0.3f ns was issued too late", poll_clear_at));
+      ahb_push(write, REG_STATUS, write ? 32'h0000_0100 : '0);
+      addr = ahb_ops.size() - 1;
+      if (write)
+        poll_write = addr;
+      ahb_address_phase(addr);
+    end
+    if (poll_write < 0)
+      fail($sformatf("no W1C of LINE_ERROR within %0d clk_fab cycles of STATUS reads", poll_limit));
+    ahb_check(1'b0, "STATUS poll");
+  endtask
+
+  // One stripe with two early TLASTs gap cycles apart on clear_row. The pick-th of the phases that put the
+  // W1C between them, in rising order of the first clk_fab edge behind the first error's status level;
+  // phases gives how many of those the sweep takes.
+  task automatic clear_trial(dnr_config_t c, int gap, bit react, int pick, output int phases);
+    dnr_stripe   s;
+    beat_t       b;
+    int          first;
+    int          errors_before;
+    int          holds [$];
+    realtime     offsets [$];
+    realtime     start;
+    realtime     first_time;
+    realtime     second_time;
+    realtime     margin;
+    int          hold;
+    int          cycles_apart;
+    logic [31:0] status;
+    string       what;
+    first = clear_row * WIDTH + clear_column;
+    s = make_stripe($sformatf("clear_%0d_%0d", gap, pick), c.height);
+    fill_scene(s, image_random, 8.0);
+    s.last_flag[first] = 1'b1;
+    s.last_flag[first + gap] = 1'b1;
+    s.add_candidate(c, "random");
+    what = $sformatf("errors %0d cycles apart, phase %0d", gap, pick);
+    expect_status_bit(STATUS_LINE_ERROR, 1'b0, {what, ", before the stripe"});
+    errors_before = framing_error_time.size();
+
+    // the stripe up to the first error
+    stripes.push_back(s);
+    for (int p = 0; p < first; p++) begin
+      b.data = {12'(s.nir[p]), 12'(s.luma[p])};
+      b.user = s.user_flag[p];
+      b.last = s.last_flag[p];
+      source_queue.push_back(b);
+    end
+    while (source_queue.size() != 0)
+      @(posedge clk_core);
+    @(posedge clk_core);
+    start = $realtime;
+    #(drive_skew);
+
+    // Pixels queued hold cycles after start are offered from the next edge and taken at the one after it.
+    // The phases that put the W1C between the errors, each once, in rising order.
+    for (int h = 0; h < clear_hold_limit; h++) begin
+      realtime a;
+      realtime level;
+      realtime offset;
+      int      k;
+      a = start + (h + 2) * core_period_ns;
+      if (planned_clear(a, gap, react) == 0.0)
+        continue;
+      level = a + ERROR_LEVEL_EDGES * core_period_ns;
+      offset = fab_edge_after(level) - level;
+      k = 0;
+      while (k < offsets.size() && offsets[k] < offset - 0.001)
+        k++;
+      if (k < offsets.size() && offsets[k] < offset + 0.001)
+        continue;
+      offsets.insert(k, offset);
+      holds.insert(k, h);
+    end
+    phases = (offsets.size() < clear_phases) ? offsets.size() : clear_phases;
+    if (phases == 0) begin
+      fail($sformatf("%s: no phase within %0d cycles puts the W1C between the errors", what, clear_hold_limit));
+      hold = 0;
+    end else if (phases == 1) begin
+      hold = holds[offsets.size() / 2];
+    end else begin
+      hold = holds[(pick * (offsets.size() - 1) + (phases - 1) / 2) / (phases - 1)];
+    end
+    repeat (hold)
+      @(posedge clk_core);
+    #(drive_skew);
+
+    // the rest of the stripe, with STATUS polled until after the W1C
+    poll_react = react;
+    poll_clear_at = 0.0;
+    for (int p = first; p < s.pixels(); p++) begin
+      b.data = {12'(s.nir[p]), 12'(s.luma[p])};
+      b.user = s.user_flag[p];
+      b.last = s.last_flag[p];
+      source_queue.push_back(b);
+    end
+    fork
+      poll_status();
+      begin
+        longint since;
+        since = core_cycle;
+        while (framing_error_time.size() == errors_before && core_cycle - since < 1000)
+          @(posedge clk_core);
+        if (framing_error_time.size() > errors_before && !react) begin
+          poll_clear_at = planned_clear(framing_error_time[errors_before], gap, react);
+          if (poll_clear_at == 0.0)
+            fail($sformatf("%s: no clk_fab edge between the errors for the W1C", what));
+        end
+      end
+    join
+    wait_done(s);
+    wait_fab(4);
+    read_status(status);
+
+    // the case must have been hit: the errors gap cycles apart and the W1C between them, after the first
+    // had set LINE_ERROR
+    if (framing_error_time.size() != errors_before + 2 || framing_error_position[errors_before] != first
+        || framing_error_position[errors_before + 1] != first + gap) begin
+      fail($sformatf("%s: case not hit, %0d framing errors accepted, expected 2 at pixels %0d and %0d", what,
+                     framing_error_time.size() - errors_before, first, first + gap));
+      return;
+    end
+    first_time = framing_error_time[errors_before];
+    second_time = framing_error_time[errors_before + 1];
+    cycles_apart = $rtoi((second_time - first_time) / core_period_ns + 0.5);
+    margin = second_time - poll_clear_edge;
+    $display({$sformatf("error_after_clear: %0d apart, phase %0d of %0d: error 1 at %0.3f ns, W1C at %0.3f ns, ", gap,
+                        pick, phases, first_time, poll_clear_edge),
+              $sformatf("error 2 at %0.3f ns (%0.3f ns after the W1C), LINE_ERROR read again at %0.3f ns, ",
+                        second_time, margin, poll_set_again),
+              $sformatf("STATUS %h after the stripe", status)});
+    if (cycles_apart != gap)
+      fail($sformatf("%s: case not hit, the errors were taken %0d clk_core cycles apart", what, cycles_apart));
+    if (poll_write < 0 || poll_clear_edge <= first_time || margin < clear_margin_min_ns - 0.001
+        || margin > clear_margin_max_ns + 0.001)
+      fail($sformatf("%s: case not hit, the W1C took effect at %0.3f ns, error 1 at %0.3f ns, error 2 at %0.3f ns",
+                     what, poll_clear_edge, first_time, second_time));
+    if (poll_behind[STATUS_LINE_ERROR] !== 1'b1)
+      fail($sformatf("%s: case not hit, the read right behind the W1C returned %h, so LINE_ERROR was not set", what,
+                     poll_behind));
+    if (react && (poll_first_set == 0.0 || poll_first_set <= first_time))
+      fail($sformatf("%s: case not hit, LINE_ERROR first read at %0.3f ns", what, poll_first_set));
+
+    // the rule
+    if (!status[STATUS_LINE_ERROR])
+      fail($sformatf("%s: STATUS %h after the stripe, LINE_ERROR lost for the error taken %0.3f ns after its W1C",
+                     what, status, margin));
+    reg_write(REG_STATUS, 32'h0000_0300);
+    expect_status_bit(STATUS_LINE_ERROR, 1'b0, {what, ", W1C after the stripe"});
+  endtask
+
+  task automatic test_error_after_clear();
+    dnr_config_t c;
+    realtime     t;
+    int          phases;
+    c = random_config(32);
+    $display("error_after_clear: set %s", config_text(c));
+    program_set(c);
+    sink_ready_percent = 100;
+    source_bubble_percent = 0;
+    @(posedge clk_core);
+    t = $realtime;
+    @(posedge clk_core);
+    core_period_ns = $realtime - t;
+    @(posedge clk_fab);
+    fab_edge_ns = $realtime;
+    foreach (clear_gaps[g]) begin
+      phases = 1;
+      for (int i = 0; i < phases; i++)
+        clear_trial(c, clear_gaps[g], clear_reacts[g], i, phases);
+    end
+    wait_quiet(200);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1734,19 +2060,20 @@ module ndola_dnr_tb;
 
     power_on_reset();
     case (test_name)
-      "workload":     test_workload();
-      "identity":     test_identity();
-      "ramps":        test_ramps();
-      "noise":        test_noise();
-      "bright_edge":  test_bright_edge();
-      "stripes":      test_stripes();
-      "core_reset":   test_core_reset();
-      "fab_reset":    test_fab_reset();
-      "backpressure": test_backpressure();
-      "malformed":    test_malformed();
-      "ahb":          test_ahb();
-      "commit_sweep": test_commit_sweep();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "workload":          test_workload();
+      "identity":          test_identity();
+      "ramps":             test_ramps();
+      "noise":             test_noise();
+      "bright_edge":       test_bright_edge();
+      "stripes":           test_stripes();
+      "core_reset":        test_core_reset();
+      "fab_reset":         test_fab_reset();
+      "backpressure":      test_backpressure();
+      "malformed":         test_malformed();
+      "error_after_clear": test_error_after_clear();
+      "ahb":               test_ahb();
+      "commit_sweep":      test_commit_sweep();
+      default:             fail($sformatf("unknown test %s", test_name));
     endcase
 
     foreach (stripes[i])
