@@ -84,10 +84,20 @@ set_output_delay {*}$fab_outside -min 0    $ahb_out
 set_input_delay {*}$fab_outside -max 1100 [get_ports rst_fab_n]
 set_input_delay {*}$fab_outside -min 0    [get_ports rst_fab_n]
 
-# rst_core_n is asynchronous and reaches only the reset synchronizer, which
-# takes care of release, so it gets a bound of one core period and no hold check
+# rst_core_n is asynchronous and gets a bound of one core period and no hold
+# check. Through the second synchronizer flop's clear it closes the gates of
+# s_axis_tready and m_axis_tvalid at once, so that path is timed as an output
+# path. The timer follows no clear arc unless told to.
+set ::sta_preset_clear_arcs_enabled 1
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
+
+# The same clear reaches the core's registers and the engine clock gate through
+# the test-mode reset select, as the synchronous reset. That reset holds until
+# the second clk_core edge after the release, so it need not arrive within a
+# cycle, and the release is timed from the second flop's clock. The gates of
+# the two outputs take the flop ahead of the select and keep the bound.
+set_false_path -setup -from [get_ports rst_core_n] -through [get_pins u_clock_control.u_reset_select.u_select/Y]
 
 # ------------------------------------------------------------------------------
 # Scan ports

@@ -75,7 +75,9 @@ port-slack: $(SLACK_SDC)
 	  cat $(INTEGRATION_WORK)/slack_slow.txt $(INTEGRATION_WORK)/slack_fast.txt; } > $(PORT_SLACK_TXT)
 	@cat $(PORT_SLACK_TXT)
 
-# The script must fail on a corner without its parasitics
+# The script must fail on a corner without its parasitics, and on constraints
+# under which no path from rst_core_n reaches the gated outputs (the timer
+# then follows no clear arc)
 test-port-slack: $(SLACK_SDC)
 	@mkdir -p $(INTEGRATION_BAD)
 	@if $(call port_slack,slow,setup,$(SLOW_LIBS),$(INTEGRATION_BAD)/missing.spef,$(INTEGRATION_BAD)/slack.txt) \
@@ -83,6 +85,12 @@ test-port-slack: $(SLACK_SDC)
 	  echo "port_slack passed a corner without parasitics"; exit 1; \
 	fi
 	@grep 'port_slack: cannot read .*missing.spef' $(INTEGRATION_BAD)/missing_spef.log
-	@echo "port_slack fails the corner without parasitics, as it must"
+	@grep -v 'sta_preset_clear_arcs_enabled' $(SLACK_SDC) > $(INTEGRATION_BAD)/no_clear_arcs.sdc
+	@if $(MAKE) --no-print-directory port-slack SLACK_SDC=$(INTEGRATION_BAD)/no_clear_arcs.sdc \
+	    PORT_SLACK_TXT=$(INTEGRATION_BAD)/port_slack.txt > $(INTEGRATION_BAD)/no_clear_arcs.log 2>&1; then \
+	  echo "port_slack passed constraints without the clear arcs"; exit 1; \
+	fi
+	@grep 'port_slack: group rst_core_n gate has no setup path' $(INTEGRATION_BAD)/no_clear_arcs.log
+	@echo "port_slack fails the corner without parasitics and the constraints without clear arcs, as it must"
 
 integration-tests: test-pin-map test-port-slack

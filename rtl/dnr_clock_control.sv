@@ -9,6 +9,7 @@ module dnr_clock_control (
   input  logic scan_enable,
   input  logic engine_enable,
   output logic reset_n,
+  output logic synchronized_reset_n,
   output logic engine_clock
 );
 
@@ -27,6 +28,8 @@ module dnr_clock_control (
       reset_second <= reset_first;
     end
   end
+
+  assign synchronized_reset_n = reset_second;
 
   // Scan modes take the reset from the port
   dnr_reset_select u_reset_select (

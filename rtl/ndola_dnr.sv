@@ -46,17 +46,19 @@ module ndola_dnr (
   // Clocks and resets
   // ==========================================================================
   logic core_reset_n;
+  logic port_gate_n;
   logic engine_clock;
   logic engine_clock_enable;
 
   dnr_clock_control u_clock_control (
-    .clock         (clk_core),
-    .reset_in_n    (rst_core_n),
-    .test_mode     (test_mode),
-    .scan_enable   (scan_en),
-    .engine_enable (engine_clock_enable),
-    .reset_n       (core_reset_n),
-    .engine_clock  (engine_clock)
+    .clock                (clk_core),
+    .reset_in_n           (rst_core_n),
+    .test_mode            (test_mode),
+    .scan_enable          (scan_en),
+    .engine_enable        (engine_clock_enable),
+    .reset_n              (core_reset_n),
+    .synchronized_reset_n (port_gate_n),
+    .engine_clock         (engine_clock)
   );
 
   // ==========================================================================
@@ -227,11 +229,13 @@ module ndola_dnr (
 
   // The synchronizer's flops clear as rst_core_n falls, so the gate closes in
   // the cycle that a core reset begins and stays closed until the core is
-  // released, also after a pulse shorter than a cycle. Taking rst_core_n here
-  // as well let synthesis share it into the core's reset logic, where it
+  // released, also after a pulse shorter than a cycle. The gate takes the
+  // second flop ahead of the test-mode select, which keeps the select's delay
+  // off the timed path from rst_core_n to the two outputs. Taking rst_core_n
+  // here as well let synthesis share it into the core's reset logic, where it
   // became an unsynchronized path to the registers.
-  assign s_axis_tready = core_tready & core_reset_n;
-  assign m_axis_tvalid = core_tvalid & core_reset_n;
+  assign s_axis_tready = core_tready & port_gate_n;
+  assign m_axis_tvalid = core_tvalid & port_gate_n;
 
   // Scan chains are stitched after placement
   assign scan_out = '0;

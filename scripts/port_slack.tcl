@@ -36,9 +36,19 @@ set groups {
 }
 set left_out {clk_core clk_fab test_mode scan_en}
 
+# The assertion of rst_core_n reaches the two gated outputs through the
+# synchronizer's clear, and is reported as a group of its own
+set gate_group {rst_core_n gate {s_axis_tready m_axis_tvalid}}
+
 # rst_core_n has no hold check in the constraints, since its release passes
-# the reset synchronizer. Any other group without a path is an error.
-set no_path {{rst_core_n hold}}
+# the reset synchronizer. Each chain ends on a spare flop, whose clock gate
+# stops in this mode, so scan_out has no path here and is timed in shift.
+# Any other group without a path is an error.
+set no_path {
+  {rst_core_n hold}  "no hold check in the constraints"
+  {scan_out setup}   "follows a stopped spare flop, timed in shift"
+  {scan_out hold}    "follows a stopped spare flop, timed in shift"
+}
 
 proc check_groups {} {
   set owner [dict create]
@@ -94,6 +104,9 @@ proc worst_path {direction patterns delay} {
   set ports [get_ports $patterns]
   if {$direction eq "in"} {
     set ends [find_timing_paths -from $ports -path_delay $delay -group_path_count 1000 -endpoint_path_count 1]
+  } elseif {$direction eq "gate"} {
+    set ends [find_timing_paths -from [get_ports rst_core_n] -to $ports -path_delay $delay \
+      -group_path_count 1000 -endpoint_path_count 1]
   } else {
     set ends [find_timing_paths -to $ports -path_delay $delay -group_path_count 1000 -endpoint_path_count 1]
   }
@@ -130,16 +143,27 @@ if {[catch {
   source [setting PLATFORM_DIR]/setRC.tcl
   read_spef $spef
 
-  check_groups
+  # The gate group's bound is a setup check, so it is reported at each corner
+  set runs {}
   foreach group $groups {
-    lassign $group name direction patterns
+    lappend runs [concat $group $check]
+  }
+  if {$check ne "setup"} {
+    lappend runs [concat $gate_group setup]
+  }
+  lappend runs [concat $gate_group $check]
+
+  check_groups
+  foreach run $runs {
+    lassign $run name direction patterns check
+    set delay [dict get {setup max hold min} $check]
     lassign [worst_path $direction $patterns $delay] end slack count
     if {$end eq ""} {
-      if {[list $name $check] ni $no_path} {
+      if {![dict exists $no_path [list $name $check]]} {
         error "group $name $direction has no $check path"
       }
       lappend lines [format "%-10s %-4s %-6s %-6s %9s  %-8s %-8s %s" $name $direction $corner $check none \
-        - - "no $check check in the constraints"]
+        - - [dict get $no_path [list $name $check]]]
       continue
     }
     lappend lines [format "%-10s %-4s %-6s %-6s %9.1f  %-8s %-8s %s -> %s" $name $direction $corner $check $slack \
