@@ -78,8 +78,9 @@ check-views: $(HANDOFF_VIEWS) $(PORT_TIMINGS) $(CHECK_VIEWS)
 	  status=$$?; cat $(CHECK_VIEWS_RPT); exit $$status
 
 # The check must fail on a model with one arc changed, a model with one hold
-# arc 2 ps short, an abstract with one pin moved, a model with a line that is
-# no Liberty, and the slow model given as the fast one, and name each fault
+# arc 2 ps short, a model with a combinational arc of rst_core_n 3 ps long, an
+# abstract with one pin moved, a model with a line that is no Liberty, and the
+# slow model given as the fast one, and name each fault
 BAD_VIEWS := $(BUILD)/tests/views
 
 test-check-views: $(HANDOFF_VIEWS) $(PORT_TIMINGS) $(CHECK_VIEWS) tests/cases/bad_views.py
@@ -94,6 +95,11 @@ test-check-views: $(HANDOFF_VIEWS) $(PORT_TIMINGS) $(CHECK_VIEWS) tests/cases/ba
 	  echo "check_views passed a model with one hold arc 2 ps short"; exit 1; \
 	fi; \
 	grep -F "FAIL slow: $$arc model" $(BAD_VIEWS)/hold.log || { echo "check_views missed the short hold arc $$arc"; exit 1; }
+	@arc=$$(python3 tests/cases/bad_views.py through $(VIEWS)/$(DESIGN)_fast.lib $(BAD_VIEWS)/through_fast.lib) || exit 1; \
+	if $(call check_views,$(VIEWS)/$(DESIGN)_slow.lib,$(BAD_VIEWS)/through_fast.lib,$(VIEW_LEF)) > $(BAD_VIEWS)/through.log; then \
+	  echo "check_views passed a model with one combinational arc 3 ps long"; exit 1; \
+	fi; \
+	grep -F "FAIL fast: $$arc model" $(BAD_VIEWS)/through.log || { echo "check_views missed the long combinational arc $$arc"; exit 1; }
 	@pin=$$(python3 tests/cases/bad_views.py pin $(VIEW_LEF) $(BAD_VIEWS)/pin.lef) || exit 1; \
 	if $(call check_views,$(VIEWS)/$(DESIGN)_slow.lib,$(VIEWS)/$(DESIGN)_fast.lib,$(BAD_VIEWS)/pin.lef) > $(BAD_VIEWS)/pin.log; then \
 	  echo "check_views passed an abstract with one pin moved"; exit 1; \
@@ -107,6 +113,6 @@ test-check-views: $(HANDOFF_VIEWS) $(PORT_TIMINGS) $(CHECK_VIEWS) tests/cases/ba
 	@if $(call check_views,$(VIEWS)/$(DESIGN)_slow.lib,$(VIEWS)/$(DESIGN)_slow.lib,$(VIEW_LEF)) > $(BAD_VIEWS)/swap.log; then \
 	  echo "check_views passed the slow model as the fast one"; exit 1; \
 	fi; \
-	grep -c "^FAIL fast: late" $(BAD_VIEWS)/swap.log | sed 's/^/slow model as the fast one: late clock-to-output failures /'; \
+	grep -c "^FAIL fast: late" $(BAD_VIEWS)/swap.log | sed 's/^/slow model as the fast one: late clock-to-output and combinational failures /'; \
 	grep -F "share nominal conditions" $(BAD_VIEWS)/swap.log || { echo "check_views missed the corner swap"; exit 1; }
 	@echo "check_views fails each bad view, as it must"

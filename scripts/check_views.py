@@ -198,10 +198,16 @@ def interpolate(axis, values, key):
 
 
 PIN_ATTRIBUTES = {"direction", "capacitance", "rise_capacitance", "fall_capacitance", "max_transition",
-                  "max_capacitance", "clock", "same_signal", "behind_joint_inputs", "bus_type"}
+                  "max_capacitance", "clock", "same_signal", "behind_joint_inputs", "bus_type", "ways_through"}
 PIN_COMPLEX = {"rise_capacitance_range", "fall_capacitance_range"}
 TIMING_ATTRIBUTES = {"related_pin", "timing_type", "timing_sense", "sdf_cond"}
 TABLES = {"cell_rise", "cell_fall", "rise_transition", "fall_transition", "rise_constraint", "fall_constraint"}
+SENSES = ("positive_unate", "negative_unate", "non_unate")
+
+# ways_through of a pin: the number of ports that combinational arcs join it
+# to, and the earliest of their delays at zero input transition and no load
+# outside the block, without derates
+WAYS_THROUGH = re.compile(r"(\d+) (\d+(?:\.\d+)?)")
 
 
 def model_arcs(path, output_loads):
@@ -230,6 +236,8 @@ def model_arcs(path, output_loads):
     directions = {}
     arcs = {}
     skipped = 0
+    ways = {}
+    through = {}
     for pin in pins:
         name = pin.args[0]
         where = f"{path}:{pin.line}"
@@ -237,6 +245,11 @@ def model_arcs(path, output_loads):
         if unknown:
             raise CheckError(f"{where}: unparsed pin attribute {sorted(unknown)[0]} of {name}")
         directions[name] = (pin.attributes.get("direction"), pin.attributes.get("clock") == "true")
+        if "ways_through" in pin.attributes:
+            match = WAYS_THROUGH.fullmatch(pin.attributes["ways_through"])
+            if not match:
+                raise CheckError(f"{where}: unparsed ways_through {pin.attributes['ways_through']!r} of {name}")
+            ways[name] = (int(match.group(1)), float(match.group(2)))
         capacitance = float(pin.attributes.get("capacitance", "nan"))
         for timing in pin.groups:
             where = f"{path}:{timing.line}"
@@ -261,6 +274,18 @@ def model_arcs(path, output_loads):
                 point = {"input_net_transition": 0.0,
                          "total_output_net_capacitance": capacitance + output_loads[name]}
                 names = {"cell_rise": "rise", "cell_fall": "fall"}
+            elif kind == "combinational":
+                kind = "early" if "sdf_cond" in timing.attributes else "late"
+                if name not in output_loads:
+                    raise CheckError(f"{where}: no load of output {name} in the flat report")
+                sense = timing.attributes.get("timing_sense")
+                if sense not in SENSES:
+                    raise CheckError(f"{where}: combinational arc of {name} from {related} with timing sense {sense}")
+                point = {"input_net_transition": 0.0,
+                         "total_output_net_capacitance": capacitance + output_loads[name]}
+                names = {"cell_rise": "rise", "cell_fall": "fall"}
+                arc = through.setdefault((related, name), {"sense": set(), "edges": set(), "unloaded": None})
+                arc["sense"].add(sense)
             else:
                 raise CheckError(f"{where}: timing type {kind} of {name} is not one the check knows")
             for table in timing.groups:
@@ -272,12 +297,61 @@ def model_arcs(path, output_loads):
                 for variable in evaluated.variables:
                     if variable not in point:
                         raise CheckError(f"{path}:{table.line}: table axis {variable} is not one the check reads")
-                key = (kind, name, related, names[table.kind])
+                if timing.attributes.get("timing_type") == "combinational":
+                    # Keyed from the input to the output, as a path runs
+                    key = (kind, related, name, names[table.kind])
+                    arc["edges"].add(names[table.kind])
+                    if kind == "early":
+                        unloaded = evaluated.at({"input_net_transition": 0.0,
+                                                 "total_output_net_capacitance": capacitance})
+                        arc["unloaded"] = unloaded if arc["unloaded"] is None else min(arc["unloaded"], unloaded)
+                else:
+                    key = (kind, name, related, names[table.kind])
                 if key in arcs:
                     raise CheckError(f"{path}:{table.line}: second {' '.join(key)} arc")
                 arcs[key] = evaluated.at(point)
+    for (start, end), arc in through.items():
+        if directions.get(start) != ("input", False) or directions.get(end, ("",))[0] != "output":
+            raise CheckError(f"{path}: combinational arc from {start} to {end} joins no data input to an output")
+        if len(arc["sense"]) != 1:
+            raise CheckError(f"{path}: combinational arcs from {start} to {end} differ in timing sense")
     nominal = (library.attributes.get("nom_voltage"), library.attributes.get("nom_temperature"))
-    return library.args[0], nominal, directions, arcs, skipped
+    return library.args[0], nominal, directions, arcs, skipped, ways, through
+
+
+# Each pin's ways_through against the combinational arcs that the model holds
+def check_ways_through(corner, ways, through, failures):
+    def ports(count):
+        return f"{count} port" if count == 1 else f"{count} ports"
+
+    joined = {}
+    for (start, end), arc in through.items():
+        joined.setdefault(start, {})[end] = arc["unloaded"]
+        joined.setdefault(end, {})[start] = arc["unloaded"]
+    for pin in sorted(set(ways) | set(joined)):
+        others = joined.get(pin, {})
+        if pin not in ways:
+            failures.append(f"{corner}: {pin} has combinational arcs with {' '.join(sorted(others))}, "
+                            f"and no ways_through")
+            continue
+        count, delay = ways[pin]
+        if count != len(others):
+            failures.append(f"{corner}: ways_through of {pin} counts {count} ports, its combinational arcs join it "
+                            f"to {len(others)}")
+        delays = [value for value in others.values() if value is not None]
+        if count and len(delays) != len(others):
+            failures.append(f"{corner}: ways_through of {pin} gives a delay, and its combinational arcs "
+                            f"have no early table")
+            continue
+        if not delays:
+            print(f"{corner}: ways_through of {pin}: {ports(count)}, {delay:.2f} ps; no combinational arcs")
+            continue
+        earliest = min(delays)
+        print(f"{corner}: ways_through of {pin}: {ports(count)}, {delay:.2f} ps; combinational arcs with "
+              f"{ports(len(others))}, earliest {earliest:.2f} ps at no load")
+        if abs(delay - earliest) > TOLERANCE_PS:
+            failures.append(f"{corner}: ways_through of {pin} gives {delay:.2f} ps, its earliest combinational arc "
+                            f"{earliest:.2f} ps at no load")
 
 
 # ------------------------------------------------------------------------------
@@ -337,6 +411,7 @@ def flat_timing(path):
     ports = {}
     loads = {}
     arcs = {}
+    through = set()
     corner = None
     lines = open(path).read().splitlines()
     if not lines or not lines[-1].startswith("end\t"):
@@ -352,9 +427,17 @@ def flat_timing(path):
                 ports[fields[1]] = ("output", "data")
                 loads[fields[1]] = float(fields[3])
             elif fields[0] in COMPARED and len(fields) == 5 and fields[3] in ("rise", "fall"):
-                arcs[(fields[0], fields[1], fields[2], fields[3])] = float(fields[4])
-            elif fields[0] == "through" and len(fields) == 5:
-                arcs[("through", fields[1], fields[3], fields[2])] = float(fields[4])
+                key = (fields[0], fields[1], fields[2], fields[3])
+                if key in arcs:
+                    raise ValueError
+                arcs[key] = float(fields[4])
+            elif (fields[0] == "through" and len(fields) == 6 and fields[1] in ("late", "early")
+                  and fields[4] in ("rise", "fall")):
+                key = (fields[1], fields[2], fields[3], fields[4])
+                if key in arcs or ports.get(fields[2]) != ("input", "data") or fields[3] not in loads:
+                    raise ValueError
+                arcs[key] = float(fields[5])
+                through.add(key)
             elif fields[0] == "end" and len(fields) == 2 and number == len(lines):
                 if int(fields[1]) != len(lines) - 1:
                     raise CheckError(f"{path}: {len(lines) - 1} lines, the end line counts {fields[1]}")
@@ -364,18 +447,28 @@ def flat_timing(path):
             raise CheckError(f"{path}:{number}: unparsed line {line!r}")
     if corner is None:
         raise CheckError(f"{path}: no corner line")
-    return corner, ports, loads, arcs
+    return corner, ports, loads, arcs, through
 
 
 def compare_timing(corner, library_path, flat_path, derates, failures):
-    flat_corner, ports, loads, flat = flat_timing(flat_path)
+    flat_corner, ports, loads, flat, flat_through = flat_timing(flat_path)
     if flat_corner != corner:
         failures.append(f"{flat_path} is of the {flat_corner} corner, not {corner}")
-    name, nominal, directions, model, skipped = model_arcs(library_path, loads)
+    name, nominal, directions, model, skipped, ways, through = model_arcs(library_path, loads)
+    # Combinational arcs hold no derates either: their early delay at no load is the underated flat delay
     model = {key: value * derates[key[0]] for key, value in model.items()}
     print(f"{corner}: {library_path} (library {name}, {nominal[0]} V, {nominal[1]} C) against {flat_path}")
     print(f"{corner}: {len(model)} arcs compared, {skipped} clock arcs not compared "
           f"(pulse width, period, clock tree paths)")
+    check_ways_through(corner, ways, through, failures)
+
+    # A clear arc is positive unate and has a fall only, since the input's
+    # rise releases the clear and drives no output; the layout must lack the
+    # same edges, which the comparison of the keys below holds it to
+    for (start, end), arc in sorted(through.items()):
+        timed = sorted({key[3] for key in flat_through if key[1:3] == (start, end)})
+        print(f"{corner}: combinational {start} to {end}, {' '.join(arc['sense'])}: model "
+              f"{' '.join(sorted(arc['edges']))}, layout {' '.join(timed) or 'none'}")
 
     for port, (direction, kind) in sorted(ports.items()):
         expected = (direction, kind == "clock")
@@ -384,6 +477,9 @@ def compare_timing(corner, library_path, flat_path, derates, failures):
                             f"{' '.join(map(str, directions.get(port, ('missing',))))} in the model")
     for port in sorted(set(directions) - set(ports)):
         failures.append(f"{corner}: model pin {port} is no port of the layout")
+
+    def group(key):
+        return f"through {key[0]}" if key in flat_through or key[1:3] in through else key[0]
 
     worst = {}
     for key in sorted(set(model) | set(flat)):
@@ -394,21 +490,21 @@ def compare_timing(corner, library_path, flat_path, derates, failures):
             failures.append(f"{corner}: model arc {' '.join(key)} has no path in the layout")
             continue
         difference = model[key] - flat[key]
-        kind = key[0]
+        kind = group(key)
         if kind not in worst or abs(difference) > abs(worst[kind][0]):
             worst[kind] = (difference, key, model[key], flat[key])
         if abs(difference) > TOLERANCE_PS:
             failures.append(f"{corner}: {' '.join(key)} model {model[key]:.2f} ps, layout {flat[key]:.2f} ps, "
                             f"{difference:+.2f} ps")
 
-    print(f"{'corner':<6} {'kind':<6} {'arcs':>5} {'largest':>9}  {'model':>8} {'layout':>8}  arc")
-    for kind in COMPARED:
-        count = sum(1 for key in model if key[0] == kind)
+    print(f"{'corner':<6} {'kind':<13} {'arcs':>5} {'largest':>9}  {'model':>8} {'layout':>8}  arc")
+    for kind in COMPARED + ("through late", "through early"):
+        count = sum(1 for key in model if group(key) == kind)
         if kind not in worst:
-            print(f"{corner:<6} {kind:<6} {count:>5} {'-':>9}")
+            print(f"{corner:<6} {kind:<13} {count:>5} {'-':>9}")
             continue
         difference, key, model_value, flat_value = worst[kind]
-        print(f"{corner:<6} {kind:<6} {count:>5} {difference:>+9.3f}  {model_value:>8.2f} {flat_value:>8.2f}  "
+        print(f"{corner:<6} {kind:<13} {count:>5} {difference:>+9.3f}  {model_value:>8.2f} {flat_value:>8.2f}  "
               f"{key[1]} {key[2]} {key[3]}")
     return nominal
 

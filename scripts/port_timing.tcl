@@ -62,6 +62,9 @@ proc clear_input_delays {} {
 # ------------------------------------------------------------------------------
 # Setup is the period less the worst setup slack, and hold the negated worst
 # hold slack, of the paths from the input's edge to registers of one clock.
+# A path straight to an output is no check of the input, and would set the
+# setup of rst_core_n at the fast corner, so those paths are left out here.
+set_false_path -from $data_inputs -to $outputs
 foreach clock $clocks {
   clear_input_delays
   set_input_delay 0 -clock $clock $data_inputs
@@ -84,15 +87,51 @@ foreach clock $clocks {
       }
     }
   }
+}
 
-  # Paths from an input straight to an output, which the model would hold as
-  # combinational arcs
+# ------------------------------------------------------------------------------
+# Paths from an input straight to an output
+# ------------------------------------------------------------------------------
+# Latest and earliest arrival at each output edge from each input launched
+# with no delay, which the model holds as combinational arcs of pure delay.
+# All exceptions from the inputs are taken back, the false paths above and the
+# hold-side ones among them, since the false hold path of rst_core_n would hide
+# its earliest arrival. Each clock launches the inputs in turn, because the
+# false hold paths between the clocks hide the paths to an output of the other
+# clock. As at the outputs below, many paths are compared.
+set path_count 200
+set through_count [expr {[llength $outputs] * $path_count}]
+unset_path_exceptions -from $data_inputs
+set through [dict create]
+foreach clock $clocks {
+  clear_input_delays
+  set_input_delay 0 -clock $clock $data_inputs
   foreach port $data_inputs {
-    foreach end [find_timing_paths -from $port -to $outputs -path_delay min_max -group_path_count 1000] {
-      add_line through [get_name $port] [get_full_name [get_property $end endpoint]] [get_name $clock] \
-        [format %.3f [get_property $end arrival]]
+    foreach {kind delay} {late max early min} {
+      foreach edge {rise fall} {
+        set times [dict create]
+        foreach end [find_timing_paths -from $port -${edge}_to $outputs -path_delay $delay \
+            -group_path_count $through_count -endpoint_path_count $path_count -unique_paths_to_endpoint] {
+          dict lappend times [get_full_name [get_property $end endpoint]] [get_property $end arrival]
+        }
+        dict for {output arrivals} $times {
+          if {[llength $arrivals] >= $path_count} {
+            error "$path_count paths or more from [get_name $port] to $output ($kind $edge)"
+          }
+          set time [expr {$kind eq "late" ? [tcl::mathfunc::max {*}$arrivals] : [tcl::mathfunc::min {*}$arrivals]}]
+          set key [list $kind [get_name $port] $output $edge]
+          if {[dict exists $through $key]} {
+            set other [dict get $through $key]
+            set time [expr {$kind eq "late" ? max($time, $other) : min($time, $other)}]
+          }
+          dict set through $key $time
+        }
+      }
     }
   }
+}
+dict for {key time} $through {
+  add_line through {*}$key [format %.3f $time]
 }
 
 # ------------------------------------------------------------------------------
@@ -105,7 +144,6 @@ foreach clock $clocks {
 # arrivals of many paths are compared. The early arc is the earliest arrival
 # for the same reason, since the top checks hold against it. A search that
 # fills its path count may have left out the extreme path, and stops the run.
-set path_count 200
 clear_input_delays
 foreach port $outputs {
   foreach clock $clocks {

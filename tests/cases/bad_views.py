@@ -15,6 +15,11 @@ SHIFT_UM = 0.144
 # once lost on a path through an arc between two outputs of a cell
 HOLD_SHIFT_PS = -2.0
 
+# A late combinational arc of rst_core_n a few ps long, about three times the
+# tolerance once derated
+THROUGH_INPUT = "rst_core_n"
+THROUGH_SHIFT_PS = 3.0
+
 
 def shifted_arc(lines, kind, shift):
     pin = clock = None
@@ -45,6 +50,41 @@ def short_hold(lines):
     return shifted_arc(lines, "hold", HOLD_SHIFT_PS)
 
 
+# The first late combinational arc from the input (the group without an
+# sdf_cond), its delay table shifted
+def shifted_through(lines):
+    pin = None
+    for index, line in enumerate(lines):
+        match = re.match(r'\s*pin\("([^"]+)"\)', line)
+        if match:
+            pin = match.group(1)
+        if not re.match(r"\s*timing\(\)", line):
+            continue
+        depth = 0
+        for end in range(index, len(lines)):
+            depth += lines[end].count("{") - lines[end].count("}")
+            if depth == 0:
+                break
+        group = "".join(lines[index:end + 1])
+        if (f'related_pin : "{THROUGH_INPUT}";' not in group or "timing_type : combinational;" not in group
+                or "sdf_cond" in group):
+            continue
+        edges = []
+        for table in range(index, end):
+            match = re.match(r"\s*cell_(rise|fall)\(", lines[table])
+            if not match:
+                continue
+            edges.append(match.group(1))
+            close = next(position for position in range(table, end) if lines[position].strip() == "}")
+            for inner in range(table + 1, close):
+                lines[inner] = re.sub(r"-?\d+(?:\.\d+)?", lambda found: f"{float(found.group(0)) + THROUGH_SHIFT_PS:g}",
+                                      lines[inner])
+        if len(edges) != 1:
+            sys.exit(f"bad_views.py: {len(edges)} delay tables in the late arc of {pin} from {THROUGH_INPUT}")
+        return f"late {THROUGH_INPUT} {pin} {edges[0]}"
+    sys.exit(f"bad_views.py: no late combinational arc from {THROUGH_INPUT} in the model")
+
+
 def moved_pin(lines):
     pin = None
     for index, line in enumerate(lines):
@@ -67,11 +107,12 @@ def stray_line(lines):
 
 
 def main():
-    if len(sys.argv) != 4 or sys.argv[1] not in ("arc", "hold", "pin", "line"):
-        sys.exit("usage: bad_views.py arc|hold|pin|line SOURCE TARGET")
+    if len(sys.argv) != 4 or sys.argv[1] not in ("arc", "hold", "through", "pin", "line"):
+        sys.exit("usage: bad_views.py arc|hold|through|pin|line SOURCE TARGET")
     form, source, target = sys.argv[1:]
     lines = open(source).readlines()
-    change = {"arc": changed_arc, "hold": short_hold, "pin": moved_pin, "line": stray_line}[form](lines)
+    change = {"arc": changed_arc, "hold": short_hold, "through": shifted_through, "pin": moved_pin,
+              "line": stray_line}[form](lines)
     open(target, "w").writelines(lines)
     print(change)
 
