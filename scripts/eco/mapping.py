@@ -2,6 +2,7 @@
 # mapping.py : patched cones mapped onto spares in reach
 # ==============================================================================
 
+import fnmatch
 import math
 from collections import defaultdict
 
@@ -23,6 +24,8 @@ class Mapping:
         self.reach = reach
         self.comparison = comparison
         self.mask = words.mask
+        self.holds = words.holds
+        self.constants = {}
         self.base_eval = comparison.base_eval
         self.patched_eval = comparison.patched_eval
         self.islands = Islands(base, placement, comparison.base_clocks, self.base_eval)
@@ -131,19 +134,72 @@ class Mapping:
         # signature, because patterns seldom reach a new term behind a decode
         if net in self.comparison.tainted:
             return ("net", net)
-        return ("value", self.patched_eval.net(net))
+        value = self.patched_eval.net(net)
+        if value in (0, self.mask) and self.constant(net) is None:
+            return ("net", net)
+        return ("value", value)
 
     def match(self, net, inverted):
         if net in self.comparison.tainted:
             return None
         value = self.patched_eval.net(net) ^ (self.mask if inverted else 0)
-        if value == 0:
-            return ("const", 0)
-        if value == self.mask:
-            return ("const", 1)
+        if value in (0, self.mask):
+            if self.constant(net) is None:
+                return None
+            return ("const", 0 if value == 0 else 1)
         if value in self.base_nets:
             return ("base", value)
         return None
+
+    # ------------------------------------------------------------------------------
+    # Constants
+    # ------------------------------------------------------------------------------
+    # A signature of all zeros or all ones proves no constant: a rare term,
+    # such as a read enable and an index decode, can miss every pattern. A
+    # net is a constant only where ties, held ports and undriven nets (read
+    # as 0) fix it whatever the registers and the other ports hold.
+    def constant(self, net):
+        patched = self.patched
+        net = patched.resolve(net)
+        if net in ("1'b0", "1'b1"):
+            return int(net[-1])
+        if net in self.constants:
+            return self.constants[net]
+        self.constants[net] = None
+        driver = patched.drivers.get(net)
+        value = None
+        if driver is None:
+            value = 0
+        elif driver[0] is None:
+            value = next((held for pattern, held in self.holds.items() if fnmatch.fnmatchcase(driver[1], pattern)),
+                         None)
+        else:
+            instance, pin = driver
+            cell = patched.cell(instance)
+            if cell.combinational and pin in cell.compiled:
+                function, names = cell.compiled[pin]
+                inputs = [self.constant(patched.pins[instance].get(name, "1'b0")) for name in names]
+                value = self.settle(function, inputs)
+        self.constants[net] = value
+        return value
+
+    def settle(self, function, inputs):
+        # Each open input gets a column pattern, so that one call covers
+        # every value of the open inputs
+        open_inputs = [index for index, value in enumerate(inputs) if value is None]
+        if len(open_inputs) > 12:
+            return None
+        width = 1 << len(open_inputs)
+        arguments = []
+        for index, value in enumerate(inputs):
+            if value is None:
+                position = open_inputs.index(index)
+                arguments.append(sum(1 << bit for bit in range(width) if bit >> position & 1))
+            else:
+                arguments.append(self.patched.library.mask if value else 0)
+        low = (1 << width) - 1
+        result = function(*arguments) & low
+        return 0 if result == 0 else 1 if result == low else None
 
     def options(self, net, inverted):
         patched = self.patched
