@@ -19,9 +19,12 @@ cells. One layout serves two speed grades, 1.125 GHz and 1.25 GHz on
 Signals use M1 to M7 and the supply mesh M8 and M9. The pins lie on the
 west, south and east edges, and the supply pins are the M9 straps.
 
-The figures of this document come from run r08, the whole sign-off runs of
-both grades on the layout of commit ``9cb3e5a``, which printed SIGNOFF PASS for
-each, and from the make targets named with them, run on the same layout.
+The pin tables (section 7) and the port timing (section 8) come from run
+r14, the recorded sign-off runs on the layout of commit ``b0a9fc5``. The
+other figures of this document come from run r08,
+the whole sign-off runs of both grades on the layout of commit ``9cb3e5a``,
+which printed SIGNOFF PASS for each, and from the make targets named with
+them, run on the same layout.
 Release 1.1 is commit ``a7f6496``: its release run r09 rebuilt that layout
 from a clean checkout and printed SIGNOFF PASS with the release bars under
 both grades, with every figure equal to r08's. Release 1.0 (run r06) had
@@ -164,11 +167,12 @@ The budgets hold for inputs and outputs alike, with a BUFx2 driver on
 every input, and keep their values in picoseconds in both grades, since the
 neighbours' delays do not scale with the clock. The loads are 3 fF on ``s_axis_tready``, 10 fF on the
 ``m_axis_*`` outputs and 5 fF on the AHB outputs and ``scan_out``.
-``s_axis_tready`` and ``m_axis_tvalid`` are ANDed with ``rst_core_n`` at
-the port. These two are the only outputs with a combinational path from
-an input, and that path starts at ``rst_core_n``. Every other output comes
-from a register. The slack that the layout leaves at each budget is given
-in section 8.
+``s_axis_tready`` and ``m_axis_tvalid`` are ANDed at the port with the
+second flop of the core reset synchronizer, whose asynchronous clear gives
+them the only path from an input to an output. That path starts at
+``rst_core_n`` and is bounded to one ``clk_core`` period less the output's
+external delay. Every other output comes from a register. The slack that
+the layout leaves at each budget is given in section 8.
 
 4.2 Throughput and back-pressure
 --------------------------------
@@ -371,7 +375,7 @@ ports with ``clk_fab`` and ``rst_fab_n`` east of them.
 
 The pin positions depend on the placement and can move when the layout is
 rebuilt, so the tables are generated from the routed DEF by
-``make pin-map``. Those below are from the layout of run r08.
+``make pin-map``. Those below are from the layout of run r14.
 
 .. include:: pin_map.rst
    :end-before: .. supply-pins
@@ -381,7 +385,7 @@ rebuilt, so the tables are generated from the routed DEF by
 
 The worst slack at each port budget of the functional mode is given in
 the following table for both grades (``make port-slack SLACK_GRADE=1125``
-and ``SLACK_GRADE=1250`` on the layout of run r08, recorded in
+and ``SLACK_GRADE=1250`` on the layout of run r14, recorded in
 ``runs/port_slack.txt`` and ``runs/port_slack_1250.txt``). Setup is timed
 at the slow corner and hold at the fast corner, each on its own extracted
 parasitics with the grade's functional constraints. Inputs are timed from
@@ -391,35 +395,34 @@ the port and outputs to it. Hold does not depend on the grade.
 Group            Clock     Budget               Setup,       Setup,       Hold, fast
                                                 1.125 GHz    1.25 GHz
 ================ ========= ==================== ============ ============ ============
-s_axis_* in      clk_core  310 ps               +134.1 ps    +45.3 ps     +18.3 ps
-s_axis_* out     clk_core  310 ps               +167.8 ps    +79.0 ps     +82.7 ps
-m_axis_* in      clk_core  445 ps               +101.2 ps    +12.4 ps     +17.7 ps
-m_axis_* out     clk_core  445 ps               +126.4 ps    +37.6 ps     +41.6 ps
-ahb_* in         clk_fab   1.1 ns               +802.0 ps    +802.0 ps    +15.9 ps
-ahb_* out        clk_fab   1.1 ns               +1151.1 ps   +1151.1 ps   +46.6 ps
-scan_in          both      a quarter period     +368.0 ps    +301.4 ps    +12.8 ps
-scan_out         both      a quarter period     +331.0 ps    +264.4 ps    +44.4 ps
-rst_fab_n        clk_fab   1.1 ns               +856.8 ps    +856.8 ps    +19.8 ps
-rst_core_n       none      one core period      +597.6 ps    +508.8 ps    no check
+s_axis_* in      clk_core  310 ps               +117.0 ps    +28.2 ps     +27.8 ps
+s_axis_* out     clk_core  310 ps               +142.8 ps    +54.0 ps     +83.3 ps
+m_axis_* in      clk_core  445 ps               +106.3 ps    +17.5 ps     +32.1 ps
+m_axis_* out     clk_core  445 ps               +138.6 ps    +49.8 ps     +36.5 ps
+ahb_* in         clk_fab   1.1 ns               +865.6 ps    +865.6 ps    +17.7 ps
+ahb_* out        clk_fab   1.1 ns               +1183.4 ps   +1183.4 ps   +46.9 ps
+scan_in          both      a quarter period     +384.6 ps    +318.0 ps    +21.9 ps
+rst_fab_n        clk_fab   1.1 ns               +924.2 ps    +924.2 ps    +29.6 ps
+rst_core_n       none      one core period      +138.6 ps    +49.8 ps     no check
 ================ ========= ==================== ============ ============ ============
 
 No path of these groups starts or ends at an SRAM pin. The scan ports carry
 nothing in the functional mode and get a quarter of their clock's period
 there (222.2 ps on ``clk_core`` at 1.125 GHz and 200 ps at 1.25 GHz, 625 ps
-on ``clk_fab`` for chain 7).
+on ``clk_fab`` for chain 7). Each chain ends on a spare flop whose clock gate
+stops in that mode, so ``scan_out`` has no functional path and is timed in
+the shift mode alone.
 ``rst_core_n`` is bounded to one ``clk_core`` period without clock latency
-and has no hold check, since its release passes the synchronizer. Its
-worst bounded path ends at the test-mode reset select, where
-``test_mode`` at 0 stops it, and the recovery checks of the two
-synchronizer flops have more slack.
+and has no hold check, since its release passes the synchronizer.
 
 The assertion of ``rst_core_n`` reaches ``s_axis_tready`` and
 ``m_axis_tvalid`` through the asynchronous clear of the synchronizer's
-second flop. The timing analysis does not propagate that clear arc, so
-no path from ``rst_core_n`` to these outputs is timed in the block, and the
-timing models (``make views``) hold no arc from ``rst_core_n`` to
-either output. The top must not count on a bound for this assertion. The
-outputs' paths from the flop's clock are timed and are in the table.
+second flop, and the timing follows that clear. Its worst path ends at
+``m_axis_tvalid``, in the ``m_axis_*`` out row above, with 355 ps of the
+period at 1.25 GHz once the 445 ps budget is taken. At the fast corner the
+same path keeps +278.1 ps at 1.125 GHz and +189.3 ps at 1.25 GHz. The timing
+models (``make views``) hold it as a combinational arc from ``rst_core_n``
+to each of the two outputs.
 
 In run r08 the whole block has +100.8 ps of setup slack at the slow corner
 in the 1.125 GHz grade and +12.0 ps in the 1.25 GHz grade, and +9.8 ps of
@@ -578,9 +581,11 @@ and an early clock-to-output arc, the early one in the group with an
 it derates its cells, 5% late and early as in the block's own constraints,
 which gives the block's flat timing.
 
-``rst_core_n`` has a recovery arc against ``clk_core`` only. The block's
-bound of one core period on it, which ignores clock latency, cannot be held
-by a model, so the top must keep its own ``set_max_delay`` on that port.
+``rst_core_n`` has a recovery arc against ``clk_core`` and a combinational
+arc to each of ``s_axis_tready`` and ``m_axis_tvalid``, through the
+synchronizer's clear. The block's bound of one core period on it, which
+ignores clock latency, cannot be held by a model, so the top must keep its
+own ``set_max_delay`` on that port.
 
 11.2 Check of the views
 -----------------------
@@ -806,6 +811,3 @@ The items in the following list are open.
   columns 47 to 465 only (section 4.4).
 - Fault coverage of the scan chains is not measured, since no test-pattern
   generator is installed, and capture mode is not timed.
-- The assertion of ``rst_core_n`` reaches ``s_axis_tready`` and
-  ``m_axis_tvalid`` through an asynchronous clear that the timing does not
-  follow (section 8).

@@ -51,6 +51,9 @@ supported.
 synchronized core reset, whose flops clear as ``rst_core_n`` falls, so no
 transfer completes in the cycle in which a core reset is asserted, even by a
 pulse between two clock edges, nor until the synchronizer releases the core.
+The fall of ``rst_core_n`` reaches both outputs within one ``clk_core``
+period less the external delay of their interface (310 ps for
+``s_axis_tready``, 445 ps for ``m_axis_tvalid``), and this path is timed.
 
 2. Pixel streams
 ================

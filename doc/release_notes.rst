@@ -29,8 +29,24 @@ with the release bars has not been run, and no release commit is named.
 - The ID register's revision field (ID[15:0]) comes from 16 pairs of tie
   cells behind the wrapper ``dnr_revision``, with one cell of each pair
   connected, so the netlist proves equal to the RTL and a revision changes
-  metal only. Release 1.2 reads 0x4E440102. This is the only RTL change, and
-  the testbench's expected ID is its only testbench change.
+  metal only. Release 1.2 reads 0x4E440102, and the testbench expects it.
+- LINE_ERROR and STRIPE_DONE reach the fabric as levels with a low time of
+  at least 8 ``clk_core`` cycles, and an event that comes while its level
+  is high or low for less than that waits and raises a new level. A framing
+  error taken after a W1C of LINE_ERROR therefore sets it again however
+  close it follows the error before it. Release 1.1 could lose an error
+  that followed the previous one by up to 19 cycles when the clear fell
+  between them (specification, section 8.3). The malformed run of the testbench ends
+  with the test ``error_after_clear``, which fails on release 1.1's status
+  logic at both grades.
+- The gates of ``s_axis_tready`` and ``m_axis_tvalid`` take the second
+  flop of the core reset synchronizer ahead of the test-mode select, and
+  the functional constraints let the timing follow the flop's clear, so
+  the assertion of ``rst_core_n`` to the two outputs is timed against one
+  core period less the output budget (specification, section 9.3). Global
+  placement puts the synchronizer on a shortest path from ``rst_core_n`` to
+  ``m_axis_tvalid``. The timing models hold the two combinational arcs, and
+  the views check compares them.
 - A layout stage after global placement fixes 56 islands of 28 spare cells
   (1,568 cells) on a 27 um grid and beside the macros and ports, and places
   the revision pairs near the AHB-Lite slave (specification, section 13).

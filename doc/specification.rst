@@ -1403,13 +1403,28 @@ side within two ``clk_core`` edges of an applied ``rst_fab_n``.
 ---------------
 
 ``s_axis_tready`` and ``m_axis_tvalid`` are ANDed at the port with the
-synchronized core reset. Both synchronizer flops are cleared asynchronously
+synchronized core reset, taken from the second synchronizer flop ahead of the
+test-mode select. Both synchronizer flops are cleared asynchronously
 as ``rst_core_n`` falls, so no transfer completes in the cycle in which a core
 reset is asserted, even between clock edges, nor at the edges after it while
 the synchronizer still holds the core in reset. A pulse shorter than the rest
 of a cycle is high again at the next edge, and only the synchronized reset
-then stops the handshake. The path from ``rst_core_n`` to the two outputs
-passes the clear of the second flop and is timed as an output path.
+then stops the handshake.
+
+The path from ``rst_core_n`` to the two outputs passes the clear of the
+second flop and is timed as an output path. The functional constraints let
+the timer follow the flops' clear arcs, so the bound of one ``clk_core``
+period on ``rst_core_n`` applies to both outputs, less the output budget of
+their interface (310 ps for ``s_axis_tready``, 445 ps for ``m_axis_tvalid``).
+The rest of the period is 355 ps at 1.25 GHz for ``m_axis_tvalid``, whose
+port is on the east edge while ``rst_core_n`` enters at the south-west
+corner. Global placement therefore puts the two flops on a shortest path
+between these two pins, at the point nearest the core's centre, from where
+they also drive the core's reset tree. The clear also reaches the core's
+registers and the engine clock gate through the test-mode select. That
+reset holds until the second ``clk_core`` edge after the release, so those
+paths have no setup bound, and the release is timed from the second flop's
+clock.
 
 The test-mode select of the synchronized reset is one kit cell
 (``AO22x2_ASAP7_75t_R`` in ``dnr_reset_select``). Written as a multiplexer,
