@@ -8,20 +8,20 @@ Ndola-DNR release notes
 1.1 Build
 ---------
 
-Release 1.2 of ``ndola_dnr`` keeps the function, both speed grades and the
+Release 1.2 of ``ndola_dnr`` keeps the image function, both speed grades and the
 outline of release 1.1, and prepares the block for a change in metal alone.
 It adds 56 islands of spare cells, a revision field in the ID register that
 a metal-only revision changes, and a metal-only ECO stage, which was run on
-a trial change that is not part of the release. Its figures come from two
-recorded runs on one layout, which commits ``58d2982`` and ``bd7a892``
-build alike. In run r12 (commit ``58d2982``) the base at
-1.125 GHz and at 1.25 GHz and the trial at 1.25 GHz each printed SIGNOFF
-PASS with 29 checks, the equivalence check among them. In run r13, ``make
-signoff`` from a clean checkout of commit ``bd7a892`` with an empty build
-folder rebuilt the layout, equal to run r12's in DEF and netlist, ran the
-trial at 1.125 GHz whole with ``--record``, which printed SIGNOFF PASS with
-29 checks, and the project's own checks, which all passed. Release 1.2 is not signed off yet: its release run
-with the release bars has not been run, and no release commit is named.
+a trial change that is not part of the release. It also mends the loss of
+a framing error taken after a W1C of LINE_ERROR and times the assertion of
+``rst_core_n`` to the two gated outputs. Its figures come from run r14:
+``make signoff`` with ``--record`` from a clean checkout of commit
+``b0a9fc5`` with an empty build folder, which built the layout and the
+trial's ECO and ran the four configurations whole and the project's own
+checks. The base printed SIGNOFF PASS with 29 checks at both grades. The
+trial's runs failed the goals check alone, with 82 nets rerouted against
+its goal of 76. Release 1.2 is not signed off yet: its release run with
+the release bars has not been run, and no release commit is named.
 
 1.2 Changes from release 1.1
 ----------------------------
@@ -89,54 +89,57 @@ with the release bars has not been run, and no release commit is named.
 -----------
 
 The figures of the base are given in the following table beside those of
-release 1.1. Release 1.1's figures come from run r08, and each row names
-the run of release 1.2's figures (r12 or r13, on one layout). Timing, power
+release 1.1. Release 1.1's figures come from run r08, and release 1.2's
+from run r14. Timing, power
 and static drop rest on the typical-only SRAM views and are estimates.
 
 ================================ =============== =============== =============== =============== ===========================
 Figure                           1.1, 1.125 GHz  1.1, 1.25 GHz   1.2, 1.125 GHz  1.2, 1.25 GHz   Limit or target
 ================================ =============== =============== =============== =============== ===========================
-verdict (r12)                    PASS            PASS            PASS, 29        PASS, 29        SIGNOFF PASS
-setup slack, slow corner (r12)   +100.8 ps       +12.0 ps        +105.9 ps       +17.1 ps        >= 0, 1.1's within 3 ps
-hold slack, fast corner (r12)    +9.8 ps         +9.8 ps         +10.1 ps        +10.1 ps        >= 0, 1.1's within 3 ps
-clock insertion, skew (r13)      310.2, 31.5 ps  same            320.3, 34.6 ps  same            <= 350 ps, <= 80 ps
-static drop VDD / VSS (r13)      1.27%, 1.55%    1.41%, 1.72%    1.31%, 1.55%    1.46%, 1.72%    <= 2% per rail
-power, workload, typical (r12)   91.5 mW         101.4 mW        91.7 mW         101.6 mW        estimate
-leakage, typical corner (r13)    not recorded    not recorded    1.08 mW         same            estimate
-cells after synthesis / placed   79,076 / 90,332 same            79,471 / 92,207 same            100,000 ceiling
+verdict                          PASS            PASS            PASS, 29        PASS, 29        SIGNOFF PASS
+setup slack, slow corner         +100.8 ps       +12.0 ps        +103.3 ps       +14.5 ps        >= 0, 1.1's within 3 ps
+hold slack, fast corner          +9.8 ps         +9.8 ps         +10.3 ps        +10.3 ps        >= 0, 1.1's within 3 ps
+rst_core_n to the gated outputs  not timed       not timed       +138.6 ps       +49.8 ps        >= 0
+clock insertion, skew            310.2, 31.5 ps  same            321.5, 32.3 ps  same            <= 350 ps, <= 80 ps
+static drop VDD / VSS            1.27%, 1.55%    1.41%, 1.72%    1.27%, 1.55%    1.41%, 1.72%    <= 2% per rail
+power, workload, typical         91.5 mW         101.4 mW        91.1 mW         101.0 mW        estimate
+leakage, typical corner          not recorded    not recorded    1.08 mW         same            estimate
+cells after synthesis / placed   79,076 / 90,332 same            77,947 / 90,429 same            100,000 ceiling
 spare cells                      none            none            1,568           same            about 1,400
-utilization, SLVT share (r13)    52.7%, 0.4%     same            53.3%, 0.4%     same            SLVT <= 25%
-scan, reset (r13)                8 of 8, 30      same            8 of 8, 30      same            all pass
+utilization, SLVT share          52.7%, 0.4%     same            52.9%, 0.4%     same            SLVT <= 25%
+scan, reset                      8 of 8, 30      same            8 of 8, 30      same            all pass
 ================================ =============== =============== =============== =============== ===========================
 
-Setup is 5.1 ps better at both grades than in release 1.1, and hold is
-0.3 ps better. The latest clock sink, the SRAM clock pin of the level-2/3
-row store, is 10.1 ps later than release 1.1's, because the tree was built
-again over the placement that the islands changed, with 56 more clock
-gates and 224 more flops.
+Setup is 2.5 ps better at both grades than in release 1.1, and hold is
+0.5 ps better. The latest clock sink, bank 0's SRAM clock pin, is 11.3 ps
+later than release 1.1's, because the tree is built over the placement
+that the islands changed, with 56 more clock gates and 224 more flops.
 
-The trial's ECO on the base used 25 spares of three islands with 215
-functional edits, and its scan splice added 6 edits, which took the new
-register's spare flop out of its chain's tail and into the functional part
-of chain 7. Sign-off kept base_layers, pins and outline with no cell added,
-moved or resized, and counted 73 nets rerouted against the limit of 76,
-which was set before the runs, at both grades. One cell counts as removed,
-the TIELO cell of revision bit 0, which keeps its place but has no
-connection left. The trial's whole runs printed SIGNOFF PASS with 29 checks
-at both grades (1.25 GHz in run r12, 1.125 GHz in run r13), frozen, goals
-and equiv among them.
+The trial's ECO on the base used 26 spares of three islands with 213
+functional edits, and its scan splice added 6 edits. Sign-off kept
+base_layers, pins and outline with no cell added, moved or resized, and
+counted 82 nets rerouted against the goal of 76 (the ECO stage routed 81
+again, 70 that the edits change and 11 that blocked a joined pin), which was derived from the trial on
+release 1.2's first layout. One cell counts as removed, the TIELO cell of
+revision bit 0, which keeps its place but has no connection left. The
+trial's whole runs printed SIGNOFF FAIL at both grades, with the goals
+check as the only failure.
 
 1.4 Open items
 --------------
 
 The open items of release 1.1 (section 2.4) stay open, except mutant 94,
 which is now killed at module level but still survives the sign-off
-mutants check. The following items are added.
+mutants check, and the untimed assertion of ``rst_core_n``, which release
+1.2 times. The following items are added.
 
 - The release run with the release bars has not been run for release 1.2.
-- The trial left seven changed nets over 35 um by half-perimeter (13 of 67
-  once routed) without a spare buffer. It is on ``clk_fab``, with +646.5 ps
-  of setup slack on the changed nets at the slow corner (run r13).
+- The trial reroutes 82 nets on this layout against its goal of 76, which
+  was derived from the trial on release 1.2's first layout, so its whole
+  runs fail the goals check.
+- The trial leaves changed nets over 35 um without a spare buffer. It is
+  on ``clk_fab``, with over +600 ps of setup slack on the changed nets at
+  the slow corner.
 - The islands leave cells up to 28.8 um from a spare of a kind, against
   the plan's 20 um, because of the channels beside the macros.
 

@@ -169,3 +169,14 @@ and estimated wires.
      - 92,207 placed (1,568 spares)
      - 15,709 placed
      - `r13_record.rst`
+   * - r14
+     - b0a9fc5
+     - GDS with status events that wait for their level's low time and the rst_core_n gate path timed, from a clean checkout; whole runs with ``--record``: base at both grades PASS (29 checks); trial at both grades FAIL on goals alone (82 nets rerouted against 76; frozen: 0 cells added)
+     - 0 (worst +103.3 ps at 888.8 ps, +14.5 ps at 800 ps)
+     - 0
+     - +10.3 ps
+     - 7 tracks on 7 edges over the adjusted capacity, each with free tracks (global route log)
+     - 0 router violations and no router marker, deck clean on its drawn windows
+     - 90,429 placed (1,568 spares)
+     - 15,503 placed
+     - `r14_record.rst`

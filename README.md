@@ -9,24 +9,21 @@ flat ASAP7 block, `ndola_dnr`, with eight SRAM macros and a 32-bit AHB-Lite
 control port on the 400 MHz `clk_fab`. One layout serves two speed grades,
 1.125 GHz and 1.25 GHz on `clk_core`.
 
-![Routed layout of run r13](runs/layout.png)
+![Routed layout of run r14](runs/layout.png)
 
 Release 1.2 prepares the block for a change in metal alone: 56 islands of
 spare cells ([runs/spares.png](runs/spares.png)), a revision field in the ID
 register that a metal-only revision changes, and a metal-only ECO stage,
 shown on a trial change that is never part of a release (`eco/`,
 [runs/eco_trial.txt](runs/eco_trial.txt)). The figures below come from
-runs r12 and r13 on one layout, the one that commit `58d2982` builds and
-that commit `bd7a892` builds unchanged (the DEF and netlist of run r13's
-clean checkout are equal to run r12's, and its GDS reads the same). In run r12
-([runs/r12_record.rst](runs/r12_record.rst)) the base at both grades and
-the trial at 1.25 GHz each printed SIGNOFF PASS with 29 checks and
-`--record`; in run r13 ([runs/r13_record.rst](runs/r13_record.rst)),
-`make signoff` from a clean checkout of commit `bd7a892` with an empty
-build folder ran the trial at 1.125 GHz whole with `--record` and the
-project's own checks, and the base's drop and leakage were taken again on
-the same layout. Release 1.2 is not signed off yet: the release run with the
-release bars has not been run, so no release commit is named.
+run r14 ([runs/r14_record.rst](runs/r14_record.rst)): `make signoff` with
+`--record` from a clean checkout of commit `b0a9fc5` with an empty build
+folder, which built the layout and the trial's ECO, ran the whole sign-off
+of the base and the trial at both grades and the project's own checks. The
+base printed SIGNOFF PASS with 29 checks at both grades. Commit `979caef`
+corrects the ECO mapper and gives the trial's edit list byte for byte as
+run r14 built it. Release 1.2 is not signed off yet: the release run with
+the release bars has not been run, so no release commit is named.
 Release 1.1 is commit `a7f6496` (runs r08 and r09), and
 release 1.0 is commit `fcca79e` (run r07). See the
 [release notes](doc/release_notes.rst).
@@ -36,53 +33,56 @@ reason from a report, a review or a failing test, written in its commit.
 Since the freeze, commit `5fa323c` changed the test-mode reset select and the
 port gate for the crossings failure of run r04, commits `9c7eddd` and
 `fb5b24c` changed the reduce border and fusion on single-row rows for the
-ramp error of design review R-6, and commit `1c6078b` moved the ID's
-revision field behind kept tie-cell pairs for release 1.2.
+ramp error of design review R-6, commit `1c6078b` moved the ID's
+revision field behind kept tie-cell pairs for release 1.2, commit `e3f5fe8`
+made a status event wait for its level's low time, since a framing error
+taken after a W1C of LINE_ERROR could be lost (test `error_after_clear`),
+and commit `1377d63` took the port gates from the reset synchronizer ahead
+of the test-mode select, so that the timed path from `rst_core_n` to
+`s_axis_tready` and `m_axis_tvalid` meets its bound.
 
 ## Targets and results
 
-Figures of release 1.2 come from runs r12 (commit `58d2982`) and r13
-(commit `bd7a892`) on the same layout, beside release 1.1 (run r08, commit
-`9cb3e5a`). Timing, power and static drop rest on the typical-only SRAM
+Figures of release 1.2 come from run r14 (commit `b0a9fc5`), beside
+release 1.1 (run r08, commit `9cb3e5a`). Timing, power and static drop rest on the typical-only SRAM
 views, derated 1.50 late and 0.50 early, and are estimates.
 
 | Target | Specification | 1.1, 1.125 GHz (r08) | 1.1, 1.25 GHz (r08) | 1.2, 1.125 GHz | 1.2, 1.25 GHz | Source |
 |---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | PASS, 29 checks (r12) | PASS, 29 checks (r12) | `signoff run` |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks | `signoff run` |
 | clk_core period | 888.8 ps, 800 ps | 888.8 ps | 800 ps | 888.8 ps | 800 ps | configuration |
-| Setup, slow corner | >= 0 | +100.8 ps | +12.0 ps | +105.9 ps (r12) | +17.1 ps (r12) | sign-off slack |
-| Hold, fast corner | >= 0 | +9.8 ps | +9.8 ps | +10.1 ps (r12) | +10.1 ps (r12) | sign-off slack |
-| Throughput | <= 85 cycles per 64 pixels | 85.00 | 85.00 | 85.00 (r12) | 85.00 (r12) | testbench `test=workload` |
-| Standard cells | 100,000 ceiling | 79,076 synthesized, 90,332 placed | same layout | 79,471 / 92,207 (r13) | same layout | sign-off size, placement |
-| Spare cells | about 50 islands, about 1,400 cells | none | none | 56 islands, 1,568 cells (r13) | same layout | `make spare-report` |
-| Die area | <= 51,314.2 um2, frozen | 51,314.1 um2 | same | 51,314.1 um2 (r12) | same | sign-off goals |
-| Utilization after routing | | 52.7% | same | 53.3% (r13) | same | sign-off placement, cell check |
-| SLVT share | <= 25% of cells | 0.4% | same | 0.4% (r13) | same | cell check |
-| Clock insertion, skew | <= 350 ps, <= 80 ps | 310.2 ps, 31.5 ps | same | 320.3 ps, 34.6 ps (r13) | same | clock check |
-| Static IR drop, VDD and VSS | <= 2% per rail | 1.27%, 1.55% | 1.41%, 1.72% | 1.31%, 1.55% (r13) | 1.46%, 1.72% (r13) | sign-off ir |
-| Power, workload, typical corner | estimate | 91.5 mW | 101.4 mW | 91.7 mW (r12) | 101.6 mW (r12) | sign-off power |
-| Leakage, typical corner | estimate | not recorded | not recorded | 1.08 mW (r13) | same layout | sign-off power |
-| Signal and supply layers | M1 to M7, M8 and M9 | as specified | same | as specified (r12) | same | sign-off routing |
-| DRC | no violation | no judged marker | same | no judged marker, no router marker (r12) | same | sign-off drc, router-marker check |
-| Coverage, mutants | 90%, 26 of 30, 14 of 20 | 99.4%, 99.3%; 28/30, 18/20 | same | pass (r12); 99.4%, 99.3%; 28/30, 18/20 in r11 on the same RTL and bench | same | sign-off coverage, mutants |
-| Scan, reset | every chain shifts, no unknown after reset | 8 of 8, 30 checks | same | 8 of 8 with 224 spares as tails, 30 checks (r13) | same | scan and reset checks |
-| Hand-off views | committed views equal the built ones | not committed | not committed | equal (r12) | equal (r12) | sign-off rebuilt |
-| Metal-only trial | no cell added, nets rerouted at most 76 | | | 0 added, 73 rerouted, frozen pass; PASS, 29 checks (r13) | 0 added, 73 rerouted, frozen pass; PASS, 29 checks (r12) | sign-off frozen, goals |
+| Setup, slow corner | >= 0 | +100.8 ps | +12.0 ps | +103.3 ps | +14.5 ps | sign-off slack |
+| Hold, fast corner | >= 0 | +9.8 ps | +9.8 ps | +10.3 ps | +10.3 ps | sign-off slack |
+| rst_core_n to s_axis_tready and m_axis_tvalid | one core period less the output budget | not timed | not timed | +138.6 ps | +49.8 ps | port slack (`runs/port_slack*.txt`) |
+| Throughput | <= 85 cycles per 64 pixels | 85.00 | 85.00 | 85.00 | 85.00 | testbench `test=workload` |
+| Standard cells | 100,000 ceiling | 79,076 synthesized, 90,332 placed | same layout | 77,947 / 90,429 | same layout | sign-off size, placement |
+| Spare cells | about 50 islands, about 1,400 cells | none | none | 56 islands, 1,568 cells | same layout | `make spare-report` |
+| Die area | <= 51,314.2 um2, frozen | 51,314.1 um2 | same | 51,314.1 um2 | same | sign-off goals |
+| Utilization after routing | | 52.7% | same | 52.9% | same | sign-off placement, cell check |
+| SLVT share | <= 25% of cells | 0.4% | same | 0.4% | same | cell check |
+| Clock insertion, skew | <= 350 ps, <= 80 ps | 310.2 ps, 31.5 ps | same | 321.5 ps, 32.3 ps | same | clock check |
+| Static IR drop, VDD and VSS | <= 2% per rail | 1.27%, 1.55% | 1.41%, 1.72% | 1.27%, 1.55% | 1.41%, 1.72% | sign-off ir |
+| Power, workload, typical corner | estimate | 91.5 mW | 101.4 mW | 91.1 mW | 101.0 mW | sign-off power |
+| Leakage, typical corner | estimate | not recorded | not recorded | 1.08 mW | same layout | sign-off power |
+| Signal and supply layers | M1 to M7, M8 and M9 | as specified | same | as specified | same | sign-off routing |
+| DRC | no violation | no judged marker | same | no judged marker, no router marker | same | sign-off drc, router-marker check |
+| Coverage, mutants | 90%, 26 of 30, 14 of 20 | 99.4%, 99.3%; 28/30, 18/20 | same | 99.3%, 99.0%; 28/30, 18/20 | same | sign-off coverage, mutants |
+| Scan, reset | every chain shifts, no unknown after reset | 8 of 8, 30 checks | same | 8 of 8 with 224 spares as tails, 30 checks | same | scan and reset checks |
+| Hand-off views | committed views equal the built ones | not committed | not committed | equal | equal | sign-off rebuilt |
+| Metal-only trial | no cell added, nets rerouted at most 76 | | | 0 added, 82 rerouted (misses the goal); FAIL on goals alone, 28 passed | 0 added, 82 rerouted (misses the goal); FAIL on goals alone, 28 passed | sign-off frozen, goals |
 
 ## Status
 
-Run r12 (commit `58d2982`) moved the spare flops to the tails of the scan
-chains and added the ECO's scan splice: the base at both grades and the
-trial at 1.25 GHz each printed SIGNOFF PASS with 29 checks, the equivalence
-check among them, and `signoff/pending` is empty. Run r13 (commit
-`bd7a892`) recorded the trial at 1.125 GHz from a clean checkout: SIGNOFF PASS with
-29 checks, 0 cells added and 73 nets rerouted against the limit of 76, so
-`runs/signoff.csv` holds all four configurations on this layout. The spare
-report passes on this layout since its rule traces each spare clock gate's
-ENA and SE to `scan_en` through buffers: the global route stage's design
-repair had put one gate's SE a buffer further from the port than its ENA,
-which the report's old rule (one net for both) had failed. Open: the
-release run with the release bars.
+Run r14 (commit `b0a9fc5`, clean checkout, `make signoff` with `--record`)
+signed off the base at both grades, SIGNOFF PASS with 29 checks each. A
+status event now waits for its level's low time, so a framing error taken
+after a W1C of LINE_ERROR sets it again (test `error_after_clear`), and
+the assertion of `rst_core_n` through the synchronizer's clear to
+`s_axis_tready` and `m_axis_tvalid` is timed and met, +49.8 ps at 1.25 GHz
+and +138.6 ps at 1.125 GHz. The trial fails its own goal on this layout:
+its ECO reroutes 82 nets, against the goal of 76 that was set for release
+1.2's first layout, so its whole runs end in SIGNOFF FAIL on goals alone.
+`signoff/pending` is empty. Open: the trial's goal and the release run.
 
 Closed: specification, reference model, RTL at full size (four levels, 72
 tensor multipliers, eight macros), top-level testbench with coverage and
@@ -97,9 +97,16 @@ Open:
 
 - Release 1.2 is not signed off: the release run with the release bars
   (`make signoff SIGNOFF_RELEASE=1` from a clean checkout with an empty
-  build folder, about five hours for the four configurations, three side
+  build folder, about four hours for the four configurations, three side
   by side and then one) has not been run. The sign-off command refuses
-  `--record` with `--release`, so it runs after the recorded runs.
+  `--record` with `--release`, so it runs after the recorded runs, and it
+  cannot pass while the trial misses its goal.
+- The trial's ECO on the layout of run r14 reroutes 82 nets as sign-off
+  counts them, against its goal of at most 76, which was derived from the
+  trial on the previous layout (68 functional and 8 for the splice). The
+  trial's runs pass every other check. The goal stays as set; a mapping
+  with fewer rerouted nets, or a goal derived anew before the runs, is
+  open.
 - Mutant 94 (`dnr_scheduler`, level-1 live FIFO credit stuck at 1) is
   killed at module level by `make live-credit`, but survives the sign-off
   mutants check, whose top-level testbench never makes the credit bind.
@@ -115,14 +122,15 @@ Open:
   no device-level LVS deck, so LVS traces metal to the cells' pins only.
 - The IR analysis is fed at an assumed bump grid (each rail every 50 um,
   16 um pads) until the SoC gives its bump map.
-- The 1.25 GHz grade has +17.1 ps of setup slack at the slow corner and
-  +10.1 ps of hold at the fast corner (run r12); the flow's own report
-  gives a tensor product to its partial sum as the worst setup path. The
-  latest clock sink is the level-2/3 row store's SRAM clock pin at
-  320.3 ps, 10.1 ps later than in release 1.1 (run r13's clock check).
-- The trial's ECO left seven changed nets over 35 um by half-perimeter
-  (13 of 67 once routed) without a spare buffer, and the islands leave cells up to 28.8 um from a spare of a
-  kind, against the plan's 20 um.
+- The 1.25 GHz grade has +14.5 ps of setup slack at the slow corner and
+  +10.3 ps of hold at the fast corner (run r14). The latest clock sink is
+  bank 0's SRAM clock pin at 321.5 ps, 11.3 ps later than in release 1.1
+  (run r14's clock check).
+- The trial's ECO leaves changed nets over 35 um without a spare buffer
+  (`runs/eco_trial.txt`), and the islands leave cells up to 28.8 um from a
+  spare of a kind, against the plan's 20 um.
+- The integration notes give run r08's figures outside the pin tables and
+  port timing, which come from run r14.
 - The clock trunk from the SW corner takes about 132 ps of the four root
   levels at the slow corner, over its 85 ps share of the insertion budget.
 - The cell count is 1.6 times the customer's estimate of 50,000, and the
