@@ -115,7 +115,7 @@ trial's first sign-off on the layout before the spare-link repair. The
 equivalence check of the trial leaves 413 registers undecided against the
 trial's netlist, which is synthesized on the spare kinds alone, and the rtl
 check passed it against the patched RTL with 1,376 of 66,271 points resting
-on random runs. The project's own proof of the trial (eqcheck, 1,800 s)
+on random runs. The project's own proof of the trial (the equivalence checker, 1,800 s)
 gave no answer, since it paired none of the reference's registers.
 
 Not run
