@@ -180,9 +180,10 @@ the layout leaves at each budget is given in section 8.
 With the input always valid and the sink always ready, the block accepts
 64 pixels in 85 ``clk_core`` cycles on average (847 Mpixel/s at 1.125 GHz,
 941 Mpixel/s at 1.25 GHz). The rate
-varies with the input row. Odd rows are accepted at nearly one pixel a
-cycle, 512 pixels in 519 to 529 cycles, and the busiest even rows at 8
-pixels in 15 cycles. A source must therefore hold pixels in a FIFO of its
+varies with the input row. From row 7 on, odd input rows stall briefly
+inside the row and take 519 to 529 cycles for their 512 pixels. Rows 1, 3
+and 5 take 512. The busiest even rows are accepted at 8 pixels in 15
+cycles. A source must therefore hold pixels in a FIFO of its
 own or accept the stalls of ``s_axis_tready``. A 512 x 2160 stripe takes 1,474,338 cycles (1.31 ms at 1.125 GHz, 1.18 ms at 1.25 GHz)
 from its first pixel to the end of its drain.
 

@@ -65,9 +65,9 @@ stable while TVALID is 1 and TREADY is 0.
 
 The input is accepted at up to one pixel a cycle. With the input always
 valid and the sink always ready, 64 pixels are accepted in 85 cycles on
-average over a stripe. Odd input rows stall briefly inside the row and are
-accepted at nearly one pixel a cycle, 512 pixels in 519 to 529 cycles. The
-busiest even rows are accepted at about 8 pixels in 15 cycles.
+average over a stripe. From row 7 on, odd input rows stall briefly inside
+the row and take 519 to 529 cycles for their 512 pixels. Rows 1, 3 and 5
+take 512. The busiest even rows are accepted at about 8 pixels in 15 cycles.
 ``s_axis_tready`` is low while the configuration is copied, while the
 previous stripe drains, and while the fused level-0 store is full because
 the output is held back.

@@ -626,8 +626,9 @@ carries 512 level-0, 256 level-1, 128 level-2 and 64 level-3 windows. That
 is 960 slots, or the pattern 8 : 4 : 2 : 1 in 15 cycles, and such a row
 accepts 8 pixels in 15 cycles. These are the input rows 8m + 6, which hold
 a level-2 pass on an even centre and a level-3 pass. Odd input rows carry
-almost only level-0 windows. They stall briefly inside the row and are
-accepted at nearly one pixel a cycle, 512 pixels in 519 to 529 cycles. A
+almost only level-0 windows. From row 7 on, odd input rows stall briefly
+inside the row and take 519 to 529 cycles for their 512 pixels. Rows 1, 3
+and 5 take 512. A
 group of eight input rows holds 4096 + 1024 + 256 + 64 = 5440 windows,
 which is 85 slots per 64 pixels.
 
@@ -648,8 +649,8 @@ Input row    Cycles  Level 0   Level 1   Level 2   Level 3
 8 rows       5440    4096      1024      256       64
 ============ ======= ========= ========= ========= =========
 
-Rows 8m + 5 and 8m + 7 take 519 and 529 cycles, and row 8m + 4 makes up
-the rest of the period. The throughput figures are given in the following
+From row 7 on, rows 8m + 5 and 8m + 7 take 519 and 529 cycles, and row
+8m + 4 makes up the rest of the period. The throughput figures are given in the following
 table.
 
 ================================================= ===================================
@@ -1200,11 +1201,12 @@ the core two to three cycles late, so the third watch cycle samples the
 grant after the load edge.
 
 After a core reset no request is raised for 15 ``clk_core`` cycles
-(13.3 ns). In that time the fabric side sees the aborted request fall, and
-a grant still on its way for it reaches the core's synchronizer, so a new
-request never rises on a high grant. The hold-off is set for ``clk_fab``
-at its period of 2.5 ns (section 2), and the grant-low term of step 1 keeps
-the request low for as long as the core still sees a grant.
+(13.3 ns at 888.8 ps, 12.0 ns at 800 ps). In that time the fabric side
+sees the aborted request fall, and a grant still on its way for it
+reaches the core's synchronizer, so a new request never rises on a high
+grant. The hold-off is set for ``clk_fab`` at its period of 2.5 ns
+(section 2), and the grant-low term of step 1 keeps the request low for as
+long as the core still sees a grant.
 
 The grant does not rise in a cycle whose address phase is a CONTROL
 write. Such a write was answered OKAY on a low grant, and its commit
