@@ -118,7 +118,9 @@ ECO_EDITED       := $(ECO_BUILD)/eco_netlist.v
 ECO_REACH        ?= 35
 ECO_SCRIPT       := scripts/eco_patch.py
 ECO_SCRIPT_FILES := $(ECO_SCRIPT) $(wildcard scripts/eco/*.py)
-ECO_PATCH         = python3 $(ECO_SCRIPT) patch --lib $(SLOW_LIBS) --def $(ECO_BASE_DEF) --reach $(ECO_REACH)
+ECO_BLOCKERS     := $(ECO_BUILD)/spare_blockers.tsv
+ECO_PATCH         = python3 $(ECO_SCRIPT) patch --lib $(SLOW_LIBS) --def $(ECO_BASE_DEF) --blockers $(ECO_BLOCKERS) \
+                    --reach $(ECO_REACH)
 ECO_PATCH_CHECK   = python3 $(ECO_SCRIPT) check --lib $(SLOW_LIBS) --base $(ECO_BASE_NETLIST) --edits $(ECO_EDITS) \
                     --registers $(ECO_REGISTERS)
 
@@ -126,7 +128,15 @@ ECO_PATCH_CHECK   = python3 $(ECO_SCRIPT) check --lib $(SLOW_LIBS) --base $(ECO_
 eco-check-registers: $(ECO_NETLIST)
 	python3 $(ECO_SCRIPT) registers --lib $(SLOW_LIBS) --patched $(ECO_NETLIST) --base $(ECO_BASE_SYNTH) $(ECO_BASE_NETLIST)
 
-$(ECO_EDITS): $(ECO_NETLIST) $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) $(ECO_SCRIPT_FILES)
+# Routed nets over the spares' pins, so that the mapping takes spares that
+# reroute the fewest nets
+ECO_BASE_DB      ?= $(ECO_BASE_DIR)/6_final.odb
+
+$(ECO_BLOCKERS): $(ECO_BASE_DB) flow/eco_blockers.tcl $(FLOW_LIB)
+	@mkdir -p $(ECO_LOGS)
+	$(call run,$(ECO_LOGS)/eco_blockers.log,env STAGE_IN=$(ECO_BASE_DB) BLOCKERS_OUT=$@ $(PNR_CMD) flow/eco_blockers.tcl)
+
+$(ECO_EDITS): $(ECO_NETLIST) $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) $(ECO_BLOCKERS) $(ECO_SCRIPT_FILES)
 	$(ECO_PATCH) --base $(ECO_BASE_NETLIST) --patched $(ECO_NETLIST) --edits $@.tmp --report $(ECO_PATCH_REPORT) \
 	  --registers $(ECO_REGISTERS) --netlist $(ECO_EDITED)
 	@mv -f $@.tmp $@

@@ -31,6 +31,20 @@ def parse_holds(items):
     return holds
 
 
+def read_blockers(path):
+    blockers = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 3:
+                fail(f"{path} line {number}: want spare, pin and net, got {line.strip()}")
+            spare, _, net = fields
+            blockers.setdefault(spare.replace("\\", ""), set()).add(net.replace("\\", ""))
+    return blockers
+
+
 # ==============================================================================
 # Commands
 # ==============================================================================
@@ -113,7 +127,7 @@ def command_patch(args, library):
     print(f"{words.count} directed patterns for the mapping")
 
     # Mapping and net edits
-    mapping = Mapping(revised, patched, placement, words, args.reach, comparison)
+    mapping = Mapping(revised, patched, placement, words, args.reach, comparison, read_blockers(args.blockers))
     mapped = mapping.run(changes)
     net_edits = NetEdits(mapping, revision)
     if mapped:
@@ -175,6 +189,7 @@ def main():
     patch = commands.add_parser("patch", parents=[common])
     patch.add_argument("--base", required=True)
     patch.add_argument("--def", dest="definition", required=True)
+    patch.add_argument("--blockers", required=True, help="routed nets over the spares' pins, from the layout")
     patch.add_argument("--edits", required=True)
     patch.add_argument("--report", required=True)
     patch.add_argument("--registers")

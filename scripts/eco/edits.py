@@ -3,6 +3,7 @@
 # ==============================================================================
 
 import math
+from itertools import combinations
 
 from .common import ANY_TIE_NET, REVISION, TIE_NET, fail, spare_cells
 from .netlist import apply_edits
@@ -128,45 +129,129 @@ class NetEdits:
     # ------------------------------------------------------------------------------
     # Dead gates
     # ------------------------------------------------------------------------------
+    # A gate is dead when its outputs reach no load but dead gates. Each is
+    # tied off by the fewest inputs from live logic that, on the nearest island
+    # TIELO, hold its output constant, with the cone's own nets taken at their
+    # constant values. Every rewired pin reroutes its net and may reroute the
+    # wires over it, so the other inputs stay as routed.
     def sweep(self, design):
         spares = spare_cells(design)
-        touched = []
+        pending = []
         for edit in self.edits:
             if edit[0] == "disconnect":
                 net = self.base.pins.get(edit[1], {}).get(edit[2])
                 if net is not None:
-                    touched.append(self.base.resolve(net))
-        dead = []
-        seen = set()
-        while touched:
-            net = touched.pop()
-            if net in seen or ANY_TIE_NET.match(net):
-                continue
-            seen.add(net)
-            if design.loads.get(net):
-                continue
-            driver = design.drivers.get(net)
-            if not driver or driver[0] is None:
-                continue
-            instance = driver[0]
-            if instance in spares or REVISION.match(instance):
+                    pending.append(("net", self.base.resolve(net)))
+                if edit[2] in design.cell(edit[1]).outputs:
+                    pending.append(("instance", edit[1]))
+        dead = set()
+        while pending:
+            kind, name = pending.pop()
+            if kind == "instance":
+                instance = name
+            else:
+                if ANY_TIE_NET.match(name):
+                    continue
+                driver = design.drivers.get(name)
+                if not driver or driver[0] is None:
+                    continue
+                instance = driver[0]
+            if instance in dead or instance in spares or REVISION.match(instance):
                 continue
             cell = design.cell(instance)
             if not cell.combinational or not cell.inputs:
                 continue
             outputs = [design.resolve(design.pins[instance][pin]) for pin in cell.outputs if pin in design.pins[instance]]
-            if any(design.loads.get(out) or out in design.port_bits for out in outputs):
+            if any(out in design.port_bits for out in outputs):
                 continue
-            tie = self.islands.nearest_tie(self.place_of(instance))
-            edits = []
+            if any(load[0] not in dead for out in outputs for load in design.loads.get(out, [])):
+                continue
+            dead.add(instance)
             for pin in cell.inputs:
                 source = design.pins[instance].get(pin)
-                if source is None or source == tie:
-                    continue
+                if source is not None:
+                    pending.append(("net", design.resolve(source)))
+
+        values = {}
+        tied = []
+        edits = []
+
+        def settle(instance):
+            if instance in values:
+                return values[instance]
+            values[instance] = None
+            cell = design.cell(instance)
+            inputs = {}
+            live = []
+            for pin in cell.inputs:
+                source = design.pins[instance].get(pin)
+                constant = self.constant_value(design, source) if source is not None else 0
+                driver = design.drivers.get(design.resolve(source)) if source is not None else None
+                if constant is not None:
+                    inputs[pin] = constant
+                elif driver and driver[0] in dead:
+                    inputs[pin] = settle(driver[0])
+                else:
+                    inputs[pin] = None
+                    live.append(pin)
+            chosen = None
+            if len(cell.outputs) == 1:
+                function, names = cell.compiled[cell.outputs[0]]
+                for size in range(len(live) + 1):
+                    for subset in combinations(live, size):
+                        trial = dict(inputs, **{pin: 0 for pin in subset})
+                        value = settle_function(function, [trial.get(name) for name in names], self.base.library.mask)
+                        if value is not None:
+                            chosen = (list(subset), value)
+                            break
+                    if chosen:
+                        break
+            if chosen is None:
+                chosen = (live, None)
+            pins, value = chosen
+            tie = self.islands.nearest_tie(self.place_of(instance))
+            for pin in pins:
                 edits.append(("disconnect", instance, pin))
                 edits.append(("connect", instance, pin, tie))
-                touched.append(design.resolve(source))
-            apply_edits(design, edits)
-            self.edits.extend(edits)
-            dead.append((instance, cell.name, tie))
-        return dead
+            tied.append((instance, cell.name, tie, len(pins), len(cell.inputs)))
+            values[instance] = value
+            return value
+
+        for instance in sorted(dead):
+            settle(instance)
+        apply_edits(design, edits)
+        self.edits.extend(edits)
+        return tied
+
+    # 0 or 1 where a tie cell or an island TIELO drives the net, else None
+    @staticmethod
+    def constant_value(design, net):
+        net = design.resolve(net)
+        if net in ("1'b0", "1'b1"):
+            return int(net[-1])
+        if TIE_NET.match(net):
+            return 0
+        driver = design.drivers.get(net)
+        if not driver or driver[0] is None:
+            return None
+        cell = design.cell(driver[0])
+        if not cell.combinational or cell.inputs:
+            return None
+        function, _ = cell.compiled[driver[1]]
+        return 1 if function() else 0
+
+
+def settle_function(function, inputs, mask):
+    """The output of a cell whose None inputs take every value, or None where it varies."""
+    open_inputs = [index for index, value in enumerate(inputs) if value is None]
+    width = 1 << len(open_inputs)
+    arguments = []
+    for index, value in enumerate(inputs):
+        if value is None:
+            position = open_inputs.index(index)
+            arguments.append(sum(1 << bit for bit in range(width) if bit >> position & 1))
+        else:
+            arguments.append(mask if value else 0)
+    low = (1 << width) - 1
+    result = function(*arguments) & low
+    return 0 if result == 0 else 1 if result == low else None

@@ -6,7 +6,7 @@ import fnmatch
 import math
 from collections import defaultdict
 
-from .common import REVISION, fail, kind_of, spare_cells
+from .common import REVISION, TIE_NET, fail, kind_of, spare_cells
 from .islands import Islands
 
 
@@ -17,8 +17,9 @@ def distance_to_box(point, box):
 
 
 class Mapping:
-    def __init__(self, base, patched, placement, words, reach, comparison):
+    def __init__(self, base, patched, placement, words, reach, comparison, blockers):
         self.base = base
+        self.blockers = blockers
         self.patched = patched
         self.placement = placement
         self.reach = reach
@@ -391,6 +392,9 @@ class Mapping:
         if short:
             fail(f"islands within {reach:g} um hold too few spares: {'; '.join(short)}")
 
+        self.rerouted = set(self.reused)
+        for flop in flops.values():
+            self.rerouted |= self.spare_nets(flop["spare"]) | self.spare_nets(self.islands.icg[flop["island"]])
         self.place_gates(endpoints, islands)
         return endpoints, flops
 
@@ -454,20 +458,59 @@ class Mapping:
             for source in gate["inputs"].values():
                 if source[0] == "base":
                     points.append(source[2])
-            gate["spare"] = self.nearest(gate["kind"], self.centroid(points), islands)
+            gate["anchor"] = self.centroid(points)
+            gate["spare"] = self.nearest(gate["kind"], gate["anchor"], islands)
             for source in gate["inputs"].values():
                 if source[0] == "gate":
                     loads[source[1]].append(self.place_of(gate["spare"]))
+        self.improve(order, islands)
+
+    # The first choice of each gate sees only the spares taken before it, so
+    # each gate then moves to a free spare of its kind wherever that reroutes
+    # fewer nets, until none does
+    def improve(self, order, islands):
+        fixed = set(self.reused)
+        for spare in self.islands.used:
+            if not any(gate["spare"] == spare for gate in self.gates.values()):
+                fixed |= self.spare_nets(spare)
+        moved = True
+        while moved:
+            moved = False
+            for number in order:
+                gate = self.gates[number]
+                others = set(fixed)
+                for other in order:
+                    if other != number:
+                        others |= self.spare_nets(self.gates[other]["spare"])
+                current = len(self.spare_nets(gate["spare"]) - others)
+                found = [(len(self.spare_nets(name) - others), math.dist(self.placement.cells[name], gate["anchor"]), name)
+                         for name in self.islands.candidates(gate["kind"], islands)]
+                best = min(found, default=None)
+                if best and best[0] < current:
+                    self.islands.used.discard(gate["spare"])
+                    self.islands.used.add(best[2])
+                    gate["spare"] = best[2]
+                    moved = True
 
     def centroid(self, points):
         if not points:
             return self.centre
         return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
 
+    # Nets that a spare's use reroutes besides its own new ones: the island
+    # TIELO nets on its inputs, and the routed nets over its pins
+    def spare_nets(self, name):
+        ties = {self.base.resolve(net) for net in self.base.pins[name].values()
+                if TIE_NET.match(self.base.resolve(net))}
+        return ties | self.blockers.get(name, set())
+
+    # The spare that adds the fewest rerouted nets, and of those the nearest
     def nearest(self, kind, anchor, islands):
         found = self.islands.candidates(kind, islands)
         if not found:
             fail(f"no free {kind} spare left within reach")
-        spare = min(found, key=lambda name: math.dist(self.placement.cells[name], anchor))
+        spare = min(found, key=lambda name: (len(self.spare_nets(name) - self.rerouted),
+                                             math.dist(self.placement.cells[name], anchor), name))
         self.islands.used.add(spare)
+        self.rerouted |= self.spare_nets(spare)
         return spare

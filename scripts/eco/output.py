@@ -189,9 +189,9 @@ def write_report(path, args, directed_count, revision, changes, mapping, spares,
     for net in sorted(mapping.reused):
         lines.append(f"  {net}")
     lines.append("")
-    lines.append(f"Dead gates tied ({len(dead)})")
-    for instance, master, tie in dead:
-        lines.append(f"  {instance:<60} {master:<24} inputs on {tie}")
+    lines.append(f"Dead gates tied off ({len(dead)})")
+    for instance, master, tie, pins, inputs in dead:
+        lines.append(f"  {instance:<60} {master:<24} {pins} of {inputs} inputs on {tie}")
     lines.append("")
 
     # Nets and edits
