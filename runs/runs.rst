@@ -180,3 +180,14 @@ and estimated wires.
      - 90,429 placed (1,568 spares)
      - 15,503 placed
      - `r14_record.rst`
+   * - r15
+     - 167d32d
+     - The trial's ECO on r14's layout with the mapping by rerouted nets, from a clean checkout; whole runs of the trial at both grades with ``--record``: PASS (29 checks; frozen: 0 cells added, 75 nets rerouted against 76); base not run again
+     - 0 (trial: worst +103.4 ps at 888.8 ps, +14.6 ps at 800 ps)
+     - 0
+     - +10.3 ps
+     - as r14 (same layout)
+     - 0 router violations and no router marker, deck clean on its drawn windows
+     - 90,429 placed (1,568 spares)
+     - 15,503 placed
+     - `r15_record.rst`

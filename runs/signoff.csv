@@ -43,10 +43,10 @@ ndola_dnr_1250_eco_trial,hold_slack_ns,0.010273
 ndola_dnr_1250_eco_trial,max_delays_ns,0.8
 ndola_dnr_1250_eco_trial,period_ns,0.8
 ndola_dnr_1250_eco_trial,power_mw,101.051
-ndola_dnr_1250_eco_trial,setup_slack_ns,0.012697
+ndola_dnr_1250_eco_trial,setup_slack_ns,0.014629
 ndola_dnr_1250_eco_trial,synth_cells,78249
 ndola_dnr_1250_eco_trial,timed_endpoints,93748
-ndola_dnr_1250_eco_trial,wire_length_um,619841
+ndola_dnr_1250_eco_trial,wire_length_um,620037
 ndola_dnr_eco_trial,bench_cycles_per_64_pixels,85
 ndola_dnr_eco_trial,bench_window_end_ns,23188.8
 ndola_dnr_eco_trial,bench_window_start_ns,8696.6
@@ -58,8 +58,8 @@ ndola_dnr_eco_trial,exceptions,17
 ndola_dnr_eco_trial,hold_slack_ns,0.010273
 ndola_dnr_eco_trial,max_delays_ns,0.8888
 ndola_dnr_eco_trial,period_ns,0.8888
-ndola_dnr_eco_trial,power_mw,91.1371
-ndola_dnr_eco_trial,setup_slack_ns,0.101497
+ndola_dnr_eco_trial,power_mw,91.1372
+ndola_dnr_eco_trial,setup_slack_ns,0.103428
 ndola_dnr_eco_trial,synth_cells,78249
 ndola_dnr_eco_trial,timed_endpoints,93748
-ndola_dnr_eco_trial,wire_length_um,619841
+ndola_dnr_eco_trial,wire_length_um,620037
