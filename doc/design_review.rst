@@ -460,11 +460,12 @@ section 13.
        of the data and clock enable of every register and of every output,
        so register and output cones alike are compared. Each changed point
        is mapped only back to the nets that equal base nets, which are
-       reused. Dead base gates have their inputs tied to an island TIELO
-       net and are never removed. A self-check applies the edits to the
+       reused. A dead base gate is tied off, never removed: the fewest of
+       its inputs from live logic that hold its output constant go to an
+       island TIELO net. A self-check applies the edits to the
        base netlist model and requires every register and output to match
        the patched netlist.
-     - self-check of ``make eco-patch`` (trial: 2 changed points, 25 base
+     - self-check of ``make eco-patch`` (trial: 2 changed points, 27 base
        nets reused, pass), ``make eco-check``, ``make test-eco-patch``
        (one gate changed)
    * - EB-5
@@ -472,12 +473,14 @@ section 13.
      - minor
      - The layout stage destroys the wires of the changed nets and of every
        net with a wire or via within a spacing of a joined pin's shapes on
-       M1 or M2, and routes them again. A net whose pin the router still
-       cannot reach loses its wire as well, up to ten nets. The trial
-       routed 12 such nets again, and none after an access failure.
-     - trial's ECO report (77 nets routed again, 0 router markers on
-       signal nets), routing item of the trial's sign-off (76 nets
-       rerouted)
+       M1 or M2, and routes them again. The mapping reads those nets for
+       every spare pin from the base layout and takes the spares that add
+       the fewest of them. A net whose pin the router still cannot reach
+       loses its wire as well, up to ten nets. The trial routed 5 such
+       nets again, and none after an access failure (run r15).
+     - trial's ECO report (68 nets routed again, 0 router markers on
+       signal nets), routing item and frozen figures of the trial's
+       sign-off (75 nets rerouted, run r15)
 
 5. Stitch order of the spare flops
 ==================================

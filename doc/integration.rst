@@ -688,17 +688,20 @@ A metal-only ECO of the block runs by the following steps.
 2. The patched RTL is synthesized onto the kinds of cell that the islands
    hold, and its netlist is compared with the released layout netlist by
    the functional signatures of every register and output.
-3. The changed gates are mapped onto the nearest free spares, base nets
-   that are unchanged are reused, and dead gates are tied off. A self-check
-   applies the edit list to the released netlist and requires every
-   register and output to match the patched netlist.
+3. The changed gates are mapped onto free spares, base nets that are
+   unchanged are reused, and dead gates are tied off. Of the spares in
+   reach, each gate takes the one that adds the fewest rerouted nets (the
+   island's TIELO nets and the routed nets over its pins), and of those
+   the nearest. A self-check applies the edit list to the released
+   netlist and requires every register and output to match the patched
+   netlist.
 4. Each spare flop that the change uses is spliced out of its chain's
    tail into the functional part of the chain, at the nearest link that
    keeps shift hold, and a spare flop that it frees goes back to the tail.
    These scan edits join the edit list.
 5. The edit list is applied to the released final database. Only the
-   changed nets and the nets whose wires cover a joined spare pin are
-   routed again.
+   changed nets and the nets whose wires cover a joined pin are routed
+   again.
 6. The GDS, DEF, netlist, parasitics and timing models are written from the
    edited layout, and the layout is signed off under both grades.
 
@@ -708,13 +711,13 @@ netlist. The floorplan, the routing over the block and the bump map of the
 top do not change.
 
 The flow was run on a trial change that is never part of a release (STATUS
-bit 11, COMMIT_DONE). It used 25 spares of three islands with 215 edits,
+bit 11, COMMIT_DONE). It used 25 spares of three islands with 177 edits,
 spliced its new register's spare flop into chain 7 with 6 more, and its
-layout stage routed 74 nets again in 23 s, as given in the Ndola-DNR block
+layout stage routed 68 nets again in 7 s, as given in the Ndola-DNR block
 specification, section 13.5. The sign-off command kept base_layers, pins
-and outline on it with no cell added and 73 nets rerouted against the
+and outline on it with no cell added and 75 nets rerouted against the
 limit of 76, and printed SIGNOFF PASS with 29 checks at both grades (run
-r12 at 1.25 GHz, run r13 at 1.125 GHz).
+r15).
 
 13.3 Returned views
 -------------------
@@ -726,7 +729,7 @@ File                           After a metal-only ECO
 ============================== ===============================================
 ``ndola_dnr.gds``              new, metal and via layers changed
 ``ndola_dnr.def``              new, routes of the changed nets
-``ndola_dnr.v``                new, spare cells connected, dead gates tied
+``ndola_dnr.v``                new, spare cells connected, dead gates tied off
 ``ndola_dnr_slow.lib``,        rebuilt from the new routing
 ``ndola_dnr_fast.lib``
 ``ndola_dnr_slow.spef``,       rebuilt from the new routing

@@ -19,8 +19,10 @@ a framing error taken after a W1C of LINE_ERROR and times the assertion of
 ``b0a9fc5`` with an empty build folder, which built the layout and the
 trial's ECO and ran the four configurations whole and the project's own
 checks. The base printed SIGNOFF PASS with 29 checks at both grades. The
-trial's runs failed the goals check alone, with 82 nets rerouted against
-its goal of 76. Release 1.2 is not signed off yet: its release run with
+trial's figures come from run r15, the same command for the two trial
+configurations from a clean checkout of commit ``167d32d``, on the same
+layout: both printed SIGNOFF PASS with 29 checks, with 75 nets rerouted
+against the trial's goal of 76. Release 1.2 is not signed off yet: its release run with
 the release bars has not been run, and no release commit is named.
 
 1.2 Changes from release 1.1
@@ -67,7 +69,11 @@ the release bars has not been run, and no release commit is named.
   and ``make signoff`` fails on any marker that the router leaves.
 - ``make eco-trial`` applies a change under ``eco/`` to a copy of the RTL
   and testbench, maps the changed gates onto spares and routes only the
-  changed nets. Each grade has an ECO configuration that keeps
+  changed nets and the nets over their joined pins. Each gate takes the
+  spare that adds the fewest rerouted nets, counting the island's TIELO
+  nets and the routed nets over the spare's pins, which a layout step
+  lists from the base, and a dead gate is tied off by the fewest inputs
+  that hold its output constant. Each grade has an ECO configuration that keeps
   base_layers, pins and outline against the base's DEF.
 - The abstract and the timing models are committed under ``views/``, and
   each grade's configuration compares them with the ones just built.
@@ -115,15 +121,15 @@ Setup is 2.5 ps better at both grades than in release 1.1, and hold is
 later than release 1.1's, because the tree is built over the placement
 that the islands changed, with 56 more clock gates and 224 more flops.
 
-The trial's ECO on the base used 26 spares of three islands with 213
-functional edits, and its scan splice added 6 edits. Sign-off kept
-base_layers, pins and outline with no cell added, moved or resized, and
-counted 82 nets rerouted against the goal of 76 (the ECO stage routed 81
-again, 70 that the edits change and 11 that blocked a joined pin), which was derived from the trial on
-release 1.2's first layout. One cell counts as removed, the TIELO cell of
-revision bit 0, which keeps its place but has no connection left. The
-trial's whole runs printed SIGNOFF FAIL at both grades, with the goals
-check as the only failure.
+The trial's ECO on the base (run r15) rewired 26 spares of three islands
+with 177 functional edits, and its scan splice added 6 edits. Sign-off
+kept base_layers, pins and outline with no cell added, moved or resized,
+and counted 75 nets rerouted against the goal of 76 (the ECO stage routed
+68 again, 63 that the edits change and 5 over a joined pin). One cell
+counts as removed, the TIELO cell of revision bit 0, which keeps its place
+but has no connection left. The trial's whole runs printed SIGNOFF PASS
+with 29 checks at both grades, with setup of +103.4 ps at 1.125 GHz and
++14.6 ps at 1.25 GHz and hold of +10.3 ps.
 
 1.4 Open items
 --------------
@@ -134,9 +140,8 @@ mutants check, and the untimed assertion of ``rst_core_n``, which release
 1.2 times. The following items are added.
 
 - The release run with the release bars has not been run for release 1.2.
-- The trial reroutes 82 nets on this layout against its goal of 76, which
-  was derived from the trial on release 1.2's first layout, so its whole
-  runs fail the goals check.
+- The trial meets its goal of 76 rerouted nets by one net. Nine of its 75
+  are nets that the router moves beside the new wires.
 - The trial leaves changed nets over 35 um without a spare buffer. It is
   on ``clk_fab``, with over +600 ps of setup slack on the changed nets at
   the slow corner.

@@ -2355,16 +2355,28 @@ resized or removed.
        and of every output, so register and output cones alike are compared.
        The revision pairs are compared and rewired first
      - 2 changed points, revision bit 0 moved
+   * - ``eco-patch``, blockers
+     - lists from the base's final database, for every spare pin, the
+       routed nets with a wire or via within a spacing of the pin on M1 or
+       M2, which the layout stage would route again
+     - 1,455 pin and net pairs over the 1,568 spares
    * - ``eco-patch``, map
      - walks the cone of each changed point back to nets equal to base nets,
-       which are reused, and maps the gates passed onto the nearest free
-       spare of each kind. The count of each kind within 35 um of the change
-       is checked before routing, and the mapping stops when it is short
-     - 23 gates on 25 spares, 25 base nets reused, 215 edits
+       which are reused, and maps the gates passed onto free spares. The
+       count of each kind within 35 um of the change is checked before
+       routing, and the mapping stops when it is short. Each gate takes the
+       spare that adds the fewest rerouted nets, counting the island's
+       TIELO nets and the nets over the spare's pins, and of those the
+       nearest. Each gate then moves to a free spare of its kind wherever
+       that reroutes fewer nets, until none does
+     - 23 gates on 25 spares, 27 base nets reused, 177 edits
    * - ``eco-patch``, dead gates
-     - ties the inputs of every base gate that no longer drives a used net
-       to an island TIELO net. The gate is never removed
-     - 5 gates tied
+     - ties off every base gate whose outputs reach only dead gates: the
+       fewest of its inputs from live logic that hold its output constant,
+       with the dead cone's own nets at their constant values, go to the
+       nearest island TIELO net. The other inputs stay as routed, since
+       each rewired pin reroutes its net. The gate is never removed
+     - 6 gates tied off by 9 inputs
    * - ``eco-patch``, self-check
      - applies the edits to the base netlist model and requires every
        register and output to match the patched netlist
@@ -2379,14 +2391,14 @@ resized or removed.
        buffer. A spare flop that the edits leave unused goes back to the
        tail. The scan edits follow the functional ones in the edit list
      - spare_03_dff_0 spliced ahead of
-       ``u_config_fabric.committed_energy_table[70]``, 6 edits added
+       ``u_ahb_slave.shadow_energy_table[8]``, 6 edits added
    * - ``eco-trial``
      - reads the final database of the base, starts incremental global
        routing, applies the edits, destroys the wires of the changed nets and
-       of the nets whose wires cover a joined spare pin on M1 or M2 (design
+       of the nets whose wires cover a joined pin on M1 or M2 (design
        review, finding EB-5), ends incremental routing, routes in detail and
        writes the DEF, the netlist and the database
-     - 74 nets routed again, 0 router markers, 23 s (run r13)
+     - 68 nets routed again, 0 router markers, 8 s (run r15)
    * - ``eco-trial-gds``
      - streams the GDS of the edited layout
      - ``build/eco_trial/6_final.gds``
@@ -2432,8 +2444,8 @@ The trial adds STATUS bit 11, COMMIT_DONE, on ``clk_fab``. It is set by a
 COMMIT that gets the OKAY response and cleared by writing 1 to it, and the
 trial's ID reads 0x4E440103. The trial is never part of a release. Its
 figures are given in the following table, from the trial's ECO report of
-run r13 (``runs/eco_trial.txt``, ``make eco-trial-excerpt``), on the layout
-of runs r12 and r13.
+run r15 (``runs/eco_trial.txt``, ``make eco-trial-excerpt``), on the layout
+of run r14.
 
 ============================================ ===============================================
 Figure                                       Trial
@@ -2441,43 +2453,43 @@ Figure                                       Trial
 changed points                               2, the new register
                                              ``u_ahb_slave.commit_done`` and
                                              ``ahb_hrdata[11]``
-islands within 35 um of the change           4, around the change at (87.5, 14.6) um
+islands within 35 um of the change           4, around the change at (86.7, 11.1) um
 gates mapped                                 23
-spares used by the change                    25: 9 NAND2x1, 5 NOR2x1, 5 AOI22x1, 4 INVx1,
+spares used by the change                    25: 8 NAND2x1, 7 NOR2x1, 5 AOI22x1, 3 INVx1,
                                              1 SDFHx1, 1 ICGx1
-islands used                                 02 (3 spares), 03 (15), 09 (7)
-base nets reused                             25
-functional edits                             215: 23 nets created, 85 pins disconnected,
-                                             107 pins connected
+islands used                                 02 (6 spares), 03 (14), 09 (5)
+base nets reused                             27
+functional edits                             177: 23 nets created, 66 pins disconnected,
+                                             88 pins connected
 scan splice                                  spare_03_dff_0 ahead of
-                                             ``u_config_fabric.committed_energy_table[70]``,
+                                             ``u_ahb_slave.shadow_energy_table[8]``,
                                              its tail neighbours spare_03_dff_1 and
                                              spare_03_dff_3 joined: 6 edits
-edits in all                                 221: 23 nets created, 88 pins disconnected,
-                                             110 pins connected
-dead gates tied                              5
+edits in all                                 183: 23 nets created, 69 pins disconnected,
+                                             91 pins connected
+dead gates tied off                          6, by 9 of their 27 inputs
 revision                                     bit 0 moved from its TIELO to its TIEHI cell
-changed nets over 35 um                      7 by half-perimeter, 13 of 67 routed
-worst slack on the changed nets, slow corner +646.5 ps setup, +56.9 ps hold
-nets routed again                            74: 67 changed by the edits, 7 covering a
-                                             joined spare pin
+changed nets over 35 um                      8 by half-perimeter, 14 of 63 routed
+worst slack on the changed nets, slow corner +646.7 ps setup, +54.1 ps hold
+nets routed again                            68: 63 changed by the edits, 5 covering a
+                                             joined pin
 router markers                               0
-ECO stage time                               23 s, of which 3 s in detailed routing
+ECO stage time                               8 s, of which 1 s in detailed routing
 ============================================ ===============================================
 
 The nets over 35 um were left without a spare buffer. By half-perimeter
-they are the new register's scan output (``spare_03_dff_0_scan_qn``, 48.8
-um), one new net (``eco_10``, 49.4 um) and five base nets that the change
-reuses. Routed, six more base nets pass 35 um, among them a branch of
-``scan_en`` (``net12656``, 123.4 um) that lost the clock gate's ENA, which
-is untimed in the functional mode. They carry ``clk_fab`` paths at
-2.5 ns, where the changed nets keep +646.5 ps of setup at the slow corner. A
-change on ``clk_core`` would need the buffer of section 13.1 on each of
-them. Slack rests on the typical-only SRAM views and is an estimate.
+they are four new nets between spares of islands 02 and 09 (48.2 to
+51.6 um) and four base nets that the change reuses. Routed, six more base
+nets pass 35 um, among them a branch of ``scan_en`` (``net13880``, 126.5
+um) that lost the clock gate's ENA, which is untimed in the functional
+mode. They carry ``clk_fab`` paths at 2.5 ns, where the changed nets keep
++646.7 ps of setup at the slow corner. A change on ``clk_core`` would need
+the buffer of section 13.1 on each of them. Slack rests on the
+typical-only SRAM views and is an estimate.
 
 The sign-off command judged the trial's layout in whole runs with
-``--record``, at 1.25 GHz in run r12 and at 1.125 GHz in run r13, with the
-figures in the following table.
+``--record`` at both grades in run r15, with the figures in the following
+table.
 
 ================================ ========= ================================
 Figure                           Limit     Trial
@@ -2486,21 +2498,22 @@ cells_added                      0         0
 cells_moved                                0
 cells_resized                              0
 cells_removed                              1
-nets_rerouted                    76        73
+nets_rerouted                    76        75
 router markers                             0
-setup, slow corner, 1.125 GHz    >= 0      +105.9 ps (r13)
-setup, slow corner, 1.25 GHz     >= 0      +17.1 ps (r12)
-hold, fast corner                >= 0      +10.1 ps (r12, r13)
-run at 1.125 GHz                           SIGNOFF PASS, 29 checks (r13)
-run at 1.25 GHz                            SIGNOFF PASS, 29 checks (r12)
+setup, slow corner, 1.125 GHz    >= 0      +103.4 ps
+setup, slow corner, 1.25 GHz     >= 0      +14.6 ps
+hold, fast corner                >= 0      +10.3 ps
+run at 1.125 GHz                           SIGNOFF PASS, 29 checks
+run at 1.25 GHz                            SIGNOFF PASS, 29 checks
 ================================ ========= ================================
 
 The removed cell is the TIELO cell of revision bit 0, which stays in place
 but has no connection left, so sign-off counts it as removed. The layout
-stage destroyed the wires of 74 nets, of which sign-off counted 73 as
-rerouted at both grades. The limit of 76 was set before those runs, from
-the trial's functional edits alone (68 nets as sign-off counts them) and 8
-for the splice of its one new register (section 13.4). Against the patched
-RTL synthesized with the base's libraries, the equivalence check proves all
-21,776 registers' next states and all 54 outputs equal at both grades, and
-``signoff/pending`` is empty.
+stage destroyed the wires of 68 nets, and sign-off counted 75 as rerouted
+at both grades, since the router moves further nets beside the new wires.
+The limit of 76 was set before the trial's first runs, from its functional
+edits alone (68 nets as sign-off counted them on release 1.2's first
+layout) and 8 for the splice of its one new register (section 13.4).
+Against the patched RTL synthesized with the base's libraries, the
+equivalence check proves all 21,778 registers' next states and all 54
+outputs equal at both grades, and ``signoff/pending`` is empty.

@@ -15,14 +15,17 @@ Release 1.2 prepares the block for a change in metal alone: 56 islands of
 spare cells ([runs/spares.png](runs/spares.png)), a revision field in the ID
 register that a metal-only revision changes, and a metal-only ECO stage,
 shown on a trial change that is never part of a release (`eco/`,
-[runs/eco_trial.txt](runs/eco_trial.txt)). The figures below come from
-run r14 ([runs/r14_record.rst](runs/r14_record.rst)): `make signoff` with
-`--record` from a clean checkout of commit `b0a9fc5` with an empty build
-folder, which built the layout and the trial's ECO, ran the whole sign-off
-of the base and the trial at both grades and the project's own checks. The
-base printed SIGNOFF PASS with 29 checks at both grades. Commit `979caef`
-corrects the ECO mapper and gives the trial's edit list byte for byte as
-run r14 built it. Release 1.2 is not signed off yet: the release run with
+[runs/eco_trial.txt](runs/eco_trial.txt)). The base's figures below come
+from run r14 ([runs/r14_record.rst](runs/r14_record.rst)): `make signoff`
+with `--record` from a clean checkout of commit `b0a9fc5` with an empty
+build folder, which built the layout and ran the whole sign-off of the
+base at both grades and the project's own checks, SIGNOFF PASS with 29
+checks at both grades. The trial's figures come from run r15
+([runs/r15_record.rst](runs/r15_record.rst)): the same command with
+`SIGNOFF_RUNS="eco-1125 eco-1250"` from a clean checkout of commit
+`167d32d`, whose mapping reroutes fewer nets, on the same base layout.
+Both trial configurations printed SIGNOFF PASS with 29 checks. Release
+1.2 is not signed off yet: the release run with
 the release bars has not been run, so no release commit is named.
 Release 1.1 is commit `a7f6496` (runs r08 and r09), and
 release 1.0 is commit `fcca79e` (run r07). See the
@@ -43,8 +46,9 @@ of the test-mode select, so that the timed path from `rst_core_n` to
 
 ## Targets and results
 
-Figures of release 1.2 come from run r14 (commit `b0a9fc5`), beside
-release 1.1 (run r08, commit `9cb3e5a`). Timing, power and static drop rest on the typical-only SRAM
+Figures of release 1.2 come from run r14 (commit `b0a9fc5`), and the
+trial's from run r15 (commit `167d32d`, same layout), beside release 1.1
+(run r08, commit `9cb3e5a`). Timing, power and static drop rest on the typical-only SRAM
 views, derated 1.50 late and 0.50 early, and are estimates.
 
 | Target | Specification | 1.1, 1.125 GHz (r08) | 1.1, 1.25 GHz (r08) | 1.2, 1.125 GHz | 1.2, 1.25 GHz | Source |
@@ -69,7 +73,7 @@ views, derated 1.50 late and 0.50 early, and are estimates.
 | Coverage, mutants | 90%, 26 of 30, 14 of 20 | 99.4%, 99.3%; 28/30, 18/20 | same | 99.3%, 99.0%; 28/30, 18/20 | same | sign-off coverage, mutants |
 | Scan, reset | every chain shifts, no unknown after reset | 8 of 8, 30 checks | same | 8 of 8 with 224 spares as tails, 30 checks | same | scan and reset checks |
 | Hand-off views | committed views equal the built ones | not committed | not committed | equal | equal | sign-off rebuilt |
-| Metal-only trial | no cell added, nets rerouted at most 76 | | | 0 added, 82 rerouted (misses the goal); FAIL on goals alone, 28 passed | 0 added, 82 rerouted (misses the goal); FAIL on goals alone, 28 passed | sign-off frozen, goals |
+| Metal-only trial (r15, commit `167d32d`) | no cell added, nets rerouted at most 76 | | | 0 added, 75 rerouted; PASS, 29 checks | 0 added, 75 rerouted; PASS, 29 checks | sign-off frozen, goals |
 
 ## Status
 
@@ -79,10 +83,15 @@ status event now waits for its level's low time, so a framing error taken
 after a W1C of LINE_ERROR sets it again (test `error_after_clear`), and
 the assertion of `rst_core_n` through the synchronizer's clear to
 `s_axis_tready` and `m_axis_tvalid` is timed and met, +49.8 ps at 1.25 GHz
-and +138.6 ps at 1.125 GHz. The trial fails its own goal on this layout:
-its ECO reroutes 82 nets, against the goal of 76 that was set for release
-1.2's first layout, so its whole runs end in SIGNOFF FAIL on goals alone.
-`signoff/pending` is empty. Open: the trial's goal and the release run.
+and +138.6 ps at 1.125 GHz. Run r15 (commit `167d32d`, clean checkout,
+`make signoff` with `--record` for the two trial configurations) signed
+off the trial on the same layout at both grades, SIGNOFF PASS with 29
+checks each: its ECO reroutes 75 nets against the goal of 76, since the
+mapping takes the spares that add the fewest rerouted nets and ties a dead
+gate off by the fewest inputs. All four configurations that `make signoff`
+runs therefore pass, and `signoff/pending` is empty. The mapping of run
+r14, which rerouted 82 nets, runs at commit `7022221`. Open: the release
+run.
 
 Closed: specification, reference model, RTL at full size (four levels, 72
 tensor multipliers, eight macros), top-level testbench with coverage and
@@ -99,14 +108,10 @@ Open:
   (`make signoff SIGNOFF_RELEASE=1` from a clean checkout with an empty
   build folder, about four hours for the four configurations, three side
   by side and then one) has not been run. The sign-off command refuses
-  `--record` with `--release`, so it runs after the recorded runs, and it
-  cannot pass while the trial misses its goal.
-- The trial's ECO on the layout of run r14 reroutes 82 nets as sign-off
-  counts them, against its goal of at most 76, which was derived from the
-  trial on the previous layout (68 functional and 8 for the splice). The
-  trial's runs pass every other check. The goal stays as set; a mapping
-  with fewer rerouted nets, or a goal derived anew before the runs, is
-  open.
+  `--record` with `--release`, so it runs after the recorded runs.
+- The trial's goal of 76 rerouted nets is met by one net (run r15). The
+  router moves 9 nets beside the new wires that the ECO does not touch,
+  and which ones changes with every edit list (run r15's record).
 - Mutant 94 (`dnr_scheduler`, level-1 live FIFO credit stuck at 1) is
   killed at module level by `make live-credit`, but survives the sign-off
   mutants check, whose top-level testbench never makes the credit bind.
